@@ -1,0 +1,440 @@
+Foredeck-TWFD specification
+===========================
+
+1. Design
+---------
+
+The traveling-wave fault detector (TWFD) is a flat block of an MVDC
+protection relay, built in IHP SG13G2 with the top module ``twfd`` and a core
+clock of 160 MHz. Sixteen channels arrive interleaved on one 32-bit stream,
+the pole voltage and current at eight feeder terminals, as 14-bit samples at
+5 MS/s each. Channel 2t is the voltage and channel 2t+1 the current of
+terminal t. Each channel passes through a stationary wavelet transform of
+``LEVELS`` levels (6 in this build, 3 to 7 allowed). A modulus-maxima
+detector at each level emits time-stamped events, a directional unit decides
+the direction of the first wave at each terminal, and a voting network
+compares local and remote decisions and raises per-terminal trips.
+Configuration arrives as in-band words on the sample stream.
+
+The filter bank works in slots of two core cycles. One sample is taken in
+each slot, and every level produces one approximation and one detail in each
+slot. A frame is one sample of each channel, in the order 0 to 15, and takes
+16 slots (200 ns).
+
+The ports, words and registers are specified in the interface document.
+
+2. Clocks, resets and modes
+---------------------------
+
+2.1 Clocks
+~~~~~~~~~~
+
+The clocks are listed below.
+
+=========  =========  ===================================================
+Clock      Period     Domain
+=========  =========  ===================================================
+clk_core   6.25 ns    All logic except the link side of the link FIFOs
+clk_link   8.0 ns     Link side of the two link FIFOs and the link ports
+=========  =========  ===================================================
+
+The two clocks are asynchronous. In ``test_mode`` a clock multiplexer puts
+the link domain on ``clk_core``, so that scan shift and capture see one
+clock. Scan shift runs ``clk_core`` at 20 ns.
+
+2.2 Modes
+~~~~~~~~~
+
+The three modes are set by static pins.
+
+=====  =========  =======  =========  ===========================================
+Mode   test_mode  scan_en  bist_mode  Operation
+=====  =========  =======  =========  ===========================================
+func   0          0        0          Detection
+shift  1          1        0          Scan shift through eight chains
+bist   0          0        1          Memory test
+=====  =========  =======  =========  ===========================================
+
+Scan capture (``test_mode`` 1, ``scan_en`` 0) puts both domains on
+``clk_core``. In ``bist`` mode ``s_in_ready`` and ``lnk_rx_ready`` stay low,
+the filter bank is idle, and the memories are driven by the test
+controller. Their contents are lost, so functional use after a memory test
+starts with a core reset.
+
+2.3 Resets
+~~~~~~~~~~
+
+Both resets are active low, assert asynchronously and are released through a
+two-flop synchroniser in their own domain.
+
+A core reset clears the whole core domain and, through a reset bridge into
+``clk_link``, both halves of both link FIFOs. While it is asserted, and until
+the link half has seen its release, ``s_in_ready``, ``evt_valid``,
+``lnk_rx_ready`` and ``lnk_tx_valid`` are low and ``trip`` is zero.
+
+A link reset alone is a drain. The link half holds ``lnk_rx_ready`` and
+``lnk_tx_valid`` low and reads and discards every word of the transmit FIFO.
+The core half sees the reset through a synchroniser, discards the words of the
+receive FIFO by moving its read pointer to the synchronised write pointer,
+counts them (counter 7), and sends no decision to the link while the reset
+lasts (counter 8). No FIFO pointer is ever cleared asynchronously while the
+other side runs. Detection, voting and the event stream go on, and voting
+sees no remote decisions.
+
+Each reset must be held low for at least 100 ns with both clocks running.
+That covers the synchronisers (two cycles of each clock), the reset bridge and
+the drain.
+
+3. Filter bank
+--------------
+
+3.1 Arithmetic
+~~~~~~~~~~~~~~
+
+Level j filters its input x (the 14-bit sample, sign-extended to 16 bits, at
+level 1, and the approximation of level j-1 above it) with taps spaced
+L = 2^(j-1) samples apart. For sample n of one channel, the taps are
+x[n - mL] for m = 0 to 8, and the pre-added pairs are as follows.
+
+::
+
+    p0 = x[n - 4L]
+    pk = x[n - (4-k)L] + x[n - (4+k)L],   k = 1 to 4
+
+The lowpass sum is A = h0 p0 + h1 p1 + h2 p2 + h3 p3 + h4 p4 and the highpass
+sum D uses g0 to g4 alike, both exact. The approximation and the detail are
+given below.
+
+::
+
+    a[n] = sat16((A + 8192) >>> 14)
+    d[n] = sat16((D + 8192) >>> 14)
+
+where sat16 limits to -32768 to 32767. Taps older than the first sample of a
+channel read as the delay line's contents, which are not cleared (section
+3.4).
+
+3.2 Delay lines and memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level keeps eight taps per channel. A memory word at address
+(channel, n mod L) holds taps 1 to 8. In each slot the word is read, the new
+input becomes tap 0, and the word shifted by one tap is written back to the
+same address. Level 1 keeps its delay line in a 16-stage rotating register of
+flip-flops. Levels 2 to 6 keep theirs in single-port SRAM, two 64-bit macros
+side by side for each 128-bit word.
+
+============  ===========  ==============================  ======================
+User          Words used   Macros                          Address
+============  ===========  ==============================  ======================
+Level 2       32 x 128     A, B (64x64)                    {c, n[0]}
+Level 3       64 x 128     A, B (64x64)                    {c, n[1:0]}
+Level 4       128 x 128    A0, B0, A1, B1 (64x64)          bank c[3], {c[2:0], n[2:0]}
+Level 5       256 x 128    A, B (256x64)                   {c, n[3:0]}
+Level 6       512 x 128    A0, B0, A1, B1 (256x64)         bank c[3], {c[2:0], n[4:0]}
+Look-back     2048 x 16    A, B (256x64)                   macro c[3], {c[2:0], i[6:2]}, lane i[1:0]
+============  ===========  ==============================  ======================
+
+Macro A holds taps 1, 2, 6 and 7 and macro B taps 3, 4, 5 and 8, so that each
+pre-adder takes both its operands from one macro. The write-back moves three
+taps between the macros (2 to 3, 5 to 6 and 7 to 8), and these use the lanes
+nearest the boundary between the two macros.
+
+Every macro is read in the first cycle of a slot and written in the second.
+The read data is captured two cycles after the read, by registers at the
+macro's pins. This is safe because the cycle after a read is always a write
+with the read enable low, during which the macro holds its output. The
+constraints carry this as a two-cycle path from each macro's output to its
+capture registers, and an assertion in the memory wrapper checks the access
+pattern in every simulation.
+
+3.3 Pipeline
+~~~~~~~~~~~~
+
+Each level's five multipliers are shared by the lowpass and the highpass sums
+in the two cycles of a slot. A product is formed as partial products in
+carry-save form, the five products are summed in a carry-save tree in the next
+stage, and the carry-propagate add, rounding and saturation take a third
+stage. A level passes its approximation and detail on 8 cycles after it takes
+its input, so every level reads its memories in the first cycle of the same
+global slot.
+
+3.4 Coefficient commit and settling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Coefficient writes go to a shadow set. A commit copies every level's shadow
+set into a pending set at once. Level 1 makes its pending set active at the
+next channel-0 sample and marks that sample. Each later level makes its own
+pending set active when the marked sample reaches it. A frame is therefore
+filtered with one set at every level. A commit that arrives while the previous
+one is in flight (accepted and not yet applied by the last level) is refused
+and counted. With samples flowing, a commit is applied at the last level
+within 32 + 8 LEVELS cycles, so commits 128 cycles apart are never refused.
+A commit waits as long as no sample arrives.
+
+After a core reset, and again when level 1 applies a commit, the detectors
+emit no events and the directional unit and the look-back trigger see none
+until 8 (2^LEVELS - 1) + 4 frames (508 for six levels) have entered level 1.
+That is the time for new data to fill every tap of the last level, plus the
+detector's two samples and the pipeline. The memories are not cleared, and
+their old contents are never seen.
+
+4. Input
+--------
+
+Input words enter a two-word buffer, whose ``s_in_ready`` is high whenever it
+has room. A configuration word is taken from the buffer in any cycle in which
+it is the oldest word. A sample word is taken at most once per slot. In
+steady flow a sample's level-1 slot starts one or two cycles after the
+sample enters the buffer.
+
+The parser expects the channels in the order 0 to 15. A sample word whose
+channel is the expected one is taken. A sample word that repeats the channel
+last taken is dropped and counted. Any other channel counts as a skip ahead,
+modulo 16: every channel from the expected one up to the word's channel is
+filled with its own previous sample (0 after reset), one per slot and each
+counted, while the word waits. So a lost channel 15 costs one filled sample.
+
+Fills use slots that the stream also needs, so a source that runs at the full
+rate is left behind by one slot for each fill. The parser counts this
+lateness, and clears the count in any slot in which no sample word is
+waiting. When the lateness reaches 16 slots, the parser discards whole frames,
+channel 0 to 15, at one word per cycle, and takes 8 slots off the lateness
+for each frame, until it is below 8. After a core reset the parser first
+discards sample words at one per cycle until a cycle in which
+``s_in_valid`` is low, and then waits for a channel-0 word, discarding others.
+Discarded words are counted (counter 2).
+
+5. Detection
+------------
+
+5.1 Time stamp
+~~~~~~~~~~~~~~
+
+``ts_in`` is registered at the south edge and delayed through a pipeline to
+the detectors, the directional unit and the voting network, so that the stamp
+of an event is the value of ``ts_in`` at the edge at which the level-1 slot
+of the sample that completed the maximum began.
+
+5.2 Modulus maxima
+~~~~~~~~~~~~~~~~~~
+
+For each channel, the detector of level j keeps the magnitudes of the two
+previous details. When d[n] arrives, d[n-1] is a maximum if the following
+holds.
+
+::
+
+    |d[n-1]| >= |d[n-2]|,   |d[n-1]| > |d[n]|,   |d[n-1]| > thr[j][c]
+
+Magnitudes are 16-bit unsigned, so the magnitude of -32768 is 32768. The event carries the
+level, the channel, the polarity (1 when d[n-1] is negative), the magnitude
+and the time stamp of sample n. Events of a level whose EVT_ENABLE bit is
+clear still reach the directional unit and the look-back trigger.
+
+5.3 Direction
+~~~~~~~~~~~~~
+
+The directional unit takes the events of level DIR_LEVEL. For each
+terminal, the first event of its voltage or current channel opens a window of
+DIR_WINDOW frames of that level, counted from the end of the frame in which
+the window opened. In the window the unit keeps the largest event of the
+voltage channel and the largest of the current channel (a later event replaces
+one only when its magnitude is greater). When the window closes, the decision
+is forward if the two polarities differ and reverse if they agree. It carries
+the time stamp of the event that opened the window. The terminal then ignores
+events for DIR_HOLD frames. When either channel had no event, no decision is
+made and the terminal is ready for the next event at once.
+
+A decision goes to the voting network, to the link and, through a four-entry
+decision queue, to the event stream.
+
+5.4 Voting
+~~~~~~~~~~
+
+For each terminal the voting network holds up to two local and two remote
+forward decisions. Reverse decisions are never held. A new decision takes a
+free register of its side, or else replaces the older held one, which is
+counted. A held decision is released once the voting network's time stamp
+exceeds its own by more than VOTE_WIN + VOTE_LINK.
+
+Each held local decision of a terminal is compared with each held remote one
+of the same terminal, 32 comparators in all. A comparator matches when the two
+time stamps differ by at most VOTE_WIN. A match sets the terminal's trip bit,
+which stays set until a clear-trips command clears it. A decision that enters
+the voting network at a clock edge sets ``trip`` by the fourth edge after it
+(entry register, subtraction, comparison, trip register), within the five
+cycles allowed. Local and remote decisions enter on separate registers, so
+neither waits. Remote decisions come from the link receive FIFO, whose
+words are decisions of the remote end for the same terminal numbers.
+
+5.5 Event stream
+~~~~~~~~~~~~~~~~
+
+Each level has a queue of four events. The level queues, the decision queue,
+the look-back read-out, the status words and the BIST result are merged in
+round-robin order into a 16-word output FIFO that drives ``evt_data``. An
+event's two words are always sent together. A status word is sent for each
+counter whose value has changed since its last word, and for every counter
+after a report-status command. Back-pressure on ``evt_ready`` never stalls
+detection or voting.
+
+5.6 Look-back
+~~~~~~~~~~~~~
+
+The look-back buffer records the last 128 level-1 details of every channel.
+Once armed (after reset, or by an arm command), the first level-1 event starts
+a post-trigger count of LB_POST frames, after which recording stops. If no
+trip has risen within LB_REARM frames of the trigger, the buffer re-arms and
+recording resumes. A rising trip bit or a read-out command stops recording
+and sends the record on the event stream, channel 0 to 15, oldest detail
+first, 43 words per channel. After a read-out the buffer stays stopped until
+it is armed again.
+
+6. Memory test
+--------------
+
+In ``bist`` mode a rising ``bist_start`` starts a March C- test of all 16
+macros at once, keeping the read-then-write slot pattern. Each macro has a
+collar that drives its test pins and compares its output at the capture
+registers. When the test ends, ``bist_done`` rises, ``bist_fail`` shows whether
+any macro failed, and a BIST result word with the failing macros goes onto the
+event stream.
+
+7. Scan
+-------
+
+Full scan runs in eight chains balanced to one flip-flop, shifted on
+``clk_core`` in ``shift`` mode. Scan flip-flops are swapped in after the
+floorplan and stitched by location after global placement. No chain ends on a
+synchroniser's first stage. Clock gates take ``scan_en`` as their test enable.
+
+8. Floorplan
+------------
+
+8.1 Outline
+~~~~~~~~~~~
+
+The outline is set from the first synthesis and frozen at RTL freeze. The
+first estimate used 2.0 mm2 of cells and the macros as the kit draws them,
+listed below.
+
+=================================  ================  =====  ==========
+Macro                              Size (um)         Count  Area (mm2)
+=================================  ================  =====  ==========
+RM_IHPSG13_1P_64x64_c2_bm_bist     784.48 x 64.36    8      0.404
+RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78   8      0.745
+=================================  ================  =====  ==========
+
+At 62% starting utilization of cells and macros over the core, 3.149 mm2
+needs a core of 5.08 mm2, which is 2520 x 2016 um at 1.25:1.
+
+8.2 Macro rows and bands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in two columns, A at the west core edge (x 0 to 784.5 um)
+and B from x 844.5 to 1629 um, with the A and B halves of each word side by
+side. The macros block Metal1 to Metal4, and Metal5 runs east to west, so no
+signal crosses a macro row from north to south. A 60 um channel between the
+columns is kept free of cells through every row, for the clock trunk and for
+every north-south signal of the west field. Each macro row faces the band of
+logic that it serves with its pin edge. Macro rows are exactly the macro's
+height, and band edges are snapped to the 3.78 um cell-row grid. The rows
+from north to south are given below (y in the core).
+
+================  ===========  =======================================  ===========
+y (um)            Row or band  Contents                                 Orientation
+================  ===========  =======================================  ===========
+1951.6 to 2016    Row 1        Level 4 A0, B0                           R0
+1731.6 to 1951.6  Band N2      Level 4 logic
+1667.3 to 1731.6  Row 2        Level 4 A1, B1                           MX
+1602.9 to 1667.3  Row 3        Level 3 A, B                             R0
+1232.9 to 1602.9  Band N1      Levels 2 and 3 logic
+1168.6 to 1232.9  Row 4        Level 2 A, B                             MX
+848.6 to 1168.6   Band C       Input, configuration, level 1, keep-out
+729.8 to 848.6    Row 5        Level 5 A, B                             R0
+543.1 to 729.8    Band S1      Level 5 logic, look-back control
+424.3 to 543.1    Row 6        Look-back A, B                           MX
+305.5 to 424.3    Row 7        Level 6 A0, B0                           R0
+118.8 to 305.5    Band S2      Level 6 logic
+0 to 118.8        Row 8        Level 6 A1, B1                           MX
+================  ===========  =======================================  ===========
+
+The east area, from x 1629 um to the core's east edge, holds the detectors at
+the east ends of their bands, the time stamp pipeline from the south-east pins
+northwards, the directional unit, voting network and link FIFOs under the link
+pins in the north-east, and the event merge and output FIFO at the east edge.
+North and south pins stand in the east area, since the macro rows reach the
+north and south core edges. West pins stand on band C.
+
+8.3 Keep-out
+~~~~~~~~~~~~
+
+The temperature and process monitor of the chip takes a 200 um square centred
+40% of the die width from the west edge, at mid-height. It lies in band C with
+60 um of band above and below it for the level-1 datapath. It carries a
+placement blockage and routing blockages on Metal1 to Metal4.
+
+9. Clock tree
+-------------
+
+``clk_core`` enters on the west edge in band C. A buffered trunk runs east
+along band C to the centre channel, north and south in the channel and along
+the east area, and branches along each band. The tree builder builds only the
+leaf trees below the trunk. A tree built without the trunk would detour about
+4 mm around the macro rows, which is about 3.4 to 3.6 ns of insertion delay
+against the 3.0 ns allowed. The ``clk_link`` tree is local to the north-east.
+Core skew must stay within 0.6 ns and insertion delay within 3.0 ns, measured
+over every register and macro clock pin.
+
+10. Power grid
+--------------
+
+Each rail enters at five TopMetal2 pins, three on the north edge and two on
+the south. TopMetal2 straps along the north and south edges join the pins,
+vertical TopMetal1 straps carry the current north and south, horizontal
+TopMetal2 straps spread it, and Metal1 rails reach TopMetal1 through via
+stacks. Metal5 straps cross each macro's Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``). Around the keep-out, Metal5 straps and via stacks
+feed the cut rails while leaving tracks for the datapath. TopMetal2 lines wider
+than 5 um that run side by side for over 50 um are kept 5 um apart.
+
+Static IR drop must stay within 2% of the supply per rail at 1.25 times the
+power-virus workload's power. A static drop scales with current, so the limit
+at the virus power, which sign-off measures, is 2% / 1.25 = 1.6%, or 19.2 mV
+at the 1.20 V typical corner. The virus workload must draw at least 1.4 times
+the cell power of the sustained workload.
+
+11. Timing budgets
+------------------
+
+Every mode is timed at the slow corner (1.08 V, 125 C) and the fast corner,
+with 5% OCV on cells and nets. The stage budget at 6.25 ns is derived below
+for the slow corner.
+
+=============================  =========
+Item                           ns
+=============================  =========
+Period                         6.25
+Setup uncertainty (3%)         -0.19
+Clock-to-output, setup         -0.45
+Late derate on 5 ns of path    -0.25
+Left for logic and wire        5.36
+Design target for logic        5.0
+=============================  =========
+
+The memory's clock-to-output of 5.15 ns leaves no room for logic in the read
+cycle, so the read data is captured two cycles after the read (section 3.2).
+Port budgets count from the mean clock arrival at the registers. The input
+and output delays per edge are given below, in every mode.
+
+=========  ======================================  ==========
+Edge       Ports                                   Delay (ns)
+=========  ======================================  ==========
+West       s_in_*                                  2.5
+North      lnk_*                                   3.6
+East       trip, evt_*                             2.8
+South      ts_in, scan_*, test_mode, bist_*        3.1
+=========  ======================================  ==========
+
+Ports are driven by ``sg13g2_buf_4``, and outputs carry 20 fF.
