@@ -1,0 +1,129 @@
+// ============================================================================
+// twfd_status.sv  Saturating status counters and their stream words
+// ============================================================================
+
+module twfd_status
+  import twfd_pkg::*;
+#(
+  parameter int LEVELS = 6
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              inc_fill,
+  input  logic              inc_repeat,
+  input  logic              inc_discard,
+  input  logic              inc_refused,
+  input  logic              inc_malformed,
+  input  logic              rx_malformed,
+  input  logic              decision_drop,
+  input  logic [1:0]        replaced_count,
+  input  logic              inc_link_drain,
+  input  logic [3:0]        link_drain_count,
+  input  logic              tx_drop,
+  input  logic [LEVELS-1:0] level_drop,
+  input  logic              cmd_status,
+  output logic              word_valid,
+  output logic [63:0]       word,
+  input  logic              word_taken
+);
+
+  localparam int COUNTERS = CNT_LEVEL_DROP + LEVELS + 1;
+
+  // ---------------------------------------------------------------------------
+  // Increments
+  // ---------------------------------------------------------------------------
+
+  logic [COUNTERS-1:0][3:0] step;
+
+  always_comb begin
+    step                    = '0;
+    step[CNT_FILL]          = 4'(inc_fill);
+    step[CNT_REPEAT]        = 4'(inc_repeat);
+    step[CNT_DISCARD]       = 4'(inc_discard);
+    step[CNT_REFUSED]       = 4'(inc_refused);
+    step[CNT_MALFORMED]     = 4'(inc_malformed) + 4'(rx_malformed);
+    step[CNT_DECISION_DROP] = 4'(decision_drop);
+    step[CNT_REPLACED]      = 4'(replaced_count);
+    step[CNT_LINK_DRAIN]    = inc_link_drain ? link_drain_count : 4'd0;
+    step[CNT_TX_DROP]       = 4'(tx_drop);
+    for (int j = 1; j <= LEVELS; j++) begin
+      step[CNT_LEVEL_DROP + j] = 4'(level_drop[j-1]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+
+  logic [COUNTERS-1:0][15:0] value;
+  logic [COUNTERS-1:0]       changed;
+  logic [COUNTERS-1:0]       pending;
+  logic [COUNTERS-1:0]       sent;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic [16:0] sum;
+
+    assign sum        = {1'b0, value[i]} + {13'd0, step[i]};
+    assign changed[i] = (step[i] != '0) && (value[i] != 16'hFFFF);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value[i]   <= '0;
+        pending[i] <= 1'b0;
+      end else begin
+        if (changed[i]) begin
+          value[i] <= sum[16] ? 16'hFFFF : sum[15:0];
+        end
+        if (changed[i] || cmd_status) begin
+          pending[i] <= 1'b1;
+        end else if (sent[i]) begin
+          pending[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word select
+  // ---------------------------------------------------------------------------
+
+  // Round robin from the counter after the last one sent, so a busy counter
+  // cannot hold back the others.
+  localparam int CW = $clog2(COUNTERS);
+
+  logic [CW-1:0] last_sent;
+  logic [CW-1:0] chosen;
+  logic          chosen_valid;
+
+  always_comb begin
+    chosen       = '0;
+    chosen_valid = 1'b0;
+    for (int offset = COUNTERS; offset >= 1; offset--) begin
+      int candidate;
+      candidate = (int'(last_sent) + offset) % COUNTERS;
+      if (pending[candidate]) begin
+        chosen       = CW'(candidate);
+        chosen_valid = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    sent = '0;
+    if (word_taken) begin
+      sent[chosen] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_sent <= CW'(COUNTERS - 1);
+    end else if (word_taken) begin
+      last_sent <= chosen;
+    end
+  end
+
+  assign word_valid = chosen_valid;
+  assign word       = {EV_STATUS, 4'(chosen), 40'd0, value[chosen]};
+
+endmodule
