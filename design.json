@@ -67,7 +67,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=link",
+      "+test=voting",
+      "+test=overflow",
+      "+test=lookback",
+      "+test=channel",
+      "+test=direction",
+      "+test=settle_bist"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/twfd_model.sv",

@@ -1,0 +1,1603 @@
+// ============================================================================
+// twfd_tb.sv  Self-checking testbench of the fault detector
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module twfd_tb;
+
+  import twfd_model::*;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk_core = 0;
+  logic         clk_link = 0;
+  logic         rst_core_n = 1;
+  logic         rst_link_n = 1;
+  logic [31:0]  s_in_data = 0;
+  logic         s_in_valid = 0;
+  wire          s_in_ready;
+  logic [63:0]  lnk_rx_data = 0;
+  logic         lnk_rx_valid = 0;
+  wire          lnk_rx_ready;
+  wire  [63:0]  lnk_tx_data;
+  wire          lnk_tx_valid;
+  logic         lnk_tx_ready = 0;
+  wire  [7:0]   trip;
+  wire  [63:0]  evt_data;
+  wire          evt_valid;
+  logic         evt_ready = 0;
+  logic [47:0]  ts_in = 0;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = 0;
+  wire  [7:0]   scan_out;
+  logic         bist_mode = 0;
+  logic         bist_start = 0;
+  wire          bist_done;
+  wire          bist_fail;
+
+  twfd dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .s_in_data    (s_in_data),
+    .s_in_valid   (s_in_valid),
+    .s_in_ready   (s_in_ready),
+    .clk_link     (clk_link),
+    .rst_link_n   (rst_link_n),
+    .lnk_rx_data  (lnk_rx_data),
+    .lnk_rx_valid (lnk_rx_valid),
+    .lnk_rx_ready (lnk_rx_ready),
+    .lnk_tx_data  (lnk_tx_data),
+    .lnk_tx_valid (lnk_tx_valid),
+    .lnk_tx_ready (lnk_tx_ready),
+    .trip         (trip),
+    .evt_data     (evt_data),
+    .evt_valid    (evt_valid),
+    .evt_ready    (evt_ready),
+    .ts_in        (ts_in),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .bist_mode    (bist_mode),
+    .bist_start   (bist_start),
+    .bist_done    (bist_done),
+    .bist_fail    (bist_fail)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string   test = "workload";
+  int      seed = 1;
+  real     core_period = 6.25;
+  real     link_period = 8.0;
+  real     link_phase = 0.0;
+  longint  ts_base = 64'h0000_0123_4560_0000;
+  int      errors = 0;
+  int      notes = 0;
+
+  twfd_ref model;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH ERROR t=%0t cycle=%0d %s", $time, cycle, message);
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    link_phase = real'($urandom_range(0, 7000)) / 1000.0;
+    model = new();
+  end
+
+  initial begin
+    #(core_period / 2.0);
+    forever begin
+      clk_core = ~clk_core;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(1.0 + link_phase);
+    forever begin
+      clk_link = ~clk_link;
+      #(link_period / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Signal source
+  // ==========================================================================
+
+  typedef logic [31:0] word_queue_t[$];
+
+  logic [31:0]  source_q[$];
+  logic [31:0]  config_q[$];
+  word_queue_t  inserts[int];
+  int           anomaly[int];
+  int           anomaly_channel[int];
+  int           gen_frame = 0;
+  int           gen_channel = 0;
+  bit           source_on = 0;
+  bit           paced = 0;
+  int           front_depth = 32;
+  int           front_lost = 0;
+  int           pause_left = 0;
+  int           low_run = 0;
+  bit           junk_bits = 0;
+  int           noise_amp = 30;
+  int           dc_level[16];
+  int           base_level[16];
+  int           step_index[int];
+  int           step_dv[$];
+  int           step_di[$];
+  int           step_phase[$];
+
+  function automatic int clamp14(int value);
+    if (value > 8191)
+      return 8191;
+    if (value < -8192)
+      return -8192;
+    return value;
+  endfunction
+
+  function automatic void add_step(int frame, int terminal, int dv, int di, int phase);
+    step_index[frame * 8 + terminal] = step_dv.size();
+    step_dv.push_back(dv);
+    step_di.push_back(di);
+    step_phase.push_back(phase);
+  endfunction
+
+  function automatic int signal_value(int frame, int channel);
+    int terminal;
+    int value;
+    int index;
+    int amplitude;
+    terminal = channel / 2;
+    if (step_index.exists((frame - 1) * 8 + terminal)) begin
+      index = step_index[(frame - 1) * 8 + terminal];
+      dc_level[channel] += (channel % 2 == 0) ? step_dv[index] : step_di[index];
+    end
+    value = base_level[channel] + dc_level[channel];
+    if (step_index.exists(frame * 8 + terminal)) begin
+      index = step_index[frame * 8 + terminal];
+      amplitude = (channel % 2 == 0) ? step_dv[index] : step_di[index];
+      value += amplitude * (100 - step_phase[index]) / 100;
+    end
+    if (noise_amp > 0)
+      value += int'($urandom_range(0, 2 * noise_amp)) - noise_amp;
+    return clamp14(value);
+  endfunction
+
+  function automatic logic [31:0] sample_word(int channel, int value);
+    logic [31:0] word;
+    word = {2'b00, 4'(channel), 12'h000, 14'(value)};
+    if (junk_bits)
+      word[25:14] = 12'($urandom);
+    return word;
+  endfunction
+
+  function automatic logic [31:0] write_word(int address, int data);
+    return {2'b01, 14'(address), 16'(data)};
+  endfunction
+
+  function automatic logic [31:0] command_word(int code, int argument = 0);
+    return {2'b10, 4'(code), 10'h000, 16'(argument)};
+  endfunction
+
+  // Next words of the stream: configuration first, then one sample
+  function automatic void generate_next(ref logic [31:0] out_q[$]);
+    int key;
+    int value;
+    logic [31:0] word;
+    while (config_q.size() > 0)
+      out_q.push_back(config_q.pop_front());
+    key = gen_frame * 16 + gen_channel;
+    if (inserts.exists(key)) begin
+      foreach (inserts[key][i])
+        out_q.push_back(inserts[key][i]);
+      inserts.delete(key);
+    end
+    value = signal_value(gen_frame, gen_channel);
+    word = sample_word(gen_channel, value);
+    if (anomaly.exists(key)) begin
+      case (anomaly[key])
+        1: ;
+        2: begin
+          out_q.push_back(word);
+          out_q.push_back(word);
+        end
+        3: begin
+          word[29:26] = 4'(anomaly_channel[key]);
+          out_q.push_back(word);
+        end
+        default: out_q.push_back(word);
+      endcase
+    end
+    else
+      out_q.push_back(word);
+    gen_channel++;
+    if (gen_channel == 16) begin
+      gen_channel = 0;
+      gen_frame++;
+    end
+  endfunction
+
+  task automatic send_config(logic [31:0] word);
+    config_q.push_back(word);
+    if (!source_on || paced)
+      source_q.push_back(config_q.pop_front());
+  endtask
+
+  // ==========================================================================
+  // Link side stimulus
+  // ==========================================================================
+
+  logic [63:0]  remote_q[$];
+  bit           link_saturate = 0;
+  bit [7:0]     filler_mask = 8'hff;
+  int           tx_ready_pct = 100;
+  int           evt_ready_pct = 100;
+  bit           evt_stall = 0;
+
+  function automatic logic [63:0] decision_word(int terminal, bit forward, longint stamp);
+    return {4'h3, 3'(terminal), forward, 8'h00, 48'(ts_base + stamp)};
+  endfunction
+
+  function automatic logic [63:0] filler_word();
+    int terminal;
+    do
+      terminal = $urandom_range(0, 7);
+    while (!filler_mask[terminal]);
+    return decision_word(terminal, $urandom_range(0, 3) != 0, 64'd2000000000 + $urandom_range(0, 1000));
+  endfunction
+
+  // ==========================================================================
+  // Checker state
+  // ==========================================================================
+
+  longint  cycle = 0;
+  longint  link_cycle = 0;
+  bit      core_checking = 0;
+  bit      link_checking = 0;
+  bit      allow_drops = 0;
+  bit      lenient_readout = 0;
+  int      stamp_slack = 4;
+  int      discard_slack = 0;
+  int      replace_slack = 0;
+  int      tx_slack = 0;
+  int      rx_drain_limit = 0;
+  int      core_reset_edges = 0;
+  int      link_reset_edges = 0;
+  int      core_reset_link_edges = 0;
+  int      trip_age[8];
+  logic [7:0] trip_prev = 0;
+  longint  trip_rise_cycle[8];
+
+  model_decision  stream_decisions[8][$];
+  model_decision  link_decisions[8][$];
+  int      decisions_total = 0;
+  int      decisions_stream = 0;
+  int      decisions_link = 0;
+  int      decisions_skipped_link = 0;
+  int      events_received[LEVELS];
+  int      events_optional_received[LEVELS];
+  int      events_optional_total[LEVELS];
+  int      events_skipped[LEVELS];
+  int      status_value[COUNTERS];
+  bit      status_seen[COUNTERS];
+  int      status_words = 0;
+  int      bist_words = 0;
+  logic [63:0] bist_word;
+  int      first_event_differs = 0;
+  int      rx_words = 0;
+  int      tx_words = 0;
+  longint  last_rx_cycle = 0;
+  longint  last_rx_time = 0;
+  int      rx_recent[$];
+
+  // Event header waiting for its stamp
+  bit           header_held = 0;
+  logic [63:0]  header_word;
+
+  // Look-back read-out
+  int      record[16][130];
+  int      record_channel = 0;
+  int      record_index = 0;
+  bit      readout_active = 0;
+  int      readouts = 0;
+  int      readouts_checked = 0;
+  int      readout_lo[$];
+  int      readout_hi[$];
+  int      last_cutoff = -1;
+
+  // Throughput
+  int      window_first = -1;
+  int      window_last = -1;
+  longint  window_first_cycle;
+  longint  window_last_cycle;
+  int      window_samples = 0;
+  real     fit_n[LEVELS];
+  real     fit_x[LEVELS];
+  real     fit_y[LEVELS];
+  real     fit_xx[LEVELS];
+  real     fit_xy[LEVELS];
+
+  // ==========================================================================
+  // Model feed
+  // ==========================================================================
+
+  function automatic void collect_decisions();
+    model_decision decision;
+    while (model.decisions.size() > 0) begin
+      decision = model.decisions.pop_front();
+      stream_decisions[decision.terminal].push_back(decision);
+      link_decisions[decision.terminal].push_back(decision);
+      decisions_total++;
+    end
+  endfunction
+
+  task automatic input_transfer(logic [31:0] word);
+    int frame_before;
+    frame_before = model.frame;
+    model.input_word(word, cycle);
+    if (word[31:30] == 2'b10 && word[29:26] == 4'd3)
+      expect_readout(model.lb_trip_rise_result(), 3);
+    if (word[31:30] == 2'b00 && window_first >= 0 && model.frame >= window_first && model.frame <= window_last
+        && model.sample_cycle == cycle) begin
+      if (window_samples == 0)
+        window_first_cycle = cycle;
+      window_last_cycle = cycle;
+      window_samples++;
+    end
+    collect_decisions();
+    if (model.ambiguous) begin
+      model.ambiguous = 0;
+      $display("BENCH NOTE stimulus ambiguity: %s", model.ambiguity);
+      notes++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Event stream
+  // ==========================================================================
+
+  function automatic bit stamp_ok(longint stamp, model_event item);
+    return stamp >= item.cycle + 1 && stamp <= item.cycle + stamp_slack;
+  endfunction
+
+  task automatic event_pair(logic [63:0] header, logic [63:0] stamp_word);
+    int level;
+    int channel;
+    bit polarity;
+    int magnitude;
+    longint stamp;
+    model_event item;
+    bit matched;
+    int skipped;
+    level     = int'(header[59:57]);
+    channel   = int'(header[56:53]);
+    polarity  = header[52];
+    magnitude = int'(header[51:36]);
+    stamp     = longint'(stamp_word[47:0]) - ts_base;
+    if (header[35:0] != 0 || stamp_word[52:48] != 0)
+      fail($sformatf("event words carry non-zero unused bits %h %h", header, stamp_word));
+    if (stamp_word[59:53] != header[59:53])
+      fail($sformatf("event stamp word level/channel %h differs from header %h", stamp_word, header));
+    if (level < 1 || level > LEVELS) begin
+      fail($sformatf("event of level %0d", level));
+      return;
+    end
+    matched = 0;
+    skipped = 0;
+    while (model.events[16 * (level - 1) + channel].size() > 0 && !matched) begin
+      item = model.events[16 * (level - 1) + channel][0];
+      if (item.polarity == polarity && item.magnitude == magnitude && stamp_ok(stamp, item)) begin
+        matched = 1;
+        void'(model.events[16 * (level - 1) + channel].pop_front());
+        item.stamp_known = 1;
+        item.stamp = stamp;
+        if (item.optional)
+          events_optional_received[level - 1]++;
+        else
+          events_received[level - 1]++;
+        if (window_first >= 0 && item.frame >= window_first && item.frame <= window_last) begin
+          fit_n[level - 1]  += 1.0;
+          fit_x[level - 1]  += real'(item.frame * 16 + channel);
+          fit_y[level - 1]  += real'(cycle);
+          fit_xx[level - 1] += real'(item.frame * 16 + channel) * real'(item.frame * 16 + channel);
+          fit_xy[level - 1] += real'(item.frame * 16 + channel) * real'(cycle);
+        end
+      end
+      else if (item.optional || (allow_drops && skipped < 400)) begin
+        void'(model.events[16 * (level - 1) + channel].pop_front());
+        if (item.optional)
+          events_optional_total[level - 1]++;
+        else begin
+          events_skipped[level - 1]++;
+          skipped++;
+        end
+      end
+      else
+        break;
+    end
+    if (!matched) begin
+      if (model.events[16 * (level - 1) + channel].size() > 0) begin
+        item = model.events[16 * (level - 1) + channel][0];
+        fail($sformatf("event L%0d ch%0d pol %0d mag %0d stamp %0d, model expects pol %0d mag %0d frame %0d stamp %0d..%0d",
+                       level, channel, polarity, magnitude, stamp, item.polarity, item.magnitude, item.frame,
+                       item.cycle + 1, item.cycle + stamp_slack));
+        void'(model.events[16 * (level - 1) + channel].pop_front());
+      end
+      else
+        fail($sformatf("unexpected event L%0d ch%0d pol %0d mag %0d stamp %0d", level, channel, polarity, magnitude, stamp));
+    end
+  endtask
+
+  function automatic bit decision_matches(model_decision decision, bit forward, longint stamp);
+    if (decision.forward != forward)
+      return 0;
+    if (decision.opener.stamp_known)
+      return stamp == decision.opener.stamp;
+    return stamp_ok(stamp, decision.opener);
+  endfunction
+
+  task automatic decision_word_in(logic [63:0] word, bit from_link);
+    int terminal;
+    bit forward;
+    longint stamp;
+    model_decision decision;
+    bit matched;
+    terminal = int'(word[59:57]);
+    forward  = word[56];
+    stamp    = longint'(word[47:0]) - ts_base;
+    if (word[55:48] != 0)
+      fail($sformatf("decision word carries non-zero unused bits %h", word));
+    matched = 0;
+    if (from_link) begin
+      while (link_decisions[terminal].size() > 0 && !matched) begin
+        decision = link_decisions[terminal].pop_front();
+        if (decision_matches(decision, forward, stamp))
+          matched = 1;
+        else if (tx_slack > decisions_skipped_link)
+          decisions_skipped_link++;
+        else
+          break;
+      end
+      if (matched)
+        decisions_link++;
+    end
+    else begin
+      while (stream_decisions[terminal].size() > 0 && !matched) begin
+        decision = stream_decisions[terminal].pop_front();
+        if (decision_matches(decision, forward, stamp))
+          matched = 1;
+        else if (!allow_drops)
+          break;
+      end
+      if (matched)
+        decisions_stream++;
+    end
+    if (!matched)
+      fail($sformatf("%s decision terminal %0d forward %0d stamp %0d not predicted",
+                     from_link ? "link" : "stream", terminal, forward, stamp));
+    else if (!from_link && decision.first_rule != decision.forward)
+      first_event_differs++;
+  endtask
+
+  task automatic event_word(logic [63:0] word);
+    int counter_index;
+    if (header_held) begin
+      header_held = 0;
+      if (word[63:60] != 4'h2)
+        fail($sformatf("event header %h followed by %h, not its stamp", header_word, word));
+      else
+        event_pair(header_word, word);
+      return;
+    end
+    case (word[63:60])
+      4'h1: begin
+        header_held = 1;
+        header_word = word;
+      end
+      4'h2: fail($sformatf("event stamp %h without header", word));
+      4'h3: decision_word_in(word, 0);
+      4'h4: lookback_word(word);
+      4'h5: begin
+        counter_index = int'(word[59:56]);
+        if (word[55:16] != 0)
+          fail($sformatf("status word with non-zero unused bits %h", word));
+        if (counter_index >= COUNTERS)
+          fail($sformatf("status word of counter %0d", counter_index));
+        else begin
+          if (status_seen[counter_index] && int'(word[15:0]) < status_value[counter_index])
+            fail($sformatf("counter %0d went back from %0d to %0d", counter_index, status_value[counter_index], word[15:0]));
+          status_seen[counter_index] = 1;
+          status_value[counter_index] = int'(word[15:0]);
+          status_words++;
+        end
+      end
+      4'h6: begin
+        bist_words++;
+        bist_word = word;
+        if (word[59:17] != 0)
+          fail($sformatf("BIST word with non-zero unused bits %h", word));
+      end
+      default: fail($sformatf("event stream word of unknown type %h", word));
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Look-back read-out
+  // ==========================================================================
+
+  task automatic expect_readout(int stop, int margin);
+    if (readout_active && lenient_readout)
+      return;
+    if (stop == -2) begin
+      if (!lenient_readout)
+        fail("read-out requested while the buffer is stopped after a read-out");
+      return;
+    end
+    if (stop == -1)
+      stop = model.frame;
+    readout_lo.push_back(stop - margin - 2);
+    readout_hi.push_back(stop + margin);
+  endtask
+
+  task automatic lookback_word(logic [63:0] word);
+    int channel;
+    int index;
+    channel = int'(word[59:56]);
+    index   = int'(word[55:49]);
+    if (word[48] != 0)
+      fail($sformatf("look-back word with bit 48 set %h", word));
+    if (!readout_active) begin
+      readout_active = 1;
+      record_channel = 0;
+      record_index = 0;
+    end
+    if (channel != record_channel || index != record_index) begin
+      fail($sformatf("look-back word channel %0d index %0d, expected %0d %0d", channel, index, record_channel, record_index));
+      readout_active = 0;
+      return;
+    end
+    record[channel][index]     = int'($signed(word[47:32]));
+    record[channel][index + 1] = int'($signed(word[31:16]));
+    record[channel][index + 2] = int'($signed(word[15:0]));
+    if (index == 126 && word[15:0] != 0)
+      fail("look-back word 126 has a non-zero third detail");
+    record_index += 3;
+    if (record_index > 127) begin
+      record_index = 0;
+      record_channel++;
+    end
+    if (record_channel == 16) begin
+      readout_active = 0;
+      readouts++;
+      check_record();
+    end
+  endtask
+
+  function automatic bit record_fits(int channel, int last);
+    int frame_index;
+    int slot;
+    for (int i = 0; i < 128; i++) begin
+      frame_index = last - 127 + i;
+      if (frame_index < 0)
+        continue;
+      slot = frame_index % D1_HIST;
+      if (model.detail1_frame[channel][slot] != frame_index)
+        continue;
+      if (!model.detail1_known[channel][slot])
+        continue;
+      if (model.detail1[channel][slot] != record[channel][i])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic check_record();
+    int lo;
+    int hi;
+    int found[16];
+    int cutoff;
+    bit ok;
+    if (readout_lo.size() == 0) begin
+      if (!lenient_readout)
+        fail("look-back read-out that nothing requested");
+      lo = model.frame - 3000;
+      hi = model.frame + 2;
+    end
+    else begin
+      lo = readout_lo.pop_front();
+      hi = readout_hi.pop_front();
+    end
+    ok = 1;
+    for (int c = 0; c < 16; c++) begin
+      found[c] = -1;
+      for (int f = hi; f >= lo && found[c] < 0; f--)
+        if (f >= 127 && record_fits(c, f))
+          found[c] = f;
+      if (found[c] < 0)
+        ok = 0;
+    end
+    if (!ok) begin
+      fail($sformatf("look-back record matches no model detail history with its last frame in %0d..%0d", lo, hi));
+      return;
+    end
+
+    // Channels must end at one point of the stream
+    for (int c = 1; c < 16; c++)
+      if (found[c] > found[c - 1] || found[c] < found[0] - 1)
+        ok = 0;
+    if (!ok)
+      fail($sformatf("look-back record channels end at different frames (%0d .. %0d)", found[0], found[15]));
+    last_cutoff = found[0];
+    readouts_checked++;
+    $display("BENCH INFO look-back record ends at frame %0d (expected %0d..%0d)", found[0], lo, hi);
+  endtask
+
+  // ==========================================================================
+  // Core side monitor and driver
+  // ==========================================================================
+
+  logic [31:0]  front_q[$];
+  int           front_tick = 0;
+
+  always @(posedge clk_core) begin
+    cycle++;
+
+    // Reset windows
+    if (!rst_core_n)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+
+    if (core_checking) begin
+      if (core_reset_edges > 2) begin
+        if (s_in_ready !== 1'b0)
+          fail("s_in_ready not low in core reset");
+        if (evt_valid !== 1'b0)
+          fail("evt_valid not low in core reset");
+        if (trip !== 8'h00)
+          fail("trip not zero in core reset");
+      end
+
+      if (rst_core_n && s_in_valid && s_in_ready) begin
+        input_transfer(s_in_data);
+        void'(source_q.pop_front());
+      end
+      if (rst_core_n && s_in_ready && !s_in_valid) begin
+        model.source_low();
+        low_run++;
+        if (low_run == 6)
+          model.source_gap();
+      end
+      else
+        low_run = 0;
+
+      if (rst_core_n && evt_valid && evt_ready)
+        event_word(evt_data);
+
+      model.vote_step(cycle);
+      for (int t = 0; t < 8; t++) begin
+        if (trip[t] !== model.trip[t])
+          trip_age[t]++;
+        else
+          trip_age[t] = 0;
+        if (trip_age[t] == 40)
+          fail($sformatf("trip[%0d] is %b, model %b since 40 cycles", t, trip[t], model.trip[t]));
+        if (rst_core_n && trip[t] === 1'b1 && trip_prev[t] === 1'b0) begin
+          trip_rise_cycle[t] = cycle;
+          if (trip_prev == 0 || !lenient_readout)
+            expect_readout(model.lb_trip_rise(), 3);
+        end
+      end
+      trip_prev = trip;
+    end
+
+    // Front end at one word per slot with a 32-word buffer
+    if (paced && source_on) begin
+      front_tick++;
+      if (front_tick % 2 == 0) begin
+        generate_next(front_q);
+        while (front_q.size() > 0) begin
+          if (source_q.size() < front_depth)
+            source_q.push_back(front_q.pop_front());
+          else begin
+            void'(front_q.pop_front());
+            front_lost++;
+          end
+        end
+      end
+    end
+    else if (source_on) begin
+      while (source_q.size() < 4)
+        generate_next(source_q);
+    end
+
+    #(core_period / 5.0);
+    ts_in = 48'(ts_base + cycle + 1);
+    if (pause_left > 0) begin
+      pause_left--;
+      s_in_valid = 0;
+    end
+    else begin
+      s_in_valid = source_q.size() > 0 && rst_core_n;
+      if (paced)
+        s_in_valid = source_q.size() > 0;
+    end
+    s_in_data = source_q.size() > 0 ? source_q[0] : 32'h0;
+    evt_ready = !evt_stall && ($urandom_range(1, 100) <= evt_ready_pct);
+  end
+
+  // ==========================================================================
+  // Link side monitor and driver
+  // ==========================================================================
+
+  always @(posedge clk_link) begin
+    link_cycle++;
+    if (!rst_link_n)
+      link_reset_edges++;
+    else
+      link_reset_edges = 0;
+    if (!rst_core_n)
+      core_reset_link_edges++;
+    else
+      core_reset_link_edges = 0;
+
+    if (link_checking) begin
+      if (link_reset_edges > 2 || core_reset_link_edges > 2) begin
+        if (lnk_rx_ready !== 1'b0)
+          fail("lnk_rx_ready not low in reset");
+        if (lnk_tx_valid !== 1'b0)
+          fail("lnk_tx_valid not low in reset");
+      end
+      if (lnk_rx_valid && lnk_rx_ready === 1'b1) begin
+        rx_words++;
+        last_rx_cycle = cycle;
+        last_rx_time = longint'($time);
+        rx_recent.push_back(int'(cycle));
+        model.remote_word({lnk_rx_data[63:48], 48'(lnk_rx_data[47:0] - 48'(ts_base))}, cycle + REMOTE_ENTRY);
+        void'(remote_q.pop_front());
+      end
+      if (lnk_tx_valid === 1'b1 && lnk_tx_ready) begin
+        tx_words++;
+        if (lnk_tx_data[63:60] != 4'h3)
+          fail($sformatf("link word of type %h", lnk_tx_data[63:60]));
+        else
+          decision_word_in(lnk_tx_data, 1);
+      end
+    end
+    while (rx_recent.size() > 0 && rx_recent[0] < cycle - 16)
+      void'(rx_recent.pop_front());
+
+    if (link_saturate && remote_q.size() == 0)
+      remote_q.push_back(filler_word());
+
+    #(link_period / 5.0);
+    lnk_rx_valid = remote_q.size() > 0;
+    lnk_rx_data = remote_q.size() > 0 ? remote_q[0] : 64'h0;
+    lnk_tx_ready = $urandom_range(1, 100) <= tx_ready_pct;
+  end
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_frame(int frame);
+    while (gen_frame < frame)
+      @(posedge clk_core);
+  endtask
+
+  function automatic void clear_expectations();
+    for (int key = 0; key < 16 * LEVELS; key++)
+      model.events[key].delete();
+    model.decisions.delete();
+    foreach (stream_decisions[t]) begin
+      stream_decisions[t].delete();
+      link_decisions[t].delete();
+    end
+    readout_lo.delete();
+    readout_hi.delete();
+    header_held = 0;
+    readout_active = 0;
+    foreach (status_seen[i])
+      status_seen[i] = 0;
+  endfunction
+
+  // Core reset at an arbitrary time, held for length_ns
+  task automatic core_reset(real length_ns);
+    rst_core_n = 0;
+    model.core_reset();
+    clear_expectations();
+    #(length_ns);
+    rst_core_n = 1;
+  endtask
+
+  task automatic link_reset(real length_ns);
+    rst_link_n = 0;
+    model.link_reset();
+    remote_q.delete();
+    #(length_ns);
+    rst_link_n = 1;
+  endtask
+
+  // Power-on: both resets, from whatever state the simulator starts in
+  task automatic power_on();
+    #(3.0);
+    rst_core_n = 0;
+    rst_link_n = 0;
+    #(20.0);
+    core_checking = 1;
+    link_checking = 1;
+    model.core_reset();
+    #(100.0);
+    rst_link_n = 1;
+    rst_core_n = 1;
+    wait_cycles(4);
+  endtask
+
+  task automatic write_coefficients(int h[5], int g[5]);
+    for (int j = 0; j < LEVELS; j++)
+      for (int k = 0; k < 5; k++) begin
+        send_config(write_word(16 * j + k, h[k]));
+        send_config(write_word(16 * j + 8 + k, g[k]));
+      end
+  endtask
+
+  task automatic write_thresholds(int value);
+    for (int j = 0; j < LEVELS; j++)
+      for (int c = 0; c < 16; c++)
+        send_config(write_word('h100 + 16 * j + c, value));
+  endtask
+
+  int cdf_h[5] = '{9880, 4372, -1282, -276, 438};
+  int cdf_g[5] = '{18270, -9687, -943, 1495, 0};
+
+  task automatic configure_default(int threshold);
+    write_coefficients(cdf_h, cdf_g);
+    write_thresholds(threshold);
+    send_config(write_word('h202, 64));
+    send_config(command_word(0));
+  endtask
+
+  task automatic start_source();
+    gen_channel = 0;
+    source_on = 1;
+  endtask
+
+  // Steps on every terminal from first_frame, every period frames
+  task automatic schedule_steps(int first_frame, int last_frame, int period, int spacing, int dv, int di);
+    int sign[8];
+    foreach (sign[t])
+      sign[t] = 1;
+    for (int f = first_frame; f < last_frame; f += period)
+      for (int t = 0; t < 8; t++) begin
+        add_step(f + t * spacing, t, sign[t] * dv, sign[t] * (($urandom_range(0, 1) == 1) ? di : -di),
+                 $urandom_range(0, 99));
+        sign[t] = -sign[t];
+      end
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  task automatic report_and_drain();
+    send_config(command_word(4));
+    wait_cycles(64);
+    source_on = 0;
+    evt_stall = 0;
+    evt_ready_pct = 100;
+    tx_ready_pct = 100;
+    link_saturate = 0;
+    wait_cycles(1500);
+  endtask
+
+  task automatic final_checks();
+    int required_left;
+    int dropped_lo;
+    int dropped_hi;
+    int received;
+
+    // Counters the model predicts
+    if (status_words == 0)
+      fail("no status words");
+    foreach (status_seen[i])
+      if (!status_seen[i])
+        fail($sformatf("no status word for counter %0d after report-status", i));
+    if (status_value[0] != model.counter[0])
+      fail($sformatf("counter 0 (fills) %0d, model %0d", status_value[0], model.counter[0]));
+    if (status_value[1] != model.counter[1])
+      fail($sformatf("counter 1 (repeats) %0d, model %0d", status_value[1], model.counter[1]));
+    if (status_value[2] < model.counter[2] - discard_slack || status_value[2] > model.counter[2] + discard_slack)
+      fail($sformatf("counter 2 (discards) %0d, model %0d", status_value[2], model.counter[2]));
+    if (status_value[3] != model.counter[3])
+      fail($sformatf("counter 3 (refused commits) %0d, model %0d", status_value[3], model.counter[3]));
+    if (status_value[4] != model.counter[4])
+      fail($sformatf("counter 4 (malformed) %0d, model %0d", status_value[4], model.counter[4]));
+    if (status_value[5] != decisions_total - decisions_stream)
+      fail($sformatf("counter 5 (decision drops) %0d, decisions %0d, on the stream %0d", status_value[5], decisions_total, decisions_stream));
+    if (status_value[6] < model.counter[6] - replace_slack || status_value[6] > model.counter[6] + replace_slack)
+      fail($sformatf("counter 6 (replaced) %0d, model %0d", status_value[6], model.counter[6]));
+    if (status_value[7] > rx_drain_limit)
+      fail($sformatf("counter 7 (link drain) %0d above %0d", status_value[7], rx_drain_limit));
+    if (status_value[8] < decisions_total - decisions_link - tx_slack || status_value[8] > decisions_total - decisions_link)
+      fail($sformatf("counter 8 (not sent) %0d, decisions %0d, on the link %0d", status_value[8], decisions_total, decisions_link));
+
+    // Events: every required one seen, or dropped and counted
+    for (int j = 0; j < LEVELS; j++) begin
+      required_left = 0;
+      for (int c = 0; c < 16; c++)
+        foreach (model.events[16 * j + c][i])
+          if (model.events[16 * j + c][i].optional)
+            events_optional_total[j]++;
+          else
+            required_left++;
+      received = events_received[j] + events_optional_received[j];
+      dropped_lo = events_skipped[j] + required_left;
+      dropped_hi = dropped_lo + events_optional_total[j];
+      if (status_value[9 + j] < dropped_lo || status_value[9 + j] > dropped_hi)
+        fail($sformatf("counter %0d (level %0d drops) %0d, model %0d..%0d (received %0d)",
+                       9 + j, j + 1, status_value[9 + j], dropped_lo, dropped_hi, received));
+      if (!allow_drops && required_left > 0)
+        fail($sformatf("level %0d: %0d predicted events never arrived", j + 1, required_left));
+      $display("BENCH INFO level %0d events %0d received, %0d dropped", j + 1, received, status_value[9 + j]);
+    end
+
+    for (int t = 0; t < 8; t++) begin
+      if (!allow_drops && stream_decisions[t].size() > 0)
+        fail($sformatf("terminal %0d: %0d predicted decisions missing on the stream", t, stream_decisions[t].size()));
+    end
+    if (readout_lo.size() > 0 && !lenient_readout)
+      fail($sformatf("%0d look-back read-outs never arrived", readout_lo.size()));
+    $display("BENCH INFO decisions %0d, stream %0d, link %0d, read-outs %0d, rx %0d, tx %0d",
+             decisions_total, decisions_stream, decisions_link, readouts, rx_words, tx_words);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  bit [7:0]  step_mask = 8'hff;
+  int        commit_frame = 0;
+  bit        hold_trip0 = 0;
+  bit        bist_checking = 0;
+
+  always @(posedge clk_core)
+    if (rst_core_n && hold_trip0 && trip[0] !== 1'b1)
+      fail("trip[0] fell although its match was still held");
+
+  always @(posedge clk_core)
+    if (bist_checking && s_in_ready !== 1'b0)
+      fail("s_in_ready high in bist mode");
+
+  always @(posedge clk_link)
+    if (bist_checking && lnk_rx_ready !== 1'b0)
+      fail("lnk_rx_ready high in bist mode");
+
+  task automatic steps_on(int first_frame, int last_frame, int period, int spacing, int dv, int di);
+    int sign[8];
+    foreach (sign[t])
+      sign[t] = ($urandom_range(0, 1) == 1) ? 1 : -1;
+    for (int f = first_frame; f < last_frame; f += period)
+      for (int t = 0; t < 8; t++)
+        if (step_mask[t]) begin
+          add_step(f + t * spacing, t, sign[t] * dv, sign[t] * (($urandom_range(0, 1) == 1) ? di : -di),
+                   $urandom_range(0, 99));
+          sign[t] = -sign[t];
+        end
+  endtask
+
+  // Stamp that a wave entering at frame will carry, give or take a few slots
+  function automatic longint stamp_of_frame(int frame, int channel);
+    return cycle + longint'(frame - gen_frame) * 32 + 2 * channel + 40;
+  endfunction
+
+  task automatic bring_up(int threshold);
+    power_on();
+    while (s_in_ready !== 1'b1)
+      @(posedge clk_core);
+    wait_cycles(6);
+    configure_default(threshold);
+    wait_cycles(300);
+    commit_frame = gen_frame;
+    start_source();
+  endtask
+
+  task automatic wait_ready_after_reset(string what);
+    int waited;
+    waited = 0;
+    while (s_in_ready !== 1'b1 && waited < 12) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (s_in_ready !== 1'b1)
+      fail($sformatf("s_in_ready still low 12 cycles after %s", what));
+    waited = 0;
+    while (lnk_rx_ready !== 1'b1 && waited < 12) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (lnk_rx_ready !== 1'b1)
+      fail($sformatf("lnk_rx_ready still low 12 link cycles after %s", what));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained workload and throughput
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    real slope;
+    real worst;
+    real denominator;
+    bring_up(250);
+    steps_on(530, 1560, 160, 20, 2000, 600);
+    window_first = 560;
+    window_last = 1600;
+    wait_frame(1640);
+    report_and_drain();
+    final_checks();
+    if (window_samples > 1)
+      $display("FIGURE cycles_per_sample %0.3f", real'(window_last_cycle - window_first_cycle) / real'(window_samples - 1));
+    else
+      fail("no samples in the measured window");
+    worst = 0.0;
+    for (int j = 0; j < LEVELS; j++) begin
+      denominator = fit_n[j] * fit_xx[j] - fit_x[j] * fit_x[j];
+      if (fit_n[j] < 20.0 || denominator == 0.0) begin
+        fail($sformatf("level %0d: too few events (%0d) to measure its detail rate", j + 1, int'(fit_n[j])));
+        continue;
+      end
+      slope = (fit_n[j] * fit_xy[j] - fit_x[j] * fit_y[j]) / denominator;
+      $display("BENCH INFO level %0d: %0d events, %0.4f cycles per detail", j + 1, int'(fit_n[j]), slope);
+      if (slope > worst)
+        worst = slope;
+    end
+    $display("FIGURE cycles_per_detail %0.3f", worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Power virus
+  // --------------------------------------------------------------------------
+
+  task automatic run_virus();
+    int h[5] = '{23130, -21846, 21845, -13108, 13107};
+    int g[5] = '{-27307, 21845, -10923, 9362, -4681};
+    power_on();
+    while (s_in_ready !== 1'b1)
+      @(posedge clk_core);
+    wait_cycles(6);
+    write_coefficients(h, g);
+    write_thresholds(9000);
+    send_config(write_word('h201, 1));
+    send_config(write_word('h202, 0));
+    send_config(command_word(0));
+    wait_cycles(300);
+    junk_bits = 1;
+    noise_amp = 8191;
+    allow_drops = 1;
+    lenient_readout = 1;
+    link_saturate = 1;
+    start_source();
+    steps_on(520, 700, 40, 3, 6000, 6000);
+    wait_frame(680);
+    report_and_drain();
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration, commits and status
+  // --------------------------------------------------------------------------
+
+  task automatic run_config();
+    int other_h[5] = '{8192, 4096, 0, 0, 0};
+    int other_g[5] = '{8192, -4096, 0, 0, 0};
+    power_on();
+    while (s_in_ready !== 1'b1)
+      @(posedge clk_core);
+    wait_cycles(6);
+
+    // Second packet and commit close behind the first
+    configure_default(250);
+    write_coefficients(other_h, other_g);
+    send_config(command_word(0));
+
+    // Malformed words
+    send_config(write_word('h005, 1));
+    send_config(write_word('h06d, 1));
+    send_config(write_word('h300, 1));
+    send_config(32'hC000_0000);
+    send_config(command_word(9));
+    send_config(write_word('h203, 2000));
+    wait_cycles(300);
+    start_source();
+
+    // Local forward and a remote match on terminal 0, then a clear
+    step_mask = 8'h01;
+    add_step(530, 0, -2000, 600, 30);
+    step_mask = 8'hfe;
+    steps_on(535, 620, 200, 4, 2000, 600);
+    wait_frame(562);
+    remote_q.push_back(decision_word(0, 1, stamp_of_frame(530, 0)));
+    wait_frame(640);
+    if (trip[0] !== 1'b1)
+      fail("trip[0] did not rise on a local and remote forward pair");
+    send_config(command_word(1, 8'h01));
+    send_config(command_word(2));
+
+    // New set lands while frame 701 is between levels, another 5 frames later
+    inserts[701 * 16 + 3] = '{command_word(0)};
+    wait_frame(706);
+    write_coefficients(cdf_h, cdf_g);
+    send_config(command_word(0));
+    wait_frame(800);
+    send_config(command_word(3));
+    wait_frame(812);
+    if (readouts_checked < 2)
+      fail("look-back read-out around the commits missing");
+    report_and_drain();
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_core();
+    int lost_before;
+    int discards_before;
+    int fills_before;
+    bring_up(250);
+    paced = 1;
+    link_saturate = 1;
+    tx_ready_pct = 70;
+    lenient_readout = 1;
+    rx_drain_limit = 64;
+    tx_slack = 64;
+    replace_slack = 1000;
+    for (int k = 0; k < 10; k++) begin
+      wait_cycles(240 + 3 * k);
+      send_config(command_word(3));
+      wait_cycles(12 + k);
+      #(0.9 * k);
+      discard_slack += 16;
+      core_reset(100.0);
+      wait_ready_after_reset("core reset");
+      wait_cycles(200);
+      if (source_q.size() > 3)
+        fail($sformatf("input backlog of %0d words 200 cycles after core reset %0d", source_q.size(), k));
+    end
+
+    // Recovery: configure, settle, and no sample loss from here on
+    configure_default(250);
+    wait_cycles(200);
+    commit_frame = gen_frame;
+    lost_before = front_lost;
+    discards_before = model.counter[2];
+    fills_before = model.counter[0];
+    step_mask = 8'hff;
+    steps_on(commit_frame + 525, commit_frame + 600, 100, 6, 2000, 600);
+    wait_frame(commit_frame + 620);
+    if (front_lost != lost_before || model.counter[2] != discards_before || model.counter[0] != fills_before)
+      fail("samples lost after the drain that followed the last core reset");
+    report_and_drain();
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link reset in mid-traffic, then both resets
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_link();
+    longint stale_stamp;
+    bring_up(250);
+    link_saturate = 1;
+    filler_mask = 8'hfd;
+    lenient_readout = 1;
+    step_mask = 8'hfd;
+    steps_on(530, 700, 100, 9, 2000, 600);
+    wait_frame(540);
+
+    // Words that a broken drain would bring back into voting
+    stale_stamp = stamp_of_frame(680, 2);
+    link_saturate = 0;
+    wait_cycles(20);
+    for (int i = 0; i < 8; i++)
+      remote_q.push_back(decision_word(1, 1, stale_stamp + 10 * i));
+    remote_q.push_back(decision_word(1, 1, 64'd3000000000));
+    remote_q.push_back(decision_word(1, 1, 64'd3000000100));
+    wait_cycles(60);
+    link_saturate = 1;
+
+    for (int k = 0; k < 10; k++) begin
+      wait_cycles(150 + 5 * k);
+      #(0.9 * k);
+      rx_drain_limit += 12;
+      tx_slack += 8;
+      replace_slack += 8;
+      link_reset(100.0);
+      wait_ready_after_reset("link reset");
+    end
+    add_step(680, 1, -2000, 600, 40);
+    wait_frame(720);
+    if (trip[1] !== 1'b0)
+      fail("stale link words reached voting after a link reset");
+
+    // Both resets together
+    report_and_drain();
+    final_checks();
+    source_on = 1;
+    link_saturate = 1;
+    wait_cycles(100);
+    #(2.3);
+    rst_core_n = 0;
+    rst_link_n = 0;
+    model.core_reset();
+    model.link_reset();
+    clear_expectations();
+    remote_q.delete();
+    #(100.0);
+    rst_core_n = 1;
+    rst_link_n = 1;
+    wait_ready_after_reset("both resets");
+    wait_cycles(200);
+    link_saturate = 0;
+    source_on = 0;
+    wait_cycles(100);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link traffic with back-pressure
+  // --------------------------------------------------------------------------
+
+  task automatic run_link();
+    bring_up(250);
+    send_config(write_word('h204, 2000));
+    tx_ready_pct = 50;
+    evt_ready_pct = 60;
+    allow_drops = 1;
+    lenient_readout = 1;
+    tx_slack = 0;
+    filler_mask = 8'h00;
+    link_saturate = 1;
+    wait_frame(500);
+    for (int t = 0; t < 8; t++)
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(530 + 30 * t, 2 * t)));
+    for (int t = 0; t < 8; t++)
+      add_step(530 + 30 * t, t, -2000, 700, $urandom_range(0, 99));
+    for (int t = 0; t < 8; t++) begin
+      wait_frame(530 + 30 * t + 40);
+      if (trip[t] !== 1'b1)
+        fail($sformatf("trip[%0d] missing with a saturated link", t));
+      filler_mask[t] = 1;
+    end
+    wait_frame(800);
+    report_and_drain();
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Voting
+  // --------------------------------------------------------------------------
+
+  task automatic run_voting();
+    longint  stamp_first;
+    longint  stamp_third;
+    real     latency;
+    int      seen;
+    bring_up(250);
+    send_config(write_word('h202, 32));
+    send_config(write_word('h204, 8000));
+    step_mask = 8'h00;
+    lenient_readout = 1;
+
+    // Trip latency from the remote word
+    add_step(530, 0, -2000, 600, 50);
+    add_step(540, 1, -2000, 600, 20);
+    add_step(600, 1, 2000, 600, 20);
+    add_step(550, 2, -2000, 600, 60);
+    add_step(630, 2, 2000, -600, 60);
+    add_step(710, 2, -2000, 600, 60);
+    add_step(560, 3, 2000, -600, 10);
+    wait_frame(530);
+    stamp_first = stamp_of_frame(530, 0);
+    seen = decisions_link;
+    while (decisions_link == seen)
+      @(posedge clk_core);
+    wait_cycles(50);
+    remote_q.push_back(decision_word(0, 1, stamp_first + 100));
+    while (trip[0] !== 1'b1 && cycle < last_rx_cycle + 1000)
+      @(posedge clk_core);
+    latency = real'($time) - real'(last_rx_time);
+    $display("BENCH INFO trip latency from lnk_rx transfer %0.2f ns", latency);
+    if (latency > 2.0 * link_period + 8.0 * core_period)
+      fail($sformatf("trip %0.2f ns after the remote word, allowed %0.2f", latency, 2.0 * link_period + 8.0 * core_period));
+
+    // Clear with the match still held
+    wait_frame(600);
+    hold_trip0 = 1;
+    send_config(command_word(1, 8'h01));
+    wait_frame(620);
+    hold_trip0 = 0;
+
+    // Forward, reverse, late remote forward on terminal 1
+    stamp_first = stamp_of_frame(540, 2);
+    wait_frame(760);
+    remote_q.push_back(decision_word(1, 1, stamp_first + 300));
+
+    // Replacement on terminal 2
+    stamp_first = stamp_of_frame(550, 4);
+    remote_q.push_back(decision_word(2, 1, stamp_first - 300));
+    stamp_third = stamp_of_frame(710, 4);
+    wait_frame(790);
+    if (trip[2] !== 1'b0)
+      fail("trip[2] rose on a replaced local decision");
+    remote_q.push_back(decision_word(2, 1, stamp_third + 300));
+
+    // Expiry on terminal 3
+    stamp_first = stamp_of_frame(560, 6);
+    wait_frame(560 + 360);
+    remote_q.push_back(decision_word(3, 1, stamp_first + 200));
+    wait_frame(940);
+    if (trip[3] !== 1'b0)
+      fail("trip[3] rose on an expired decision");
+    if (trip[1] !== 1'b1 || trip[2] !== 1'b1)
+      fail($sformatf("trips %b, terminals 1 and 2 expected set", trip));
+
+    // Clear after expiry
+    send_config(command_word(1, 8'h02));
+    wait_frame(946);
+    if (trip[1] !== 1'b0)
+      fail("trip[1] still set after clear trips");
+    report_and_drain();
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Event overflow
+  // --------------------------------------------------------------------------
+
+  task automatic run_overflow();
+    int dropped;
+    bring_up(150);
+    allow_drops = 1;
+    lenient_readout = 1;
+    step_mask = 8'hfe;
+    steps_on(520, 760, 40, 4, 2000, 600);
+    step_mask = 8'h01;
+    add_step(600, 0, -2000, 600, 40);
+    wait_frame(500);
+    while (gen_frame < 760) begin
+      evt_stall = 1;
+      wait_cycles(3000);
+      evt_stall = 0;
+      if (gen_frame >= 630 && remote_q.size() == 0 && trip[0] !== 1'b1)
+        remote_q.push_back(decision_word(0, 1, stamp_of_frame(600, 0)));
+      wait_cycles(300);
+    end
+    report_and_drain();
+    final_checks();
+    dropped = 0;
+    for (int j = 0; j < LEVELS; j++)
+      dropped += status_value[9 + j];
+    if (dropped == 0)
+      fail("no level queue overflowed");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Look-back
+  // --------------------------------------------------------------------------
+
+  task automatic run_lookback();
+    bring_up(250);
+    send_config(write_word('h206, 150));
+    send_config(write_word('h204, 8000));
+    step_mask = 8'h00;
+    add_step(530, 2, 2000, 600, 30);
+    add_step(820, 5, -2000, 600, 70);
+    wait_frame(990);
+    remote_q.push_back(decision_word(5, 1, stamp_of_frame(820, 10)));
+    wait_frame(1000);
+    if (readouts_checked < 1)
+      fail("no read-out after the trip");
+    else if (last_cutoff < 820 || last_cutoff - 127 > 820)
+      fail($sformatf("record ending at frame %0d does not hold the wave front of frame 820", last_cutoff));
+    send_config(command_word(2));
+    wait_frame(1135);
+    send_config(command_word(3));
+    wait_frame(1140);
+    report_and_drain();
+    if (readouts_checked < 2)
+      fail("no read-out after the read-out command");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lost, repeated and out-of-order channels
+  // --------------------------------------------------------------------------
+
+  task automatic run_channel();
+    bring_up(250);
+    stamp_slack = 80;
+    steps_on(525, 700, 60, 5, 2000, 600);
+    anomaly[560 * 16 + 5] = 1;
+    anomaly[570 * 16 + 15] = 1;
+    anomaly[580 * 16 + 7] = 2;
+    anomaly[590 * 16 + 9] = 3;
+    anomaly_channel[590 * 16 + 9] = 3;
+    for (int f = 600; f < 616; f++)
+      anomaly[f * 16 + 15] = 1;
+    wait_frame(562);
+    pause_left = 12;
+    wait_frame(572);
+    pause_left = 12;
+    wait_frame(582);
+    pause_left = 12;
+    wait_frame(594);
+    pause_left = 12;
+    wait_frame(700);
+    report_and_drain();
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Direction over front phases and amplitude ratios
+  // --------------------------------------------------------------------------
+
+  task automatic run_direction();
+    int dv;
+    int di;
+    bring_up(200);
+    send_config(write_word('h202, 32));
+    noise_amp = 8;
+    step_mask = 8'h00;
+    for (int k = 0; k < 5; k++)
+      for (int t = 0; t < 8; t++) begin
+        dv = (k % 2 == 0) ? -4000 : 4000;
+        di = ((k + t) % 3 == 0) ? 1000 : -1000;
+        if (k % 2 == 1)
+          di = -di;
+        add_step(530 + 60 * k + 7 * t, t, dv, (t % 4 == 3) ? di * 3 : di, (k == 0 && t == 0) ? 70 : (13 * (8 * k + t)) % 100);
+      end
+    wait_frame(840);
+    report_and_drain();
+    final_checks();
+    $display("BENCH INFO decisions where the first events alone disagree: %0d", first_event_differs);
+    if (first_event_differs == 0)
+      fail("no case in which the first events alone would decide wrongly");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Settling on a live line, then memory test
+  // --------------------------------------------------------------------------
+
+  task automatic run_settle_bist();
+    int h[5] = '{23130, -21846, 21845, -13108, 13107};
+    int g[5] = '{-27307, 21845, -10923, 9362, -4681};
+    int waited;
+    power_on();
+    while (s_in_ready !== 1'b1)
+      @(posedge clk_core);
+    wait_cycles(6);
+    write_coefficients(h, g);
+    write_thresholds(30000);
+    send_config(command_word(0));
+    wait_cycles(300);
+    paced = 1;
+    noise_amp = 8191;
+    start_source();
+    wait_frame(70);
+
+    // Live line: +4000 on voltages, -2000 on currents
+    noise_amp = 4;
+    for (int c = 0; c < 16; c++)
+      base_level[c] = (c % 2 == 0) ? 4000 : -2000;
+    wait_frame(80);
+    discard_slack = 16;
+    #(1.7);
+    core_reset(100.0);
+    wait_ready_after_reset("core reset");
+    configure_default(200);
+    wait_cycles(200);
+    commit_frame = gen_frame;
+    step_mask = 8'h00;
+    add_step(commit_frame + 530, 4, -2000, 600, 40);
+    wait_frame(commit_frame + 570);
+    report_and_drain();
+    final_checks();
+    if (events_received[0] == 0)
+      fail("no events after settling");
+
+    // Memory test
+    rst_core_n = 0;
+    model.core_reset();
+    clear_expectations();
+    bist_mode = 1;
+    #(100.0);
+    rst_core_n = 1;
+    wait_cycles(8);
+    bist_checking = 1;
+    link_saturate = 1;
+    wait_cycles(10);
+    bist_start = 1;
+    wait_cycles(4);
+    bist_start = 0;
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 200000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    $display("BENCH INFO memory test took %0d cycles", waited);
+    if (bist_done !== 1'b1)
+      fail("bist_done never rose");
+    if (bist_fail !== 1'b0)
+      fail("bist_fail set");
+    wait_cycles(100);
+    if (bist_words != 1)
+      fail($sformatf("%0d BIST result words", bist_words));
+    else if (bist_word[16] !== 1'b1 || bist_word[15:0] !== 16'h0000)
+      fail($sformatf("BIST result word %h", bist_word));
+    bist_checking = 0;
+    link_saturate = 0;
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload":    run_workload();
+      "virus":       run_virus();
+      "config":      run_config();
+      "reset_core":  run_reset_core();
+      "reset_link":  run_reset_link();
+      "link":        run_link();
+      "voting":      run_voting();
+      "overflow":    run_overflow();
+      "lookback":    run_lookback();
+      "channel":     run_channel();
+      "direction":   run_direction();
+      "settle_bist": run_settle_bist();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  initial begin
+    #(0.5);
+    run_test();
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #(2000000.0);
+    $display("BENCH FAIL watchdog after 2 ms in %s", test);
+    $finish;
+  end
+
+endmodule
