@@ -1,0 +1,116 @@
+# ============================================================================
+# pdn.tcl  Supply grid, macro straps and supply pins
+# ============================================================================
+
+source flow/setup.tcl
+read_db $build_dir/scan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
+# side (TM2.bR), so the ring pairs are 10 um wide at 5 um spacing, and the
+# 5 um straps are centred so that the outer ones stand at least 8 um inside
+# the core, 10 um off the ring.
+set core_box    [$block getCoreArea]
+set core_height [expr {double([$core_box dy]) / $dbu}]
+set ring_width     10.0
+set ring_spacing   5.0
+set ring_offset    2.0
+set ring_clearance 8.0
+set strap_pitch    75.6
+set tm2_width      5.0
+set tm2_sets     [expr {int(floor(($core_height - 2 * $ring_clearance - $strap_pitch / 2 - $tm2_width) / $strap_pitch)) + 1}]
+set tm2_offset   [expr {($core_height - ($tm2_sets - 1) * $strap_pitch - $strap_pitch / 2 - $tm2_width) / 2}]
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
+  -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -pitch $strap_pitch -offset 20.0 \
+  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $strap_pitch -offset $tm2_offset \
+  -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ============================================================================
+# SRAM grid
+# ============================================================================
+
+# The macros bring VDD!, VDDARRAY! and VSS! up as Metal4 columns. Metal5
+# straps every 15 um cross every column in both orientations, VDDARRAY!
+# included, and join the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# ============================================================================
+# Supply pins
+# ============================================================================
+
+# Each rail enters at five TopMetal2 pins on its ring: three on the north
+# side and two on the south, 20 um long.
+set die_box   [$block getDieArea]
+set die_width [expr {double([$die_box dx]) / $dbu}]
+set tm2 [[[ord::get_db] getTech] findLayer TopMetal2]
+set pin_length [expr {round(20.0 * $dbu)}]
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set north {}
+  set south {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $tm2 || [$sbox getDX] < [$sbox getDY]} {
+        continue
+      }
+      if {abs([$sbox getDY] - round($ring_width * $dbu)) > 1} {
+        continue
+      }
+      if {$north eq "" || [$sbox yMin] > [$north yMin]} {
+        set north $sbox
+      }
+      if {$south eq "" || [$sbox yMin] < [$south yMin]} {
+        set south $sbox
+      }
+    }
+  }
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setIoType INOUT
+  foreach {ring shares} [list $north {0.1667 0.5 0.8333} $south {0.25 0.75}] {
+    foreach share $shares {
+      set center [expr {round($share * $die_width * $dbu)}]
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $tm2 [expr {$center - $pin_length / 2}] [$ring yMin] \
+        [expr {$center + $pin_length / 2}] [$ring yMax]
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
+save_stage grid

@@ -1,0 +1,16 @@
+# ============================================================================
+# picture.tcl  Layout picture of a stage DEF
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set def_file $::env(PICTURE_DEF)
+set png_file $::env(PICTURE_PNG)
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_lef $platform/lef/$master.lef
+}
+read_def $def_file
+
+save_image -resolution 2.0 $png_file

@@ -1,0 +1,156 @@
+# ============================================================================
+# check_clock_tree.tcl  Clock skew and insertion delay at the slow corner
+# ============================================================================
+#
+# openroad -exit scripts/check_clock_tree.tcl, with CLOCK_DEF, CLOCK_SPEF
+# (slow corner) and, to apply an edit first, CLOCK_EDIT.
+
+set skew_limit      0.6
+set insertion_limit 3.0
+set root_fanout     32
+set failures        0
+
+proc judge {ok message} {
+  global failures
+  if {$ok} {
+    puts "PASS  $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
+foreach name {CLOCK_DEF FLOW_HOME} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "FAIL  check_clock_tree: $name is not set or missing"
+    exit 1
+  }
+}
+
+# ============================================================================
+# Design and slow corner
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_lef $platform/lef/$master.lef
+  read_liberty $platform/lib/${master}_slow_1p08V_125C.lib
+}
+read_def $::env(CLOCK_DEF)
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+  source $::env(CLOCK_EDIT)
+}
+
+set ::clock_tree_built 1
+set ::env(MODE) func
+read_sdc constraints/twfd.sdc
+
+# The tree is judged on its own delays, so the OCV derate of the SDC is
+# taken off here. Timing sign-off applies it to the paths.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+
+source $platform/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  if {![file exists $::env(CLOCK_SPEF)]} {
+    puts "FAIL  check_clock_tree: missing $::env(CLOCK_SPEF)"
+    exit 1
+  }
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "SPEF $::env(CLOCK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+puts "check_clock_tree: $::env(CLOCK_DEF), slow corner, $parasitics"
+
+# ============================================================================
+# Arrivals per clock
+# ============================================================================
+
+proc clock_sinks {clock} {
+  set sinks [all_registers -clock $clock -clock_pins]
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] {
+    foreach pin [get_pins -of_objects $macro] {
+      if {[get_property $pin lib_pin_name] eq "A_CLK" && $clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return [lsort -unique $sinks]
+}
+
+# Latest and earliest rising clock arrival over every sink
+proc measure {clock} {
+  set sinks [clock_sinks $clock]
+  set latest  -1e30
+  set earliest 1e30
+  set latest_pin  ""
+  set earliest_pin ""
+  set missing {}
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      lappend missing [get_full_name $pin]
+      continue
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
+  }
+  return [list [llength $sinks] $latest $latest_pin $earliest $earliest_pin $missing]
+}
+
+proc report_clock {clock} {
+  lassign [measure $clock] count latest latest_pin earliest earliest_pin missing
+  set macros [llength [lsearch -all [lmap pin [clock_sinks $clock] {get_full_name $pin}] */A_CLK]]
+  puts [format "%-10s %6d sinks, %d macro clock pins" $clock $count $macros]
+  if {$count == 0 || $latest_pin eq ""} {
+    return [list $count 0 0 $missing]
+  }
+  puts [format "  %-14s %7.3f ns  %s" "latest"  $latest  $latest_pin]
+  puts [format "  %-14s %7.3f ns  %s" "earliest" $earliest $earliest_pin]
+  puts [format "  %-14s %7.3f ns" "skew" [expr {$latest - $earliest}]]
+  return [list $count $latest [expr {$latest - $earliest}] $missing]
+}
+
+# A clock port that still fans out to its sinks directly has no tree.
+proc root_loads {clock_port} {
+  set port [[ord::get_db_block] findBTerm $clock_port]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return 0
+  }
+  return [llength [[$port getNet] getITerms]]
+}
+
+# ============================================================================
+# Limits
+# ============================================================================
+
+lassign [report_clock clk_core] count insertion skew missing
+set loads [root_loads clk_core]
+judge [expr {$loads <= $root_fanout}] [format "clk_core tree: port net drives %d pins (no tree above %d)" $loads $root_fanout]
+judge [expr {$count > 0}] "clk_core sinks: $count"
+judge [expr {[llength $missing] == 0}] "clk_core arrivals: [llength $missing] sinks without one [lrange $missing 0 2]"
+judge [expr {$insertion <= $insertion_limit}] [format "clk_core insertion delay %.3f ns (limit %.1f)" $insertion $insertion_limit]
+judge [expr {$skew <= $skew_limit}] [format "clk_core skew %.3f ns (limit %.1f)" $skew $skew_limit]
+judge [string match "SPEF *" $parasitics] "parasitics: $parasitics"
+
+lassign [report_clock clk_link] count insertion skew missing
+puts [format "INFO  clk_link insertion delay %.3f ns, skew %.3f ns, %d sinks, port net drives %d pins" \
+  $insertion $skew $count [root_loads clk_link]]
+
+if {[info exists ::env(CLOCK_DEBUG)]} { source $::env(CLOCK_DEBUG) }
+if {$failures} {
+  puts "check_clock_tree: FAIL $failures checks"
+  exit 1
+}
+puts "check_clock_tree: PASS"
