@@ -45,9 +45,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode pins
 # ============================================================================
 
+# The shift mode leaves scan_en free, so that it times scan capture
+# (scan_en 0) as well as shift. Capture is the only mode in which the link
+# domain's registers and the core's are timed against one clock, for hold
+# as for setup.
 switch $mode {
   func  { set mode_pins {test_mode 0 scan_en 0 bist_mode 0} }
-  shift { set mode_pins {test_mode 1 scan_en 1 bist_mode 0} }
+  shift { set mode_pins {test_mode 1 bist_mode 0} }
   bist  { set mode_pins {test_mode 0 scan_en 0 bist_mode 1} }
 }
 foreach {pin value} $mode_pins {

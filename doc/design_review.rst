@@ -60,7 +60,7 @@ The cases of the second reading are listed below.
 ===  ==================================================================  ========  ===============================================================  ==========================================
 No.  Failing case                                                        Severity  Fix                                                              Covered by
 ===  ==================================================================  ========  ===============================================================  ==========================================
-13   After a core reset on a live line, old or zero taps in levels 2     High      Events and decisions are suppressed for 8 (2^LEVELS - 1) + 4    ``settle_bist`` run: reset on a live line
+13   After a core reset on a live line, old or zero taps in levels 2     High      Events and decisions are suppressed for 8 (2^LEVELS - 1) + 4     ``settle_bist`` run: reset on a live line
      to 6 act as steps and give false forward decisions for up to 504               frames after a core reset and after each applied commit          with junk in the memories
      frames                                                                         (spec 3.4)
 14   Fills use slots that a full-rate stream also needs, so after a      High      Lateness is counted, and whole frames are discarded at one word  ``reset_core`` run with a 32-word front-end
@@ -69,8 +69,8 @@ No.  Failing case                                                        Severit
      sets to one frame                                                              that sample switches each later level (spec 3.4)                 between levels
 16   A lost channel 15 made the next frame's channels 0 to 14 count      Medium    Every mismatch is a skip ahead modulo 16 except a repeat of the  ``channel`` run with a lost channel 15
      as going backwards, losing 15 samples                                          last channel, which is dropped (spec 4)
-17   Scan capture between the core and link domains is timed in no       Medium    Open. A capture timing mode is to be added to the constraints    Not yet covered
-     mode, so a hold failure there passes sign-off
+17   Scan capture between the core and link domains is timed in no       Medium    The shift mode leaves ``scan_en`` free, so it times capture      Sign-off slack in the shift mode at the
+     mode, so a hold failure there passes sign-off                                  with both domains on ``clk_core`` at 20 ns, hold included        slow and fast corners
 18   A disturbance without a trip froze the look-back, so a later trip   Medium    The buffer re-arms when no trip has risen within LB_REARM        ``lookback`` run: a disturbance without a
      read out the wrong wave                                                        frames of the trigger (spec 5.6)                                 trip, then a real fault
 ===  ==================================================================  ========  ===============================================================  ==========================================
