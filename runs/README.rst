@@ -1,0 +1,18 @@
+Foredeck-TWFD runs
+==================
+
+1. Run table
+------------
+
+Every layout run that decided something is listed below, failed ones too.
+Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainty, and hold at the fast corner. Area is the
+standard-cell area without macros. A record of each run follows in its own
+file.
+
+======  ==========  ===========  ===========  =========  ===========  ========  =====  ==============  =================================
+Run     Commit      Stage        WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC    Area (mm2)      Record
+======  ==========  ===========  ===========  =========  ===========  ========  =====  ==============  =================================
+r01     3df910d     synthesis    --           --         --           --        --     2.093           ``r01_first_synthesis.rst``
+r02     3df910d     placement    +0.266       0.000      -0.719       --        --     2.561           ``r02_first_placement.rst``
+======  ==========  ===========  ===========  =========  ===========  ========  =====  ==============  =================================
