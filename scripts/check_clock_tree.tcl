@@ -20,7 +20,7 @@ proc judge {ok message} {
   }
 }
 
-foreach name {CLOCK_DEF FLOW_HOME} {
+foreach name {CLOCK_DEF FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "FAIL  check_clock_tree: $name is not set or missing"
     exit 1
@@ -32,12 +32,13 @@ foreach name {CLOCK_DEF FLOW_HOME} {
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  read_lef $platform/lef/$master.lef
-  read_liberty $platform/lib/${master}_slow_1p08V_125C.lib
+  read_lef $sram_kit/lef/$master.lef
+  read_liberty $sram_kit/lib/${master}_slow_1p08V_125C.lib
 }
 read_def $::env(CLOCK_DEF)
 if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
@@ -71,16 +72,30 @@ puts "check_clock_tree: $::env(CLOCK_DEF), slow corner, $parasitics"
 # Arrivals per clock
 # ============================================================================
 
+# Register and macro clock pins reached by the clock alone. A pin that
+# sees another clock too is listed apart, since its arrival may be the other
+# clock's.
 proc clock_sinks {clock} {
-  set sinks [all_registers -clock $clock -clock_pins]
+  global mixed
+  set candidates [all_registers -clock $clock -clock_pins]
   foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] {
     foreach pin [get_pins -of_objects $macro] {
-      if {[get_property $pin lib_pin_name] eq "A_CLK" && $clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
-        lappend sinks $pin
+      if {[get_property $pin lib_pin_name] eq "A_CLK"} {
+        lappend candidates $pin
       }
     }
   }
-  return [lsort -unique $sinks]
+  set sinks {}
+  set mixed($clock) {}
+  foreach pin [lsort -unique $candidates] {
+    set clocks [lmap item [get_property $pin clocks] {get_name $item}]
+    if {$clocks eq [list $clock]} {
+      lappend sinks $pin
+    } elseif {$clock in $clocks} {
+      lappend mixed($clock) [get_full_name $pin]
+    }
+  }
+  return $sinks
 }
 
 # Latest and earliest rising clock arrival over every sink
@@ -91,7 +106,9 @@ proc measure {clock} {
   set latest_pin  ""
   set earliest_pin ""
   set missing {}
+  set names {}
   foreach pin $sinks {
+    lappend names [get_full_name $pin]
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       lappend missing [get_full_name $pin]
@@ -106,12 +123,12 @@ proc measure {clock} {
       set earliest_pin [get_full_name $pin]
     }
   }
-  return [list [llength $sinks] $latest $latest_pin $earliest $earliest_pin $missing]
+  return [list [llength $sinks] $latest $latest_pin $earliest $earliest_pin $missing $names]
 }
 
 proc report_clock {clock} {
-  lassign [measure $clock] count latest latest_pin earliest earliest_pin missing
-  set macros [llength [lsearch -all [lmap pin [clock_sinks $clock] {get_full_name $pin}] */A_CLK]]
+  lassign [measure $clock] count latest latest_pin earliest earliest_pin missing sinks
+  set macros [llength [lsearch -all $sinks */A_CLK]]
   puts [format "%-10s %6d sinks, %d macro clock pins" $clock $count $macros]
   if {$count == 0 || $latest_pin eq ""} {
     return [list $count 0 0 $missing]
@@ -140,6 +157,7 @@ set loads [root_loads clk_core]
 judge [expr {$loads <= $root_fanout}] [format "clk_core tree: port net drives %d pins (no tree above %d)" $loads $root_fanout]
 judge [expr {$count > 0}] "clk_core sinks: $count"
 judge [expr {[llength $missing] == 0}] "clk_core arrivals: [llength $missing] sinks without one [lrange $missing 0 2]"
+judge [expr {[llength $mixed(clk_core)] == 0}] "clk_core alone: [llength $mixed(clk_core)] sinks see another clock too [lrange $mixed(clk_core) 0 2]"
 judge [expr {$insertion <= $insertion_limit}] [format "clk_core insertion delay %.3f ns (limit %.1f)" $insertion $insertion_limit]
 judge [expr {$skew <= $skew_limit}] [format "clk_core skew %.3f ns (limit %.1f)" $skew $skew_limit]
 judge [string match "SPEF *" $parasitics] "parasitics: $parasitics"
@@ -148,7 +166,6 @@ lassign [report_clock clk_link] count insertion skew missing
 puts [format "INFO  clk_link insertion delay %.3f ns, skew %.3f ns, %d sinks, port net drives %d pins" \
   $insertion $skew $count [root_loads clk_link]]
 
-if {[info exists ::env(CLOCK_DEBUG)]} { source $::env(CLOCK_DEBUG) }
 if {$failures} {
   puts "check_clock_tree: FAIL $failures checks"
   exit 1

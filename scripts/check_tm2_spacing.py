@@ -35,8 +35,9 @@ def load(path):
     options = db.LoadLayoutOptions()
     if path.endswith(".def") or path.endswith(".def.gz"):
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
-        lefs = [os.path.join(platform, "lef", name + ".lef")
-                for name in ("sg13g2_tech", "sg13g2_stdcell") + MACROS]
+        sram_kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram")
+        lefs = [os.path.join(platform, "lef", name + ".lef") for name in ("sg13g2_tech", "sg13g2_stdcell")]
+        lefs += [os.path.join(sram_kit, "lef", name + ".lef") for name in MACROS]
         for lef in lefs:
             if not os.path.isfile(lef):
                 fail(f"missing {lef}")

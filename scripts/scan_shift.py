@@ -18,7 +18,9 @@ PASS_THROUGH = {
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]']+)\s*;", re.M)
-BENCH = "tests/scan/twfd_scan_shift_tb.sv"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BENCH = os.path.join(ROOT, "tests/scan/twfd_scan_shift_tb.sv")
+SIM = os.path.join(ROOT, "tools/sim.sh")
 WINDOW = 256
 
 
@@ -137,11 +139,11 @@ def main():
     chained = set()
     for chain in range(options.chains):
         members, parity, problem = trace(chain, instances, loads, aliases)
+        chained.update(members or [])
         if problem:
             failures.append(f"chain {chain} {problem}")
             continue
         lengths[chain] = (len(members), parity)
-        chained.update(members)
         print(f"scan_shift: chain {chain} traced {len(members)} flops"
               + (", inverting" if parity else ""))
     unchained = len(flops) - len(chained)
@@ -160,11 +162,11 @@ def main():
         file_list = os.path.join(options.out_dir, "scan_shift.f")
         log = os.path.join(options.out_dir, "scan_shift.log")
         with open(file_list, "w") as handle:
-            handle.write(f"{options.netlist}\n{BENCH}\n")
+            handle.write(f"{os.path.abspath(options.netlist)}\n{BENCH}\n")
         longest = max([length for length, _ in lengths.values()] + [len(flops) // options.chains]) + 64
         cycles = longest + WINDOW
         result = subprocess.run(
-            ["tools/sim.sh", "twfd_scan_shift_tb", file_list, log,
+            [SIM, "twfd_scan_shift_tb", file_list, log,
              f"+cycles={cycles}", f"+longest={longest}"],
             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         measured = {}

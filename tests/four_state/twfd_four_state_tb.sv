@@ -47,13 +47,10 @@ module twfd_four_state_tb;
   // ==========================================================================
 
   int unsigned cycles = 4000;
-  int unsigned seed   = 1;
   int unsigned link_reset_at;
 
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
     link_reset_at = cycles / 2;
   end
 

@@ -1,0 +1,136 @@
+Foredeck-TWFD own checks
+========================
+
+1. Scope
+--------
+
+The block ``twfd`` is signed off by the sign-off command, which does not
+measure every target of the specification. The checks below cover the rest.
+Each prints its figures, exits 0 only when its limit is met and exits 1 when
+it cannot run, so a missing tool, file, report section or result line, a
+crash or a time-out fails it. Each has a failing case under ``tests/cases/``
+that its make target runs after the real input, expecting the failure.
+
+2. Checks
+---------
+
+The checks, their limits and their sources in the specification are listed
+below.
+
+=====================  ====================================  ===================  ===============
+Check                  Measures                              Limit                Specification
+=====================  ====================================  ===================  ===============
+Four-state outputs     Unknown control outputs after reset   none, RTL and        2.3
+                       with random inputs                    netlist
+Scan shift             Flush of each chain on the stitched   8 chains, all flops  7
+                       netlist, against its traced length    chained, lengths
+                                                             within 1
+TopMetal2 spacing      Lines over 5 um wide running side by  5 um (TM2.bR)        10
+                       side for over 50 um
+Clock tree             Skew and insertion delay of           0.6 ns, 3.0 ns       9
+                       ``clk_core`` at the slow corner
+Utilization            Cells, taps and macros over the core  61 to 63%            8.1
+                       at the first placement
+Power ratio            Virus against sustained workload      at least 1.4         10
+                       cell power
+=====================  ====================================  ===================  ===============
+
+3. Commands
+-----------
+
+The scripts and their inputs are given below. Paths are relative to the
+repository root, and the layout scripts run in OpenROAD or the layout tool.
+
+=====================  =====================================================================
+Check                  Command
+=====================  =====================================================================
+Four-state outputs     ``tools/sim.sh twfd_four_state_tb LIST LOG``, with LIST holding the
+                       design files and ``tests/four_state/twfd_four_state_tb.sv``
+Scan shift             ``scripts/scan_shift.py NETLIST OUT_DIR``, on a netlist written by
+                       ``scripts/write_netlist.tcl`` (``NETLIST_DEF``, ``NETLIST_OUT``)
+TopMetal2 spacing      ``$PYTHON_EXE scripts/check_tm2_spacing.py LAYOUT.gds|LAYOUT.def``
+Clock tree             ``openroad -exit scripts/check_clock_tree.tcl`` with ``CLOCK_DEF``
+                       and ``CLOCK_SPEF``
+Utilization            ``openroad -exit scripts/check_utilization.tcl`` with ``UTIL_DEF``
+Power ratio            ``scripts/power_ratio.py VIRUS_REPORT SUSTAINED_REPORT``
+=====================  =====================================================================
+
+4. Method
+---------
+
+4.1 Four-state outputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench holds both resets for 200 ns, releases them and drives every
+functional input with random words, with ``test_mode``, ``scan_en`` and
+``bist_mode`` low. A 100 ns link reset falls halfway through. From the second
+core cycle on, ``s_in_ready``, ``lnk_rx_ready``, ``lnk_tx_valid``,
+``evt_valid``, ``trip`` and ``bist_done`` and ``bist_fail`` are sampled on every
+falling core edge, and any unknown bit fails the run. The simulator runs in
+four states with zero delay and the kit's cell and memory models, so the
+netlist starts from unknown in every register.
+
+4.2 Scan shift
+~~~~~~~~~~~~~~
+
+The chains are first traced in the netlist from ``scan_in[i]`` through the
+``SCD`` pin of each scan flop (``sg13g2_sdfrbp*``) and any buffer or inverter
+to ``scan_out[i]``. Every scan flop must lie on a chain, and the longest and
+shortest chains differ by one flop at most. The bench then holds
+``test_mode`` and ``scan_en`` high, shifts a pseudo-random sequence into
+every chain at 20 ns, and finds for each chain the delay at which the
+sequence emerges. That delay must equal the traced length exactly. A chain
+whose output never matches is reported as broken.
+
+4.3 TopMetal2 spacing
+~~~~~~~~~~~~~~~~~~~~~
+
+TopMetal2 (134/0) is merged and opened by 2.5 um, which leaves the parts
+wider than 5 um. Wide parts are checked against each other and against the
+narrow rest for a spacing under 5 um with a projected run over 50 um. Power
+rings and straps are included. The closest such pair within 50 um is printed
+as the margin.
+
+4.4 Clock tree
+~~~~~~~~~~~~~~
+
+The sinks of a clock are the clock pins of every register and the ``A_CLK``
+pin of every memory macro that the clock reaches alone in func mode. Skew is
+the latest minus the earliest rising arrival from the ``clk_core`` port, and
+the insertion delay is the latest arrival. The OCV derate is set to 1.0,
+because it belongs to the path timing and not to the tree. The check fails
+when no SPEF is given, and when the ``clk_core`` port net still drives more
+than 32 pins, which means the tree is missing. ``clk_link`` is reported but
+not judged.
+
+4.5 Power ratio
+~~~~~~~~~~~~~~~
+
+Each report is either the table of ``report_power`` or a saved
+``report.json`` of a sign-off power run. The cell power is the Total row of
+the table, or ``power_mw`` less pad power. Both reports must come from the
+final netlist with extracted parasitics at the same corner.
+
+5. Failing cases
+----------------
+
+The failing cases are listed below, each with the failure that it must give.
+
+===================================  ========================================================
+Case                                 Expected failure
+===================================  ========================================================
+``four_state_no_reset.patch``        ``bist_done`` unknown after reset (its reset removed)
+``scan_broken_chain.tcl``            Chain 5 broken in the trace and in simulation
+``tm2_close_lines.gds``              Two TM2.bR violations: 10 um lines 4 um apart over
+                                     200 um, and a 3 um line 4 um from a 10 um line over
+                                     100 um
+``clock_tree_slow_leaf.tcl``         One memory clock behind four delay cells, over the
+                                     skew limit
+``utilization_spares.tcl``           Spare buffers worth 3% of the core, 65% at floorplan
+``power_low_virus.rpt``,             Virus power 1.2 times the sustained power
+``power_sustained.rpt``
+===================================  ========================================================
+
+The TopMetal2 case is written by ``check_tm2_spacing.py --make-test`` and
+holds three legal pairs beside the two faults: 10 um lines exactly 5 um
+apart, a 40 um run at 4 um, and 4 um lines 3 um apart.
