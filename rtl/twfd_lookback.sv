@@ -152,111 +152,146 @@ module twfd_lookback
   // Read-out engine
   // ---------------------------------------------------------------------------
 
-  logic [3:0]  read_channel;
-  logic [6:0]  read_index;
-  logic        fetch_done;
-  logic [1:0]  gathered;
-  logic [15:0] first_detail;
-  logic [15:0] second_detail;
-  logic [6:0]  first_index;
-  logic [63:0] cache_data;
-  logic [4:0]  cache_tag;
-  logic        cache_valid;
-  logic        read_busy;
-  logic [4:0]  read_tag;
-  logic        read_macro;
-  logic [3:0]  read_stage;
-  logic        issue_read;
+  // The lines (macro words of four details) of each channel are read in order
+  // into a four-line queue, one read per slot, and a word of three details is
+  // built from the two lines at its head in one cycle.
+  localparam int QUEUE = 4;
 
-  logic [6:0]  position;
-  logic        hit;
-  logic [15:0] detail;
-  logic        fetch;
   logic [63:0] macro_data [2];
 
-  // Channels already written in the stopped frame start one slot later
-  assign position = frame_slot + 7'(read_channel < written) + read_index;
-  assign hit      = cache_valid && (cache_tag == position[6:2]);
-  assign detail   = cache_data[16*position[1:0] +: 16];
-  assign fetch    = readout_active && !fetch_done && !word_valid;
+  // Line reads
+  logic [3:0]  issue_channel;
+  logic [5:0]  issue_count;
+  logic        issue_done;
+  logic [6:0]  issue_start;
+  logic [5:0]  issue_lines;
+  logic [4:0]  issue_line;
+  logic [2:0]  lines_held;
+  logic        issue_read;
+  logic [3:0]  read_stage;
+  logic [3:0]  read_macro;
 
-  assign issue_read   = fetch && !hit && !read_busy && slot_phase;
+  // Channels already written in the stopped frame start one slot later
+  assign issue_start = frame_slot + 7'(issue_channel < written);
+  assign issue_lines = (issue_start[1:0] == 2'd0) ? 6'd32 : 6'd33;
+  assign issue_line  = issue_start[6:2] + issue_count[4:0];
+  assign issue_read  = readout_active && !issue_done && slot_phase && (lines_held < 3'(QUEUE));
+
+  // Word build
+  logic [3:0]             read_channel;
+  logic [6:0]             read_index;
+  logic                   fetch_done;
+  logic [1:0]             lane_base;
+  logic [1:0]             lane;
+  logic                   last_word;
+  logic                   need_two;
+  logic                   produce;
+  logic [1:0]             pop_count;
+  logic [QUEUE-1:0][63:0] queue;
+  logic [1:0]             queue_write;
+  logic [1:0]             queue_read;
+  logic [2:0]             queue_count;
+  logic [7:0][15:0]       window;
+  logic [15:0]            detail_first;
+  logic [15:0]            detail_second;
+  logic [15:0]            detail_third;
+
+  assign lane_base  = frame_slot[1:0] + 2'(read_channel < written);
+  assign lane       = lane_base + read_index[1:0];
+  assign last_word  = (read_index == 7'd126);
+  assign need_two   = last_word ? (lane == 2'd3) : (lane >= 2'd2);
+  assign produce    = readout_active && !fetch_done
+                   && (queue_count >= (need_two ? 3'd2 : 3'd1))
+                   && (!word_valid || word_taken);
+  assign pop_count  = last_word ? ((lane == 2'd3) ? 2'd2 : 2'd1) : ((lane != 2'd0) ? 2'd1 : 2'd0);
+
+  assign window        = {queue[queue_read + 2'd1], queue[queue_read]};
+  assign detail_first  = window[3'(lane)];
+  assign detail_second = window[3'(lane) + 3'd1];
+  assign detail_third  = last_word ? 16'd0 : window[3'(lane) + 3'd2];
+
   assign readout_done = readout_active && fetch_done && !word_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_channel <= '0;
-      read_index   <= '0;
-      fetch_done   <= 1'b0;
-      gathered     <= '0;
-      cache_valid  <= 1'b0;
-      read_busy    <= 1'b0;
-      read_stage   <= '0;
-      word_valid   <= 1'b0;
+      issue_channel <= '0;
+      issue_count   <= '0;
+      issue_done    <= 1'b0;
+      lines_held    <= '0;
+      read_stage    <= '0;
+      read_channel  <= '0;
+      read_index    <= '0;
+      fetch_done    <= 1'b0;
+      queue_write   <= '0;
+      queue_read    <= '0;
+      queue_count   <= '0;
+      word_valid    <= 1'b0;
     end else begin
       read_stage <= {read_stage[2:0], issue_read};
 
+      // Issue counters
+      if (start_readout) begin
+        issue_channel <= '0;
+        issue_count   <= '0;
+        issue_done    <= 1'b0;
+      end else if (issue_read) begin
+        if (issue_count == issue_lines - 6'd1) begin
+          issue_count   <= '0;
+          issue_channel <= issue_channel + 4'd1;
+          if (issue_channel == 4'd15) begin
+            issue_done <= 1'b1;
+          end
+        end else begin
+          issue_count <= issue_count + 6'd1;
+        end
+      end
+
+      // Queue occupancy
+      lines_held  <= lines_held + 3'(issue_read) - (produce ? 3'(pop_count) : 3'd0);
+      queue_count <= queue_count + 3'(read_stage[3]) - (produce ? 3'(pop_count) : 3'd0);
+      if (read_stage[3]) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (produce) begin
+        queue_read <= queue_read + pop_count;
+      end
+
+      // Word position
       if (word_taken) begin
         word_valid <= 1'b0;
       end
-
       if (start_readout) begin
         read_channel <= '0;
         read_index   <= '0;
         fetch_done   <= 1'b0;
-        gathered     <= '0;
-        cache_valid  <= 1'b0;
-      end else if (fetch && hit) begin
-        read_index <= read_index + 7'd1;
-        if (gathered == 2'd2 || read_index == 7'd127) begin
-          gathered   <= '0;
-          word_valid <= 1'b1;
-        end else begin
-          gathered <= gathered + 2'd1;
-        end
-        if (read_index == 7'd127) begin
+      end else if (produce) begin
+        word_valid <= 1'b1;
+        if (last_word) begin
+          read_index   <= '0;
           read_channel <= read_channel + 4'd1;
-          cache_valid  <= 1'b0;
           if (read_channel == 4'd15) begin
             fetch_done <= 1'b1;
           end
+        end else begin
+          read_index <= read_index + 7'd3;
         end
-      end
-
-      if (issue_read) begin
-        read_busy <= 1'b1;
-      end
-      if (read_stage[3]) begin
-        read_busy   <= 1'b0;
-        cache_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_read) begin
-      read_tag   <= position[6:2];
-      read_macro <= read_channel[3];
-    end
+    read_macro <= {read_macro[2:0], issue_channel[3]};
     if (read_stage[3]) begin
-      cache_tag  <= read_tag;
-      cache_data <= macro_data[read_macro];
+      queue[queue_write] <= macro_data[read_macro[3]];
     end
-    if (fetch && hit) begin
-      if (gathered == 2'd0) begin
-        first_detail <= detail;
-        first_index  <= read_index;
-      end
-      if (gathered == 2'd1) begin
-        second_detail <= detail;
-      end
-      if (gathered == 2'd2) begin
-        word <= {EV_LOOKBACK, read_channel, first_index, 1'b0, first_detail, second_detail, detail};
-      end else if (read_index == 7'd127) begin
-        word <= {EV_LOOKBACK, read_channel, first_index, 1'b0, first_detail, detail, 16'd0};
-      end
+    if (produce) begin
+      word <= {EV_LOOKBACK, read_channel, read_index, 1'b0, detail_first, detail_second, detail_third};
     end
   end
+
+  // Every line read is used before the record ends, so the queue is empty
+  // when the next read-out starts.
+  assert property (@(posedge clk) disable iff (!rst_n) !(start_readout && lines_held != '0));
 
   // ---------------------------------------------------------------------------
   // Memory access registers
@@ -281,7 +316,7 @@ module twfd_lookback
         ram_write[tok_channel[3]] <= 1'b1;
       end
       if (issue_read) begin
-        ram_read[read_channel[3]] <= 1'b1;
+        ram_read[issue_channel[3]] <= 1'b1;
       end
     end
   end
@@ -292,7 +327,7 @@ module twfd_lookback
       ram_wdata <= {4{tok_value}};
       ram_wmask <= 64'hFFFF << (16 * frame_slot[1:0]);
     end else if (issue_read) begin
-      ram_addr <= {read_channel[2:0], position[6:2]};
+      ram_addr <= {issue_channel[2:0], issue_line};
     end
   end
 

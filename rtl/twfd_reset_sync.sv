@@ -9,20 +9,24 @@ module twfd_reset_sync (
   output logic rst_out_n
 );
 
+  // Release chain, holding ones while in reset
   logic [1:0] stage;
 
-  // Release chain
+  // The chain shifts a one out rather than a zero in, so the output starts
+  // high and the first assertion of the pin is a falling edge. With a chain
+  // that powers up at zero in simulation, the output would sit low from time
+  // zero and registers on gated clocks would never see their reset value.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      stage <= 2'b00;
+      stage <= 2'b11;
     end else begin
-      stage <= {stage[0], 1'b1};
+      stage <= {stage[0], 1'b0};
     end
   end
 
   // In test mode the pin drives the reset tree directly, so scan controls it.
   // An AND-OR rather than a mux keeps the output free of pulses on the
   // functional path when the pin changes.
-  assign rst_out_n = rst_in_n && (stage[1] || test_mode);
+  assign rst_out_n = rst_in_n && (!stage[1] || test_mode);
 
 endmodule
