@@ -186,6 +186,10 @@ package twfd_model;
     int         lb_stop_frame;
     bit         lb_arm_pending;
     int         lb_result;
+    bit         lb_reading;
+    bit         lb_recording;
+    int         lb_segment_start[$];
+    int         lb_segment_end[$];
 
     function new();
       for (int key = 0; key < 16 * LEVELS; key++)
@@ -260,6 +264,10 @@ package twfd_model;
       lb_state = LB_ARMED;
       lb_arm_pending = 0;
       lb_stop_frame = -1;
+      lb_reading = 0;
+      lb_recording = 0;
+      lb_segment_start.delete();
+      lb_segment_end.delete();
     endfunction
 
     // Words waiting in the link receive FIFO are lost, and voting sees none
@@ -701,6 +709,24 @@ package twfd_model;
     endfunction
 
     function void lb_frame();
+
+      // Frames written to the buffer, as runs of consecutive frames
+      if (lb_state == LB_ARMED || lb_state == LB_POST) begin
+        if (!lb_recording) begin
+          lb_segment_start.push_back(frame);
+          lb_segment_end.push_back(frame);
+          lb_recording = 1;
+          if (lb_segment_start.size() > 4) begin
+            void'(lb_segment_start.pop_front());
+            void'(lb_segment_end.pop_front());
+          end
+        end
+        else
+          lb_segment_end[lb_segment_end.size() - 1] = frame;
+      end
+      else
+        lb_recording = 0;
+
       if (lb_state == LB_POST && frame >= lb_trigger_frame + lb_post) begin
         lb_state = LB_WAIT;
         lb_stop_frame = frame;
@@ -718,6 +744,8 @@ package twfd_model;
         return -2;
       stop = (lb_state == LB_WAIT) ? lb_stop_frame : -1;
       lb_state = LB_STOPPED;
+      lb_recording = 0;
+      lb_reading = 1;
       lb_stop_frame = (stop >= 0) ? stop : frame;
       lb_result = stop;
       return stop;
@@ -728,11 +756,28 @@ package twfd_model;
     endfunction
 
     function void lb_readout_command();
+      if (lb_reading) begin
+        lb_result = -3;
+        return;
+      end
       void'(lb_trip_rise());
     endfunction
 
+    // An arm that meets a read-out takes effect when the read-out ends
     function void lb_arm();
-      lb_state = LB_ARMED;
+      if (lb_reading)
+        lb_arm_pending = 1;
+      else
+        lb_state = LB_ARMED;
+    endfunction
+
+    // Called by the testbench when the last word of a record arrives
+    function void lb_readout_end();
+      lb_reading = 0;
+      if (lb_arm_pending) begin
+        lb_arm_pending = 0;
+        lb_state = LB_ARMED;
+      end
     endfunction
 
   endclass

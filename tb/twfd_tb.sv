@@ -80,6 +80,7 @@ module twfd_tb;
   longint  ts_base = 64'h0000_0123_4560_0000;
   int      errors = 0;
   int      notes = 0;
+  longint  cycle = 0;
 
   twfd_ref model;
 
@@ -269,7 +270,6 @@ module twfd_tb;
   // Checker state
   // ==========================================================================
 
-  longint  cycle = 0;
   longint  link_cycle = 0;
   bit      core_checking = 0;
   bit      link_checking = 0;
@@ -289,6 +289,7 @@ module twfd_tb;
 
   model_decision  stream_decisions[8][$];
   model_decision  link_decisions[8][$];
+  model_decision  decision_log[$];
   int      decisions_total = 0;
   int      decisions_stream = 0;
   int      decisions_link = 0;
@@ -306,7 +307,7 @@ module twfd_tb;
   int      rx_words = 0;
   int      tx_words = 0;
   longint  last_rx_cycle = 0;
-  longint  last_rx_time = 0;
+  real     last_rx_time = 0.0;
   int      rx_recent[$];
 
   // Event header waiting for its stamp
@@ -322,7 +323,11 @@ module twfd_tb;
   int      readouts_checked = 0;
   int      readout_lo[$];
   int      readout_hi[$];
+  int      readout_resume[$];
+  int      readout_prior_end[$];
+  int      readout_prior_start[$];
   int      last_cutoff = -1;
+  int      last_resume = -1;
 
   // Throughput
   int      window_first = -1;
@@ -346,6 +351,7 @@ module twfd_tb;
       decision = model.decisions.pop_front();
       stream_decisions[decision.terminal].push_back(decision);
       link_decisions[decision.terminal].push_back(decision);
+      decision_log.push_back(decision);
       decisions_total++;
     end
   endfunction
@@ -545,6 +551,10 @@ module twfd_tb;
   // ==========================================================================
 
   task automatic expect_readout(int stop, int margin);
+    int segments;
+    int resume;
+    if (stop == -3)
+      return;
     if (readout_active && lenient_readout)
       return;
     if (stop == -2) begin
@@ -556,6 +566,15 @@ module twfd_tb;
       stop = model.frame;
     readout_lo.push_back(stop - margin - 2);
     readout_hi.push_back(stop + margin);
+
+    // Stop and resume of recording inside the record
+    segments = model.lb_segment_start.size();
+    resume = (segments > 0) ? model.lb_segment_start[segments - 1] : -1;
+    if (resume >= 0 && stop - resume > 130)
+      resume = -1;
+    readout_resume.push_back(resume);
+    readout_prior_end.push_back((resume >= 0 && segments > 1) ? model.lb_segment_end[segments - 2] : -1);
+    readout_prior_start.push_back((resume >= 0 && segments > 1) ? model.lb_segment_start[segments - 2] : -1);
   endtask
 
   task automatic lookback_word(logic [63:0] word);
@@ -588,15 +607,30 @@ module twfd_tb;
     if (record_channel == 16) begin
       readout_active = 0;
       readouts++;
+      model.lb_readout_end();
       check_record();
     end
   endtask
 
-  function automatic bit record_fits(int channel, int last);
+  // Frame at record index i, or -1 where the buffer holds older contents
+  function automatic int record_frame(int i, int last, int resume, int prior_end, int prior_start);
+    int back;
+    back = 127 - i;
+    if (resume < 0 || last - back >= resume)
+      return last - back;
+    if (prior_end < 0)
+      return -1;
+    back = back - (last - resume + 1);
+    if (prior_end - back < prior_start)
+      return -1;
+    return prior_end - back;
+  endfunction
+
+  function automatic bit record_fits(int channel, int last, int resume = -1, int prior_end = -1, int prior_start = -1);
     int frame_index;
     int slot;
     for (int i = 0; i < 128; i++) begin
-      frame_index = last - 127 + i;
+      frame_index = record_frame(i, last, resume, prior_end, prior_start);
       if (frame_index < 0)
         continue;
       slot = frame_index % D1_HIST;
@@ -613,30 +647,56 @@ module twfd_tb;
   task automatic check_record();
     int lo;
     int hi;
+    int resume;
+    int prior_end;
+    int prior_start;
     int found[16];
-    int cutoff;
+    int found_resume[16];
     bit ok;
     if (readout_lo.size() == 0) begin
       if (!lenient_readout)
         fail("look-back read-out that nothing requested");
       lo = model.frame - 3000;
       hi = model.frame + 2;
+      resume = -1;
+      prior_end = -1;
+      prior_start = -1;
     end
     else begin
       lo = readout_lo.pop_front();
       hi = readout_hi.pop_front();
+      resume = readout_resume.pop_front();
+      prior_end = readout_prior_end.pop_front();
+      prior_start = readout_prior_start.pop_front();
     end
+
+    // Search the end, and the stop and resume within three frames of the model
     ok = 1;
     for (int c = 0; c < 16; c++) begin
       found[c] = -1;
-      for (int f = hi; f >= lo && found[c] < 0; f--)
-        if (f >= 127 && record_fits(c, f))
+      found_resume[c] = -1;
+      for (int f = hi; f >= lo && found[c] < 0; f--) begin
+        if (f < 127)
+          continue;
+        if (record_fits(c, f)) begin
           found[c] = f;
+          break;
+        end
+        if (resume < 0)
+          continue;
+        for (int r = resume - 3; r <= resume + 3 && found[c] < 0; r++)
+          for (int g = prior_end - 3; g <= prior_end + 3 && found[c] < 0; g++)
+            if (r > f - 127 && r <= f && g < r && record_fits(c, f, r, g, prior_start)) begin
+              found[c] = f;
+              found_resume[c] = r;
+            end
+      end
       if (found[c] < 0)
         ok = 0;
     end
     if (!ok) begin
-      fail($sformatf("look-back record matches no model detail history with its last frame in %0d..%0d", lo, hi));
+      fail($sformatf("look-back record matches no model detail history with its last frame in %0d..%0d (resume %0d after %0d)",
+                     lo, hi, resume, prior_end));
       return;
     end
 
@@ -648,7 +708,8 @@ module twfd_tb;
       fail($sformatf("look-back record channels end at different frames (%0d .. %0d)", found[0], found[15]));
     last_cutoff = found[0];
     readouts_checked++;
-    $display("BENCH INFO look-back record ends at frame %0d (expected %0d..%0d)", found[0], lo, hi);
+    last_resume = found_resume[0];
+    $display("BENCH INFO look-back record ends at frame %0d (expected %0d..%0d), resumed at %0d", found[0], lo, hi, found_resume[0]);
   endtask
 
   // ==========================================================================
@@ -770,7 +831,7 @@ module twfd_tb;
       if (lnk_rx_valid && lnk_rx_ready === 1'b1) begin
         rx_words++;
         last_rx_cycle = cycle;
-        last_rx_time = longint'($time);
+        last_rx_time = $realtime;
         rx_recent.push_back(int'(cycle));
         model.remote_word({lnk_rx_data[63:48], 48'(lnk_rx_data[47:0] - 48'(ts_base))}, cycle + REMOTE_ENTRY);
         void'(remote_q.pop_front());
@@ -786,7 +847,7 @@ module twfd_tb;
     while (rx_recent.size() > 0 && rx_recent[0] < cycle - 16)
       void'(rx_recent.pop_front());
 
-    if (link_saturate && remote_q.size() == 0)
+    if (link_saturate && filler_mask != 0 && remote_q.size() == 0)
       remote_q.push_back(filler_word());
 
     #(link_period / 5.0);
@@ -818,6 +879,9 @@ module twfd_tb;
     end
     readout_lo.delete();
     readout_hi.delete();
+    readout_resume.delete();
+    readout_prior_end.delete();
+    readout_prior_start.delete();
     header_held = 0;
     readout_active = 0;
     foreach (status_seen[i])
@@ -843,7 +907,7 @@ module twfd_tb;
 
   // Power-on: both resets, from whatever state the simulator starts in
   task automatic power_on();
-    #(3.0);
+    #(0.3);
     rst_core_n = 0;
     rst_link_n = 0;
     #(20.0);
@@ -992,7 +1056,7 @@ module twfd_tb;
   bit        bist_checking = 0;
 
   always @(posedge clk_core)
-    if (rst_core_n && hold_trip0 && trip[0] !== 1'b1)
+    if (rst_core_n && hold_trip0 && model.matching(0) && trip[0] !== 1'b1)
       fail("trip[0] fell although its match was still held");
 
   always @(posedge clk_core)
@@ -1020,6 +1084,65 @@ module twfd_tb;
   function automatic longint stamp_of_frame(int frame, int channel);
     return cycle + longint'(frame - gen_frame) * 32 + 2 * channel + 40;
   endfunction
+
+  // A front split near 0, 50 or 100 percent gives two level-1 lobes of equal
+  // size, and noise then picks the polarity, so phases stay clear of those.
+  function automatic int front_phase();
+    return ($urandom_range(0, 1) == 1) ? $urandom_range(15, 38) : $urandom_range(62, 85);
+  endfunction
+
+  // Model decision of a terminal whose window opened in a frame range
+  function automatic model_decision predicted(int terminal, int first_frame, int last_frame);
+    foreach (decision_log[i])
+      if (decision_log[i].terminal == terminal && decision_log[i].opener.frame >= first_frame &&
+          decision_log[i].opener.frame <= last_frame)
+        return decision_log[i];
+    return null;
+  endfunction
+
+  function automatic longint decision_stamp(model_decision decision);
+    return decision.opener.stamp_known ? decision.opener.stamp : decision.opener.cycle + 2;
+  endfunction
+
+  // Stimulus checks fail the run when the model shows the case was not reached
+  task automatic require_decision(int terminal, bit forward, int first_frame, int last_frame);
+    model_decision decision;
+    decision = predicted(terminal, first_frame, last_frame);
+    if (decision == null)
+      fail($sformatf("stimulus: model makes no decision for terminal %0d opened in frames %0d..%0d",
+                     terminal, first_frame, last_frame));
+    else if (decision.forward != forward)
+      fail($sformatf("stimulus: model decides %s for terminal %0d at frame %0d",
+                     decision.forward ? "forward" : "reverse", terminal, decision.opener.frame));
+  endtask
+
+  task automatic check_trip(int terminal, bit value, string what);
+    if (model.trip[terminal] != value)
+      fail($sformatf("stimulus: model trip[%0d] is %0b %s", terminal, model.trip[terminal], what));
+    else if (trip[terminal] !== value)
+      fail($sformatf("trip[%0d] is %b %s", terminal, trip[terminal], what));
+  endtask
+
+  task automatic wait_decision(int terminal, int first_frame, int last_frame);
+    int waited;
+    wait_frame(last_frame + 20);
+    waited = 0;
+    while (predicted(terminal, first_frame, last_frame) == null && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_readouts(int count, string what);
+    int waited;
+    waited = 0;
+    while (readouts < count && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (readouts_checked < count)
+      fail($sformatf("look-back %s missing or wrong (%0d of %0d checked)", what, readouts_checked, count));
+  endtask
 
   task automatic bring_up(int threshold);
     power_on();
@@ -1120,6 +1243,7 @@ module twfd_tb;
   task automatic run_config();
     int other_h[5] = '{8192, 4096, 0, 0, 0};
     int other_g[5] = '{8192, -4096, 0, 0, 0};
+    model_decision decision;
     power_on();
     while (s_in_ready !== 1'b1)
       @(posedge clk_core);
@@ -1142,16 +1266,20 @@ module twfd_tb;
 
     // Local forward and a remote match on terminal 0, then a clear
     step_mask = 8'h01;
-    add_step(530, 0, -2000, 600, 30);
+    add_step(530, 0, -2000, 1500, 30);
     step_mask = 8'hfe;
     steps_on(535, 620, 200, 4, 2000, 600);
-    wait_frame(562);
-    remote_q.push_back(decision_word(0, 1, stamp_of_frame(530, 0)));
+    wait_decision(0, 530, 540);
+    require_decision(0, 1, 530, 540);
+    decision = predicted(0, 530, 540);
+    if (decision != null)
+      remote_q.push_back(decision_word(0, 1, decision_stamp(decision)));
     wait_frame(640);
-    if (trip[0] !== 1'b1)
-      fail("trip[0] did not rise on a local and remote forward pair");
+    check_trip(0, 1, "on a local and remote forward pair");
     send_config(command_word(1, 8'h01));
     send_config(command_word(2));
+    wait_frame(650);
+    check_trip(0, 0, "after clear trips");
 
     // New set lands while frame 701 is between levels, another 5 frames later
     inserts[701 * 16 + 3] = '{command_word(0)};
@@ -1160,9 +1288,7 @@ module twfd_tb;
     send_config(command_word(0));
     wait_frame(800);
     send_config(command_word(3));
-    wait_frame(812);
-    if (readouts_checked < 2)
-      fail("look-back read-out around the commits missing");
+    wait_readouts(2, "read-out around the commits");
     report_and_drain();
     final_checks();
   endtask
@@ -1286,17 +1412,20 @@ module twfd_tb;
     allow_drops = 1;
     lenient_readout = 1;
     tx_slack = 0;
+
+    // Filler words go only to terminals that have tripped, so that every
+    // other terminal keeps its one remote decision held under saturation.
     filler_mask = 8'h00;
     link_saturate = 1;
     wait_frame(500);
     for (int t = 0; t < 8; t++)
       remote_q.push_back(decision_word(t, 1, stamp_of_frame(530 + 30 * t, 2 * t)));
     for (int t = 0; t < 8; t++)
-      add_step(530 + 30 * t, t, -2000, 700, $urandom_range(0, 99));
+      add_step(530 + 30 * t, t, -2000, 1500, front_phase());
     for (int t = 0; t < 8; t++) begin
       wait_frame(530 + 30 * t + 40);
-      if (trip[t] !== 1'b1)
-        fail($sformatf("trip[%0d] missing with a saturated link", t));
+      require_decision(t, 1, 530 + 30 * t, 540 + 30 * t);
+      check_trip(t, 1, "with a saturated link");
       filler_mask[t] = 1;
     end
     wait_frame(800);
@@ -1309,74 +1438,96 @@ module twfd_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_voting();
-    longint  stamp_first;
-    longint  stamp_third;
+    model_decision decision;
+    real     rx_time;
     real     latency;
-    int      seen;
+    int      rx_before;
+    int      waited;
     bring_up(250);
     send_config(write_word('h202, 32));
     send_config(write_word('h204, 8000));
     step_mask = 8'h00;
     lenient_readout = 1;
 
+    // Forward on 0, forward then reverse on 1, three forwards on 2, forward on 3
+    add_step(530, 0, -2000, 1500, 20);
+    add_step(540, 1, -2000, 1500, 20);
+    add_step(600, 1, 2000, 1500, 20);
+    add_step(550, 2, -2000, 1500, 75);
+    add_step(630, 2, 2000, -1500, 75);
+    add_step(710, 2, -2000, 1500, 75);
+    add_step(560, 3, 2000, -1500, 25);
+
     // Trip latency from the remote word
-    add_step(530, 0, -2000, 600, 50);
-    add_step(540, 1, -2000, 600, 20);
-    add_step(600, 1, 2000, 600, 20);
-    add_step(550, 2, -2000, 600, 60);
-    add_step(630, 2, 2000, -600, 60);
-    add_step(710, 2, -2000, 600, 60);
-    add_step(560, 3, 2000, -600, 10);
-    wait_frame(530);
-    stamp_first = stamp_of_frame(530, 0);
-    seen = decisions_link;
-    while (decisions_link == seen)
+    wait_decision(0, 530, 540);
+    require_decision(0, 1, 530, 540);
+    wait_cycles(100);
+    decision = predicted(0, 530, 540);
+    rx_before = rx_words;
+    remote_q.push_back(decision_word(0, 1, (decision != null) ? decision_stamp(decision) + 100 : stamp_of_frame(530, 0)));
+    waited = 0;
+    while (rx_words == rx_before && waited < 1000) begin
       @(posedge clk_core);
-    wait_cycles(50);
-    remote_q.push_back(decision_word(0, 1, stamp_first + 100));
-    while (trip[0] !== 1'b1 && cycle < last_rx_cycle + 1000)
+      waited++;
+    end
+    rx_time = last_rx_time;
+    waited = 0;
+    while (trip[0] !== 1'b1 && waited < 200) begin
       @(posedge clk_core);
-    latency = real'($time) - real'(last_rx_time);
+      waited++;
+    end
+    latency = $realtime - rx_time;
     $display("BENCH INFO trip latency from lnk_rx transfer %0.2f ns", latency);
+    check_trip(0, 1, "after the remote match");
     if (latency > 2.0 * link_period + 8.0 * core_period)
       fail($sformatf("trip %0.2f ns after the remote word, allowed %0.2f", latency, 2.0 * link_period + 8.0 * core_period));
 
     // Clear with the match still held
     wait_frame(600);
+    if (!model.matching(0))
+      fail("stimulus: model holds no match on terminal 0 at the clear");
     hold_trip0 = 1;
     send_config(command_word(1, 8'h01));
     wait_frame(620);
     hold_trip0 = 0;
+    check_trip(0, 1, "after a clear with the match held");
 
     // Forward, reverse, late remote forward on terminal 1
-    stamp_first = stamp_of_frame(540, 2);
     wait_frame(760);
-    remote_q.push_back(decision_word(1, 1, stamp_first + 300));
+    require_decision(1, 1, 540, 550);
+    require_decision(1, 0, 600, 610);
+    decision = predicted(1, 540, 550);
+    if (decision != null)
+      remote_q.push_back(decision_word(1, 1, decision_stamp(decision) + 300));
 
-    // Replacement on terminal 2
-    stamp_first = stamp_of_frame(550, 4);
-    remote_q.push_back(decision_word(2, 1, stamp_first - 300));
-    stamp_third = stamp_of_frame(710, 4);
+    // Replacement on terminal 2: the first decision is gone when its match arrives
+    require_decision(2, 1, 550, 560);
+    require_decision(2, 1, 630, 640);
+    require_decision(2, 1, 710, 720);
+    decision = predicted(2, 550, 560);
+    if (decision != null)
+      remote_q.push_back(decision_word(2, 1, decision_stamp(decision) - 300));
     wait_frame(790);
-    if (trip[2] !== 1'b0)
-      fail("trip[2] rose on a replaced local decision");
-    remote_q.push_back(decision_word(2, 1, stamp_third + 300));
+    check_trip(2, 0, "on a replaced local decision");
+    decision = predicted(2, 710, 720);
+    if (decision != null)
+      remote_q.push_back(decision_word(2, 1, decision_stamp(decision) + 300));
 
     // Expiry on terminal 3
-    stamp_first = stamp_of_frame(560, 6);
+    require_decision(3, 1, 560, 570);
+    decision = predicted(3, 560, 570);
     wait_frame(560 + 360);
-    remote_q.push_back(decision_word(3, 1, stamp_first + 200));
+    if (decision != null)
+      remote_q.push_back(decision_word(3, 1, decision_stamp(decision) + 200));
     wait_frame(940);
-    if (trip[3] !== 1'b0)
-      fail("trip[3] rose on an expired decision");
-    if (trip[1] !== 1'b1 || trip[2] !== 1'b1)
-      fail($sformatf("trips %b, terminals 1 and 2 expected set", trip));
+    check_trip(3, 0, "on an expired decision");
+    check_trip(1, 1, "on a late remote forward after a reverse");
+    check_trip(2, 1, "on the match of the newer decision");
 
     // Clear after expiry
     send_config(command_word(1, 8'h02));
     wait_frame(946);
-    if (trip[1] !== 1'b0)
-      fail("trip[1] still set after clear trips");
+    check_trip(1, 0, "after clear trips");
     report_and_drain();
     final_checks();
   endtask
@@ -1417,26 +1568,44 @@ module twfd_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_lookback();
+    model_decision decision;
     bring_up(250);
     send_config(write_word('h206, 150));
     send_config(write_word('h204, 8000));
     step_mask = 8'h00;
-    add_step(530, 2, 2000, 600, 30);
-    add_step(820, 5, -2000, 600, 70);
-    wait_frame(990);
-    remote_q.push_back(decision_word(5, 1, stamp_of_frame(820, 10)));
-    wait_frame(1000);
-    if (readouts_checked < 1)
-      fail("no read-out after the trip");
-    else if (last_cutoff < 820 || last_cutoff - 127 > 820)
-      fail($sformatf("record ending at frame %0d does not hold the wave front of frame 820", last_cutoff));
-    send_config(command_word(2));
-    wait_frame(1135);
+
+    // Disturbance without a trip, then the real fault
+    add_step(530, 2, 2000, -1500, 20);
+    add_step(820, 5, -2000, 1500, 70);
+
+    // Read-out across the post-trigger stop and the re-arm
+    wait_frame(700);
     send_config(command_word(3));
-    wait_frame(1140);
+    wait_readouts(1, "read-out after the re-arm");
+    if (last_resume < 0)
+      fail("look-back record of frame 700 shows no stop and re-arm");
+    send_config(command_word(2));
+
+    // Trip after the post-trigger stop and before the re-arm
+    wait_frame(940);
+    require_decision(5, 1, 820, 830);
+    decision = predicted(5, 820, 830);
+    if (decision != null)
+      remote_q.push_back(decision_word(5, 1, decision_stamp(decision)));
+    wait_frame(950);
+    check_trip(5, 1, "on the match of the fault");
+
+    // Arm during the read-out, applied when it ends
+    send_config(command_word(2));
+    wait_readouts(2, "read-out after the trip");
+    if (last_cutoff < 820 || last_cutoff - 127 > 820)
+      fail($sformatf("record ending at frame %0d does not hold the wave front of frame 820", last_cutoff));
+    wait_frame(1040);
+    send_config(command_word(3));
+    wait_readouts(3, "read-out after the deferred arm");
+    if (last_resume < 0)
+      fail("look-back record of frame 1040 shows no resume after the deferred arm");
     report_and_drain();
-    if (readouts_checked < 2)
-      fail("no read-out after the read-out command");
     final_checks();
   endtask
 
@@ -1445,6 +1614,7 @@ module twfd_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_channel();
+    int fills_before;
     bring_up(250);
     stamp_slack = 80;
     steps_on(525, 700, 60, 5, 2000, 600);
@@ -1457,7 +1627,12 @@ module twfd_tb;
       anomaly[f * 16 + 15] = 1;
     wait_frame(562);
     pause_left = 12;
-    wait_frame(572);
+    fills_before = model.counter[0];
+    wait_frame(574);
+    if (model.counter[0] - fills_before != 1)
+      fail($sformatf("stimulus: model counts %0d fills for the lost channel 15", model.counter[0] - fills_before));
+    if (status_value[0] != model.counter[0])
+      fail($sformatf("counter 0 is %0d after a lost channel 15, model %0d", status_value[0], model.counter[0]));
     pause_left = 12;
     wait_frame(582);
     pause_left = 12;
@@ -1503,6 +1678,7 @@ module twfd_tb;
     int h[5] = '{23130, -21846, 21845, -13108, 13107};
     int g[5] = '{-27307, 21845, -10923, 9362, -4681};
     int waited;
+    int frame_offset;
     power_on();
     while (s_in_ready !== 1'b1)
       @(posedge clk_core);
@@ -1528,9 +1704,13 @@ module twfd_tb;
     configure_default(200);
     wait_cycles(200);
     commit_frame = gen_frame;
+    frame_offset = gen_frame - model.frame;
     step_mask = 8'h00;
-    add_step(commit_frame + 530, 4, -2000, 600, 40);
+    add_step(commit_frame + 530, 4, -2000, 1500, 20);
     wait_frame(commit_frame + 570);
+
+    // Frames lost in the reset put the model's frame count behind the source's
+    require_decision(4, 1, commit_frame + 526 - frame_offset, commit_frame + 544 - frame_offset);
     report_and_drain();
     final_checks();
     if (events_received[0] == 0)
