@@ -172,12 +172,16 @@ and counted. With samples flowing, a commit is applied at the last level
 within 32 + 8 LEVELS cycles, so commits 128 cycles apart are never refused.
 A commit waits as long as no sample arrives.
 
-After a core reset, and again when level 1 applies a commit, the detectors
-emit no events and the directional unit and the look-back trigger see none
-until 8 (2^LEVELS - 1) + 4 frames (508 for six levels) have entered level 1.
-That is the time for new data to fill every tap of the last level, plus the
-detector's two samples and the pipeline. The memories are not cleared, and
-their old contents are never seen.
+After a core reset, and again when level 1 applies a commit, the next
+8 (2^LEVELS - 1) + 4 frames (508 for six levels) that enter level 1 are
+unsettled. The count starts with the first frame after the reset, or with
+the marked frame of the commit. That is the time for new data to fill every
+tap of the last level, plus the detector's two samples and the pipeline.
+Every sample of an unsettled frame carries an unsettled flag through all
+levels with its approximation and detail, and a detector emits no event that
+a flagged sample completes. The directional unit and the look-back trigger
+therefore see none either. The memories are not cleared, and their old
+contents are never seen.
 
 4. Input
 --------
