@@ -150,8 +150,8 @@ module twfd #(
 
   logic [LEVELS-1:0]        det_valid;
   logic [LEVELS*4-1:0]      det_channel;
+  logic [LEVELS-1:0]        det_unsettled;
   logic [LEVELS*16-1:0]     det_value;
-  logic                     settled;
 
   logic                     bist_read;
   logic                     bist_write;
@@ -175,9 +175,9 @@ module twfd #(
     .shadow_coefficients (shadow_coefficients),
     .commit_request      (commit_request),
     .inc_refused         (inc_refused),
-    .settled             (settled),
     .det_valid           (det_valid),
     .det_channel         (det_channel),
+    .det_unsettled       (det_unsettled),
     .det_value           (det_value),
     .bist_en             (bist_mode),
     .bist_read           (bist_read),
@@ -211,10 +211,10 @@ module twfd #(
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .slot_phase       (slot_phase),
-    .settled          (settled),
     .ts_in            (ts_in),
     .det_valid        (det_valid),
     .det_channel      (det_channel),
+    .det_unsettled    (det_unsettled),
     .det_value        (det_value),
     .cfg_threshold    (cfg_threshold),
     .cfg_dir_level    (cfg_dir_level),

@@ -11,12 +11,12 @@ module twfd_detection
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      slot_phase,
-  input  logic                      settled,
   input  logic [47:0]               ts_in,
 
   // Detail tokens
   input  logic [LEVELS-1:0]         det_valid,
   input  logic [LEVELS*4-1:0]       det_channel,
+  input  logic [LEVELS-1:0]         det_unsettled,
   input  logic [LEVELS*16-1:0]      det_value,
 
   // Configuration
@@ -105,21 +105,21 @@ module twfd_detection
 
   for (genvar j = 0; j < LEVELS; j++) begin : g_detector
     twfd_detector u_detector (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .settled      (settled),
-      .tok_valid    (det_valid[j]),
-      .tok_channel  (det_channel[j*4 +: 4]),
-      .tok_value    (det_value[j*16 +: 16]),
-      .threshold    (cfg_threshold[j*256 +: 256]),
-      .stamp        (level_stamp[j*48 +: 48]),
-      .ev_valid     (ev_valid[j]),
-      .ev_channel   (ev_channel[j*4 +: 4]),
-      .ev_negative  (ev_negative[j]),
-      .ev_magnitude (ev_magnitude[j*16 +: 16]),
-      .ev_stamp     (ev_stamp[j*48 +: 48]),
-      .frame_end    (frame_end[j])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .tok_valid     (det_valid[j]),
+      .tok_channel   (det_channel[j*4 +: 4]),
+      .tok_unsettled (det_unsettled[j]),
+      .tok_value     (det_value[j*16 +: 16]),
+      .threshold     (cfg_threshold[j*256 +: 256]),
+      .stamp         (level_stamp[j*48 +: 48]),
+      .ev_valid      (ev_valid[j]),
+      .ev_channel    (ev_channel[j*4 +: 4]),
+      .ev_negative   (ev_negative[j]),
+      .ev_magnitude  (ev_magnitude[j*16 +: 16]),
+      .ev_stamp      (ev_stamp[j*48 +: 48]),
+      .frame_end     (frame_end[j])
     );
   end
 

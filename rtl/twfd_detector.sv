@@ -6,9 +6,9 @@ module twfd_detector (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
-  input  logic          settled,
   input  logic          tok_valid,
   input  logic [3:0]    tok_channel,
+  input  logic          tok_unsettled,
   input  logic [15:0]   tok_value,
   input  logic [255:0]  threshold,
   input  logic [47:0]   stamp,
@@ -79,7 +79,7 @@ module twfd_detector (
       ev_valid  <= 1'b0;
       frame_end <= 1'b0;
     end else begin
-      ev_valid  <= tok_valid && settled && is_maximum;
+      ev_valid  <= tok_valid && !tok_unsettled && is_maximum;
       frame_end <= tok_valid && (tok_channel == 4'd15);
     end
   end

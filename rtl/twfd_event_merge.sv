@@ -41,6 +41,7 @@ module twfd_event_merge
   localparam int STATUS    = LEVELS + 2;
   localparam int BIST      = LEVELS + 3;
   localparam int SW        = $clog2(SOURCES);
+  localparam int SPAN      = 2 ** SW;
 
   // ---------------------------------------------------------------------------
   // Level queues
@@ -136,6 +137,10 @@ module twfd_event_merge
   logic               grant_valid;
   logic               second;
   logic [SW-1:0]      second_level;
+  logic [SPAN-1:0]    eligible_view;
+
+  // Padded to a power of two, so that no index can point past the sources
+  assign eligible_view = SPAN'(eligible);
 
   // An event needs room for both of its words, so they leave back to back
   always_comb begin
@@ -156,7 +161,7 @@ module twfd_event_merge
     for (int offset = SOURCES; offset >= 1; offset--) begin
       int candidate;
       candidate = (int'(last_grant) + offset) % SOURCES;
-      if (eligible[candidate]) begin
+      if (eligible_view[candidate[SW-1:0]]) begin
         grant       = SW'(candidate);
         grant_valid = 1'b1;
       end
@@ -200,8 +205,12 @@ module twfd_event_merge
   event_t      header_event;
   event_t      stamp_event;
 
-  assign header_event = level_head[grant];
-  assign stamp_event  = level_head[second_level];
+  event_t [SPAN-1:0] level_head_view;
+
+  // Grants beyond the levels read zero and are not used as events
+  assign level_head_view = ($bits(event_t) * SPAN)'(level_head);
+  assign header_event    = level_head_view[grant];
+  assign stamp_event     = level_head_view[second_level];
 
   always_comb begin
     fifo_write = second || grant_valid;

@@ -18,10 +18,10 @@ module twfd_filter_bank #(
   input  logic [LEVELS*160-1:0]    shadow_coefficients,
   input  logic                     commit_request,
   output logic                     inc_refused,
-  output logic                     settled,
   // details
   output logic [LEVELS-1:0]        det_valid,
   output logic [LEVELS*4-1:0]      det_channel,
+  output logic [LEVELS-1:0]        det_unsettled,
   output logic [LEVELS*16-1:0]     det_value,
   // memory test
   input  logic                     bist_en,
@@ -127,18 +127,30 @@ module twfd_filter_bank #(
   // Settling
   // ==========================================================================
 
+  // Frames are counted at their channel-0 token. The marked frame of a
+  // commit restarts the count and is itself the first unsettled frame.
   logic [SETTLE_BITS-1:0] settle_count;
+  logic                   settle_open;
+  logic                   frame_start;
+  logic                   frame_unsettled;
+  logic                   token_unsettled;
+
+  assign settle_open     = settle_count < SETTLE_BITS'(SETTLE_FRAMES);
+  assign frame_start     = token_valid & (token_channel == 4'd0);
+  assign token_unsettled = frame_start ? (level_one_commit | settle_open) : frame_unsettled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_count <= '0;
-      settled      <= 1'b0;
+      settle_count    <= '0;
+      frame_unsettled <= 1'b1;
     end else if (level_one_commit) begin
-      settle_count <= '0;
-      settled      <= 1'b0;
-    end else if (token_valid && token_channel == 4'd15 && !settled) begin
-      settle_count <= settle_count + 1'b1;
-      settled      <= (settle_count == SETTLE_BITS'(SETTLE_FRAMES - 1));
+      settle_count    <= SETTLE_BITS'(1);
+      frame_unsettled <= 1'b1;
+    end else if (frame_start) begin
+      if (settle_open) begin
+        settle_count <= settle_count + 1'b1;
+      end
+      frame_unsettled <= settle_open;
     end
   end
 
@@ -149,6 +161,7 @@ module twfd_filter_bank #(
   logic [LEVELS:1]        level_valid;
   logic [LEVELS:1][3:0]   level_channel;
   logic [LEVELS:1]        level_commit;
+  logic [LEVELS:1]        level_unsettled;
   logic [LEVELS:1][15:0]  level_approximation;
   logic [LEVELS:1][15:0]  level_detail;
   logic [LEVELS:1]        level_early_valid;
@@ -162,6 +175,7 @@ module twfd_filter_bank #(
     .in_valid             (token_valid),
     .in_channel           (token_channel),
     .in_commit            (level_one_commit),
+    .in_unsettled         (token_unsettled),
     .in_value             (token_value),
     .pending_coefficients (pending[1]),
     .applied              (level_applied[1]),
@@ -170,6 +184,7 @@ module twfd_filter_bank #(
     .out_valid            (level_valid[1]),
     .out_channel          (level_channel[1]),
     .out_commit           (level_commit[1]),
+    .out_unsettled        (level_unsettled[1]),
     .out_approximation    (level_approximation[1]),
     .out_detail           (level_detail[1])
   );
@@ -191,6 +206,7 @@ module twfd_filter_bank #(
       .in_valid             (level_valid[j-1]),
       .in_channel           (level_channel[j-1]),
       .in_commit            (level_commit[j-1]),
+      .in_unsettled         (level_unsettled[j-1]),
       .in_value             (level_approximation[j-1]),
       .pending_coefficients (pending[j]),
       .applied              (level_applied[j]),
@@ -199,6 +215,7 @@ module twfd_filter_bank #(
       .out_valid            (level_valid[j]),
       .out_channel          (level_channel[j]),
       .out_commit           (level_commit[j]),
+      .out_unsettled        (level_unsettled[j]),
       .out_approximation    (level_approximation[j]),
       .out_detail           (level_detail[j]),
       .bist_en              (bist_en),
@@ -216,6 +233,7 @@ module twfd_filter_bank #(
   for (genvar j = 1; j <= LEVELS; j++) begin : g_detail
     assign det_valid[j-1]            = level_valid[j];
     assign det_channel[(j-1)*4 +: 4] = level_channel[j];
+    assign det_unsettled[j-1]        = level_unsettled[j];
     assign det_value[(j-1)*16 +: 16] = level_detail[j];
   end
 

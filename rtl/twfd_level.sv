@@ -16,6 +16,7 @@ module twfd_level #(
   input  logic                 in_valid,
   input  logic [3:0]           in_channel,
   input  logic                 in_commit,
+  input  logic                 in_unsettled,
   input  logic [15:0]          in_value,
   // coefficients
   input  logic [159:0]         pending_coefficients,
@@ -26,6 +27,7 @@ module twfd_level #(
   output logic                 out_valid,
   output logic [3:0]           out_channel,
   output logic                 out_commit,
+  output logic                 out_unsettled,
   output logic [15:0]          out_approximation,
   output logic [15:0]          out_detail,
   // memory test
@@ -50,6 +52,7 @@ module twfd_level #(
 
   logic [2:0]      stage_valid;
   logic [2:0]      stage_commit;
+  logic [2:0]      stage_unsettled;
   logic [2:0][3:0] stage_channel;
   logic [15:0]     value_held;
   logic [15:0]     value_tap;
@@ -63,8 +66,9 @@ module twfd_level #(
   end
 
   always_ff @(posedge clk) begin
-    stage_commit  <= {stage_commit[1:0], in_commit};
-    stage_channel <= {stage_channel[1:0], in_channel};
+    stage_commit    <= {stage_commit[1:0], in_commit};
+    stage_unsettled <= {stage_unsettled[1:0], in_unsettled};
+    stage_channel   <= {stage_channel[1:0], in_channel};
   end
 
   // Held over two cycles each, so the write data stays stable past the
@@ -317,6 +321,7 @@ module twfd_level #(
     .tap_valid            (stage_valid[2]),
     .tap_channel          (stage_channel[2]),
     .tap_commit           (stage_commit[2]),
+    .tap_unsettled        (stage_unsettled[2]),
     .taps                 (taps),
     .pending_coefficients (pending_coefficients),
     .applied              (applied),
@@ -325,6 +330,7 @@ module twfd_level #(
     .out_valid            (out_valid),
     .out_channel          (out_channel),
     .out_commit           (out_commit),
+    .out_unsettled        (out_unsettled),
     .out_approximation    (out_approximation),
     .out_detail           (out_detail)
   );

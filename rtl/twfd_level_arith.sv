@@ -12,6 +12,7 @@ module twfd_level_arith #(
   input  logic             tap_valid,
   input  logic [3:0]       tap_channel,
   input  logic             tap_commit,
+  input  logic             tap_unsettled,
   input  logic [8:0][15:0] taps,
   // coefficients, h[0..4] then g[0..4]
   input  logic [159:0]     pending_coefficients,
@@ -23,6 +24,7 @@ module twfd_level_arith #(
   output logic             out_valid,
   output logic [3:0]       out_channel,
   output logic             out_commit,
+  output logic             out_unsettled,
   output logic [15:0]      out_approximation,
   output logic [15:0]      out_detail
 );
@@ -35,6 +37,7 @@ module twfd_level_arith #(
 
   logic [STAGES-1:0]      stage_valid;
   logic [STAGES-1:0]      stage_commit;
+  logic [STAGES-1:0]      stage_unsettled;
   logic [STAGES-1:0][3:0] stage_channel;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,8 +49,9 @@ module twfd_level_arith #(
   end
 
   always_ff @(posedge clk) begin
-    stage_commit  <= {stage_commit[STAGES-2:0], tap_commit};
-    stage_channel <= {stage_channel[STAGES-2:0], tap_channel};
+    stage_commit    <= {stage_commit[STAGES-2:0], tap_commit};
+    stage_unsettled <= {stage_unsettled[STAGES-2:0], tap_unsettled};
+    stage_channel   <= {stage_channel[STAGES-2:0], tap_channel};
   end
 
   // stage index 0 is loaded with the pre-adders, index 4 is the output token
@@ -57,6 +61,7 @@ module twfd_level_arith #(
   assign out_valid     = stage_valid[4];
   assign out_channel   = stage_channel[4];
   assign out_commit    = stage_commit[4];
+  assign out_unsettled = stage_unsettled[4];
 
   // ==========================================================================
   // Active coefficient set

@@ -10,6 +10,7 @@ module twfd_level_one (
   input  logic         in_valid,
   input  logic [3:0]   in_channel,
   input  logic         in_commit,
+  input  logic         in_unsettled,
   input  logic [15:0]  in_value,
   // coefficients
   input  logic [159:0] pending_coefficients,
@@ -20,6 +21,7 @@ module twfd_level_one (
   output logic         out_valid,
   output logic [3:0]   out_channel,
   output logic         out_commit,
+  output logic         out_unsettled,
   output logic [15:0]  out_approximation,
   output logic [15:0]  out_detail
 );
@@ -33,6 +35,7 @@ module twfd_level_one (
 
   logic [2:0]      stage_valid;
   logic [2:0]      stage_commit;
+  logic [2:0]      stage_unsettled;
   logic [2:0][3:0] stage_channel;
   logic [15:0]     value_held;
   logic [15:0]     value_tap;
@@ -46,8 +49,9 @@ module twfd_level_one (
   end
 
   always_ff @(posedge clk) begin
-    stage_commit  <= {stage_commit[1:0], in_commit};
-    stage_channel <= {stage_channel[1:0], in_channel};
+    stage_commit    <= {stage_commit[1:0], in_commit};
+    stage_unsettled <= {stage_unsettled[1:0], in_unsettled};
+    stage_channel   <= {stage_channel[1:0], in_channel};
   end
 
   // Held over two cycles each, so the delay line sees a stable value.
@@ -110,6 +114,7 @@ module twfd_level_one (
     .tap_valid            (stage_valid[2]),
     .tap_channel          (stage_channel[2]),
     .tap_commit           (stage_commit[2]),
+    .tap_unsettled        (stage_unsettled[2]),
     .taps                 (taps),
     .pending_coefficients (pending_coefficients),
     .applied              (applied),
@@ -118,6 +123,7 @@ module twfd_level_one (
     .out_valid            (out_valid),
     .out_channel          (out_channel),
     .out_commit           (out_commit),
+    .out_unsettled        (out_unsettled),
     .out_approximation    (out_approximation),
     .out_detail           (out_detail)
   );

@@ -89,11 +89,19 @@ module twfd_status
 
   // Round robin from the counter after the last one sent, so a busy counter
   // cannot hold back the others.
-  localparam int CW = $clog2(COUNTERS);
+  localparam int CW   = $clog2(COUNTERS);
+  localparam int SPAN = 2 ** CW;
 
-  logic [CW-1:0] last_sent;
-  logic [CW-1:0] chosen;
-  logic          chosen_valid;
+  logic [CW-1:0]         last_sent;
+  logic [CW-1:0]         chosen;
+  logic                  chosen_valid;
+  logic [SPAN-1:0]       pending_view;
+  logic [SPAN-1:0][15:0] value_view;
+
+  // Reads go through views padded to a power of two, so that no index can
+  // point past the counters.
+  assign pending_view = SPAN'(pending);
+  assign value_view   = (SPAN*16)'(value);
 
   always_comb begin
     chosen       = '0;
@@ -101,7 +109,7 @@ module twfd_status
     for (int offset = COUNTERS; offset >= 1; offset--) begin
       int candidate;
       candidate = (int'(last_sent) + offset) % COUNTERS;
-      if (pending[candidate]) begin
+      if (pending_view[candidate[CW-1:0]]) begin
         chosen       = CW'(candidate);
         chosen_valid = 1'b1;
       end
@@ -124,6 +132,6 @@ module twfd_status
   end
 
   assign word_valid = chosen_valid;
-  assign word       = {EV_STATUS, 4'(chosen), 40'd0, value[chosen]};
+  assign word       = {EV_STATUS, 4'(chosen), 40'd0, value_view[chosen]};
 
 endmodule

@@ -20,6 +20,7 @@ module twfd_word_fifo #(
   localparam int SLOTS = DEPTH - 1;
 
   logic [SLOTS-1:0][63:0] store;
+  logic [15:0][63:0]      store_view;
   logic [3:0]             write_pointer;
   logic [3:0]             read_pointer;
   logic [4:0]             stored;
@@ -55,12 +56,15 @@ module twfd_word_fifo #(
     end
   end
 
+  // Read through a view padded to the pointer range
+  assign store_view = (16*64)'(store);
+
   always_ff @(posedge clk) begin
     if (into_store) begin
       store[write_pointer] <= write_data;
     end
     if (from_store) begin
-      evt_data <= store[read_pointer];
+      evt_data <= store_view[read_pointer];
     end else if (bypass) begin
       evt_data <= write_data;
     end
