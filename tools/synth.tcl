@@ -9,22 +9,25 @@ if {$threads eq ""} {
 file mkdir $out_dir
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro_names {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # ============================================================================
 # Libraries
 # ============================================================================
 
-# Standard cells first, since the first library sets the units.
+# Standard cells first, since the first library sets the units. The SRAM
+# views are the kit's, since the platform's Liberty copies give A_DOUT a
+# max_capacitance of 6.4e-14 pF.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macro_names {
-  read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty $sram_kit/lib/${macro}_slow_1p08V_125C.lib
 }
 
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macro_names {
-  read_lef $platform/lef/$macro.lef
+  read_lef $sram_kit/lef/$macro.lef
 }
 
 # The ICG without test enable, the bus holder and the double-strength reset

@@ -5,8 +5,11 @@
 # Synthesis: tools/synth.tcl FILE_LIST SDC OUT_DIR THREADS
 SYNTH = gatesyn tools/synth.tcl
 
-# Layout: one flow script, which exits at its end
-PNR = laypnr -exit
+# Layout: one flow script, which exits at its end. The hooks hold the
+# settings and checks that plain OpenROAD commands do not cover.
+PNR       = laypnr -exit
+PNR_HOOKS = tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # Simulation and equivalence
 SIM   = poppy

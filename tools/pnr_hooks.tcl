@@ -1,0 +1,39 @@
+# ============================================================================
+# pnr_hooks.tcl  laypnr settings, repairs and checks beyond OpenROAD
+# ============================================================================
+
+# Repair also buffers nets against crosstalk, which no limit of this block
+# asks for, so that cure is turned off. The setting is kept in the .odb.
+proc hook_settings {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# The tree builder spends skew on timing unless a bound is given. It runs
+# without timing, since with six scenes loaded a timed build took many
+# times as long.
+proc hook_cts_options {} {
+  return {-max_skew 0.15 -no_timing}
+}
+
+# Setup and hold repair on extracted wires, with the reroutes it needs
+proc hook_routed_repair {rules hold_margin} {
+  repair_routed_timing -hold_margin $hold_margin -more_rounds \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# Router markers left in the routed design, written to a report
+proc hook_router_markers {report} {
+  detailed_route -check_only -output_drc $report
+  set markers 0
+  if {[file exists $report]} {
+    set channel [open $report r]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  return $markers
+}
+
+# Opens, dead ends and loops in the routed metal
+proc hook_wiring_faults {} {
+  return [check_wiring]
+}
