@@ -133,7 +133,7 @@ set east_x       [expr {$column_b_x + $macro_width}]
 # Macro placement
 # ============================================================================
 
-set placed 0
+set spots {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni $macro_masters} {
@@ -162,7 +162,29 @@ foreach inst [$block getInsts] {
   } else {
     set y [expr {floor($y / $track_y + 1e-6) * $track_y}]
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  lappend spots [list $inst $x $y $orientation $height]
+}
+
+# Snapping leaves a sliver between a mirrored row and the row below it.
+# The macros' wide obstructions need 0.6 um there, so the mirrored row
+# steps up by whole tracks to leave at least 1 um, its pin edge staying on
+# the grid.
+set macro_gap 1.0
+set placed 0
+foreach spot $spots {
+  lassign $spot inst x y orientation height
+  if {$orientation eq "MX"} {
+    foreach other $spots {
+      lassign $other other_inst other_x other_y other_orientation other_height
+      set top [expr {$other_y + $other_height}]
+      if {$other_x == $x && $top <= $y + 1e-6} {
+        while {$y - $top < $macro_gap - 1e-6} {
+          set y [expr {$y + $track_y}]
+        }
+      }
+    }
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   incr placed
 }
@@ -203,9 +225,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 }
 
 # Rows stop at the macros and at the keep-out, so no Metal1 rail crosses
-# either, and no rail touches a macro edge. cut_rows sees only the macros,
-# so the rows through the keep-out are split here.
-cut_rows -halo_width_x 1.92 -halo_width_y 0.3
+# either. The halo of 0.9 um keeps each rail 0.6 um from the macros' wide
+# obstructions. cut_rows sees only the macros, so the rows through the
+# keep-out are split here.
+cut_rows -halo_width_x 1.92 -halo_width_y 0.9
 
 lassign [lmap value $keepout { expr {round($value * $dbu)} }] keep_x0 keep_y0 keep_x1 keep_y1
 foreach row [$block getRows] {
@@ -259,7 +282,7 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_i
 # Save
 # ============================================================================
 
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal Metal1-Metal5
 
 set floorplan_channel [open $build_dir/floorplan.txt w]
 puts $floorplan_channel [format "%-16s %12.3f" die_width $die_width]

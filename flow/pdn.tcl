@@ -12,12 +12,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Supply nets
 # ============================================================================
 
-add_global_connection -net VDD -pin_pattern {^VDD$}       -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
-global_connect
+connect_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -5,7 +5,8 @@
 source flow/setup.tcl
 read_db $build_dir/grid.odb
 load_timing
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal Metal1-Metal5
+run_hook settings
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -5,7 +5,7 @@
 source flow/setup.tcl
 read_db $build_dir/placed.odb
 load_timing
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal Metal1-Metal5
 
 estimate_parasitics -placement
 set report_dir $build_dir/reports
@@ -15,9 +15,9 @@ file mkdir $report_dir
 # Timing at the slow corner
 # ============================================================================
 
-report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+report_checks -scenes {func_slow shift_slow bist_slow} -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pins} -digits 3 > $report_dir/placed_setup.rpt
-report_checks -corner slow -path_delay max -group_path_count 200 -format end \
+report_checks -scenes {func_slow shift_slow bist_slow} -path_delay max -group_path_count 200 -format end \
   > $report_dir/placed_endpoints.rpt
 report_worst_slack -max -digits 3 >  $report_dir/placed_slack.txt
 report_tns         -max -digits 3 >> $report_dir/placed_slack.txt
