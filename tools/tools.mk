@@ -14,3 +14,6 @@ export PNR_HOOKS
 # Simulation and equivalence
 SIM   = poppy
 EQUIV = eqcheck
+
+# Equivalence: tools/equiv.sh NETLIST STAGES RTL_LIST WORK [THREADS]
+EQUIV_CHECK = tools/equiv.sh
