@@ -18,7 +18,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 # Make targets of the project's own sign-off scripts, run by make signoff
 # after the sign-off command
-SIGNOFF_CHECKS :=
+SIGNOFF_CHECKS := check-floorplan check-utilization check-scan check-four-state \
+  check-clock-tree check-tm2 check-power equiv-final
 
 # A stage runs again when the content of its inputs changes. Each stage has
 # a stamp holding the hash of its inputs, rewritten only when that changes.
@@ -35,7 +36,8 @@ define layout_step
 endef
 
 .PHONY: synth floorplan scan grid place cts route final gds views report picture \
-  check-floorplan check-layout early signoff ci FORCE
+  check-floorplan check-layout early signoff ci equiv equiv-placed equiv-final \
+  check-utilization check-scan check-four-state check-clock-tree check-tm2 check-power FORCE
 
 # ============================================================================
 # Synthesis
@@ -180,7 +182,121 @@ check-layout: $(BUILD)/final/twfd.def
 	python3 flow/check_layout.py $(BUILD)/reports signoff/pending
 
 early: $(BUILD)/placed.odb
-	signoff run $(SIGNOFF) --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF) --early $(BUILD)/placed.def --out build/signoff/early
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+EQUIV_THREADS ?= 8
+
+equiv:        $(BUILD)/equiv/synth.pass
+equiv-placed: $(BUILD)/equiv/placed.pass
+equiv-final:  $(BUILD)/equiv/final.pass
+
+$(BUILD)/equiv/synth.pass: $(BUILD)/synth/twfd.v
+	$(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/synth $(EQUIV_THREADS)
+	touch $@
+
+$(BUILD)/equiv/placed.v: $(BUILD)/placed.odb
+	@mkdir -p $(@D)
+	NETLIST_DEF=$(BUILD)/placed.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
+	  > $(BUILD)/equiv/placed_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/placed_netlist.log; exit 1)
+
+$(BUILD)/equiv/placed.pass: $(BUILD)/equiv/placed.v
+	$(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/placed $(EQUIV_THREADS)
+	touch $@
+
+$(BUILD)/equiv/final.v: $(BUILD)/final/twfd.def
+	@mkdir -p $(@D)
+	NETLIST_DEF=$(BUILD)/final/twfd.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
+	  > $(BUILD)/equiv/final_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/final_netlist.log; exit 1)
+
+$(BUILD)/equiv/final.pass: $(BUILD)/equiv/final.v
+	$(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/final $(EQUIV_THREADS)
+	touch $@
+
+# ============================================================================
+# Own sign-off scripts
+# ============================================================================
+
+CHECKS          := $(BUILD)/checks
+LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+SCAN_DEF        ?= $(BUILD)/final/twfd.def
+TM2_LAYOUT      ?= $(BUILD)/final/twfd.gds
+CLOCK_DEF       ?= $(BUILD)/final/twfd.def
+CLOCK_SPEF      ?= $(BUILD)/final/twfd_slow.spef
+UTIL_DEF        ?= $(BUILD)/floorplan.def
+POWER_VIRUS     ?= build/signoff/power-virus/report.json
+POWER_SUSTAINED ?= build/signoff/power-workload/report.json
+
+# The last run must fail: bist_done loses its reset.
+check-four-state: $(BUILD)/synth/twfd.v
+	@mkdir -p $(CHECKS)/four_state
+	printf '%s\n' $(RTL) tests/four_state/twfd_four_state_tb.sv > $(CHECKS)/four_state/rtl.f
+	tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/rtl.f $(CHECKS)/four_state/rtl.log
+	printf '%s\n' $(BUILD)/synth/twfd.v tests/four_state/twfd_four_state_tb.sv > $(CHECKS)/four_state/netlist.f
+	tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/netlist.f $(CHECKS)/four_state/netlist.log
+	patch -s -o $(CHECKS)/four_state/twfd_bist.sv rtl/twfd_bist.sv tests/cases/four_state_no_reset.patch
+	printf '%s\n' $(patsubst rtl/twfd_bist.sv,$(CHECKS)/four_state/twfd_bist.sv,$(RTL)) \
+	  tests/four_state/twfd_four_state_tb.sv > $(CHECKS)/four_state/no_reset.f
+	if tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/no_reset.f $(CHECKS)/four_state/no_reset.log \
+	  > /dev/null 2>&1; then echo "four-state check passed an unreset bist_done"; exit 1; fi
+	grep 'FOUR_STATE unknown bist_done' $(CHECKS)/four_state/no_reset.log
+
+# The last run must fail: chain 5 is opened.
+check-scan: $(SCAN_DEF)
+	@mkdir -p $(CHECKS)/scan
+	NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(CHECKS)/scan/twfd.v \
+	  $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(CHECKS)/scan/netlist.log 2>&1 \
+	  || (tail -5 $(CHECKS)/scan/netlist.log; exit 1)
+	python3 scripts/scan_shift.py $(CHECKS)/scan/twfd.v $(CHECKS)/scan
+	NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(CHECKS)/scan/broken.v NETLIST_EDIT=tests/cases/scan_broken_chain.tcl \
+	  $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(CHECKS)/scan/broken_netlist.log 2>&1 \
+	  || (tail -5 $(CHECKS)/scan/broken_netlist.log; exit 1)
+	if python3 scripts/scan_shift.py $(CHECKS)/scan/broken.v $(CHECKS)/scan/broken \
+	  > $(CHECKS)/scan/broken.log 2>&1; then echo "scan check passed a broken chain"; exit 1; fi
+	grep 'FAIL chain 5' $(CHECKS)/scan/broken.log
+
+# The last run must fail with both faults of the test layout.
+check-tm2: $(TM2_LAYOUT)
+	@mkdir -p $(CHECKS)
+	$(LAYOUT_PYTHON) scripts/check_tm2_spacing.py $(TM2_LAYOUT)
+	if $(LAYOUT_PYTHON) scripts/check_tm2_spacing.py tests/cases/tm2_close_lines.gds \
+	  > $(CHECKS)/tm2_case.log 2>&1; then echo "TM2 check passed lines 4 um apart"; exit 1; fi
+	test "$$(grep -c '^  TM2.bR' $(CHECKS)/tm2_case.log)" -eq 2 || (cat $(CHECKS)/tm2_case.log; exit 1)
+	grep '^  TM2.bR' $(CHECKS)/tm2_case.log
+
+# The last run must fail: one macro clock is behind four delay cells.
+check-clock-tree: $(CLOCK_DEF)
+	@mkdir -p $(CHECKS)
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl \
+	  > $(CHECKS)/clock_tree.log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/clock_tree.log; exit $$status
+	if CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_EDIT=tests/cases/clock_tree_slow_leaf.tcl \
+	  $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_slow_leaf.log 2>&1; \
+	  then echo "clock tree check passed a slow macro clock"; exit 1; fi
+	grep '^FAIL  clk_core' $(CHECKS)/clock_slow_leaf.log
+
+# The starting utilization is judged on the floorplan, before scan and
+# repair. The last run must fail: spare buffers raise it to 65%.
+check-utilization: $(UTIL_DEF)
+	@mkdir -p $(CHECKS)
+	UTIL_DEF=$(UTIL_DEF) $(OPENROAD) -no_splash -exit scripts/check_utilization.tcl \
+	  > $(CHECKS)/utilization.log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/utilization.log; exit $$status
+	if UTIL_DEF=$(BUILD)/floorplan.def UTIL_EDIT=tests/cases/utilization_spares.tcl \
+	  $(OPENROAD) -no_splash -exit scripts/check_utilization.tcl > $(CHECKS)/utilization_spares.log 2>&1; \
+	  then echo "utilization check passed 65%"; exit 1; fi
+	grep 'check_utilization: FAIL' $(CHECKS)/utilization_spares.log
+
+# Cell power of the virus and the sustained workload, each from a power run
+# of the sign-off command on the final layout. The last run must fail: the
+# case draws 1.2 times the sustained power.
+check-power: $(BUILD)/final/twfd.gds
+	signoff run $(SIGNOFF) --only power -D workload=virus --out build/signoff/power-virus || true
+	signoff run $(SIGNOFF) --only power -D workload=workload --out build/signoff/power-workload || true
+	python3 scripts/power_ratio.py $(POWER_VIRUS) $(POWER_SUSTAINED)
+	if python3 scripts/power_ratio.py tests/cases/power_low_virus.rpt tests/cases/power_sustained.rpt; \
+	  then echo "power ratio check passed 1.2"; exit 1; fi
 
 # Rebuilds what changed from the synthesized netlist to the GDS, then runs
 # the whole sign-off and the project's own scripts.
@@ -189,13 +305,18 @@ signoff: $(BUILD)/final/twfd.gds
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
+# A miss of the project's own checks is allowed only while signoff/pending
+# lists its key.
+PENDING = grep -q '^$(1)[[:space:]]' signoff/pending && echo "$(1): pending"
+
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) final
 	$(MAKE) check-layout
+	$(MAKE) equiv-final || $(call PENDING,equivalence)
 	cat $(BUILD)/stage_times.txt
 
 FORCE:

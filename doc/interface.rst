@@ -121,7 +121,8 @@ An event always takes two consecutive words, the header and then its time
 stamp. Look-back indexes count from the oldest detail of the record (0) to
 the newest (127), and the last word of each channel carries indexes 126 and
 127 with a zero third detail. The link carries decision words in both
-directions with the same format as type 0x3.
+directions with the same format as type 0x3. A received link word of another
+type, or with any of bits 55:48 set, is discarded and counted as malformed.
 
 The status counters are 16 bits wide and saturate at 0xFFFF. Core reset
 clears them.

@@ -79,6 +79,11 @@ module twfd_voting
 
   assign rx_pop = rx_valid;
 
+  // Remote word check
+  logic rx_decision;
+
+  assign rx_decision = (rx_data[63:60] == EV_DECISION) && (rx_data[55:48] == 8'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       local_valid  <= 1'b0;
@@ -86,9 +91,9 @@ module twfd_voting
       rx_malformed <= 1'b0;
     end else begin
       local_valid  <= dec_valid && dec_forward && !released(dec_stamp, release_limit);
-      remote_valid <= rx_valid && (rx_data[63:60] == EV_DECISION) && rx_data[56]
+      remote_valid <= rx_valid && rx_decision && rx_data[56]
                    && !released(rx_data[47:0], release_limit);
-      rx_malformed <= rx_valid && (rx_data[63:60] != EV_DECISION);
+      rx_malformed <= rx_valid && !rx_decision;
     end
   end
 

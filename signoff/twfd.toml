@@ -6,6 +6,11 @@ include  = "signoff/twfd.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The power run takes the virus workload; -D workload=workload gives the
+# sustained one for the power ratio.
+[vars]
+workload = "virus"
+
 [files]
 synth = "build/twfd/synth/twfd.v"
 def   = "build/twfd/final/twfd.def"
@@ -52,7 +57,7 @@ reason = "scan flip-flops are swapped in and stitched by the layout flow"
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=virus"
+workload = "test=$workload"
 mode     = "func"
 
 [decks]
