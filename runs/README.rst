@@ -15,4 +15,5 @@ Run     Commit      Stage        WNS (ns)     TNS (ns)   Hold (ns)    Overflow  
 ======  ==========  ===========  ===========  =========  ===========  ========  =====  ==============  =================================
 r01     3df910d     synthesis    --           --         --           --        --     2.093           ``r01_first_synthesis.rst``
 r02     3df910d     placement    +0.266       0.000      -0.719       --        --     2.561           ``r02_first_placement.rst``
+r03     a2d5a79     routed       -0.863       -5.23      +0.073       0         0      2.79            ``r03_first_route.rst``
 ======  ==========  ===========  ===========  =========  ===========  ========  =====  ==============  =================================
