@@ -14,4 +14,8 @@ foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
 }
 read_def $def_file
 
-save_image -resolution 2.0 $png_file
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $png_file
