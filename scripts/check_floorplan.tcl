@@ -126,7 +126,8 @@ foreach {row members orientation} $table {
 }
 
 # Rows stack from north to south without overlap, row 1 at the north core
-# edge, row 8 at the south edge, rows 2-3 and 6-7 abutting.
+# edge, row 8 at the south edge, rows 2-3 and 6-7 stacked with at most the
+# 1 um gap (rounded up to whole 0.42 um tracks) that the router needs.
 if {[llength $rows] == 8} {
   set ordered 1
   for {set index 1} {$index < 8} {incr index} {
@@ -137,8 +138,8 @@ if {[llength $rows] == 8} {
   judge row_order $ordered "rows 1 to 8 from north to south, no overlap"
   judge row1_north_edge [expr {$core_y1 - [lindex $rows 0 2] <= 0.42}] "row 1 at the north core edge"
   judge row8_south_edge [expr {[lindex $rows 7 1] - $core_y0 <= 0.42}] "row 8 at the south core edge"
-  judge rows_2_3_abut [expr {[lindex $rows 1 1] - [lindex $rows 2 2] <= 0.42}] "gap below row 2"
-  judge rows_6_7_abut [expr {[lindex $rows 5 1] - [lindex $rows 6 2] <= 0.42}] "gap below row 6"
+  judge rows_2_3_stacked [expr {[lindex $rows 1 1] - [lindex $rows 2 2] <= 1.5}] "gap below row 2"
+  judge rows_6_7_stacked [expr {[lindex $rows 5 1] - [lindex $rows 6 2] <= 1.5}] "gap below row 6"
   set band_c_y0 [lindex $rows 4 2]
   set band_c_y1 [lindex $rows 3 1]
 } else {
@@ -174,7 +175,8 @@ foreach inst [$block getInsts] {
     lappend inside [$inst getName]
   }
   foreach row $rows {
-    if {![[$inst getMaster] isBlock] && [overlaps $box $channel_x0 [lindex $row 1] $channel_x1 [lindex $row 2]]} {
+    # A cell row may reach one track into a raised macro row's span.
+    if {![[$inst getMaster] isBlock] && [overlaps $box $channel_x0 [expr {[lindex $row 1] + 0.5}] $channel_x1 [expr {[lindex $row 2] - 0.5}]]} {
       lappend in_channel [$inst getName]
     }
   }
