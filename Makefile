@@ -310,7 +310,7 @@ signoff: $(BUILD)/final/twfd.gds
 PENDING = grep -q '^$(1)[[:space:]]' signoff/pending && echo "$(1): pending"
 
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
