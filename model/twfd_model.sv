@@ -17,10 +17,6 @@ package twfd_model;
   localparam int RECORD     = 128;
   localparam int D1_HIST    = 4096;
 
-  // Settling edge: events this close below SETTLE may or may not appear,
-  // because the gate may act on level 1's frame count or the detector's own.
-  localparam int SETTLE_SLACK = 5;
-
   // Nominal pipeline delays into the voting network, in core cycles
   localparam int LOCAL_ENTRY  = 10;
   localparam int REMOTE_ENTRY = 8;
@@ -528,9 +524,10 @@ package twfd_model;
       m0 = magnitude16(detail);
       m1 = magnitude16(detail_prev1[j][channel]);
       m2 = magnitude16(detail_prev2[j][channel]);
+      // The flag of the completing sample decides, at every level
       age = frame - settle_start;
       if (known && known_prev1[j][channel] && known_prev2[j][channel] &&
-          m1 >= m2 && m1 > m0 && m1 > threshold[j][channel] && age >= SETTLE - SETTLE_SLACK) begin
+          m1 >= m2 && m1 > m0 && m1 > threshold[j][channel] && age >= SETTLE) begin
         event_item = new();
         event_item.level     = j + 1;
         event_item.channel   = channel;
@@ -538,16 +535,14 @@ package twfd_model;
         event_item.polarity  = detail_prev1[j][channel] < 0;
         event_item.magnitude = m1;
         event_item.cycle     = cycle;
-        event_item.optional  = age < SETTLE;
+        event_item.optional  = 0;
         if (evt_enable[j]) begin
           events[16 * j + channel].push_back(event_item);
           event_total[j]++;
         end
-        if (!event_item.optional) begin
-          direction_event(event_item);
-          if (j == 0)
-            lb_event();
-        end
+        direction_event(event_item);
+        if (j == 0)
+          lb_event();
       end
       detail_prev2[j][channel] = detail_prev1[j][channel];
       known_prev2[j][channel]  = known_prev1[j][channel];

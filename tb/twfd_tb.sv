@@ -77,7 +77,9 @@ module twfd_tb;
   real     core_period = 6.25;
   real     link_period = 8.0;
   real     link_phase = 0.0;
-  longint  ts_base = 64'h0000_0123_4560_0000;
+  // Stamps sit just below 2^47 and carry out of bit 31 near frame 580, so
+  // that voting sees its upper stamp bits set and a carry through bits 23 to 32.
+  longint  ts_base = 64'h0000_7fff_0000_0000 - 19000;
   int      errors = 0;
   int      notes = 0;
   longint  cycle = 0;
@@ -279,6 +281,7 @@ module twfd_tb;
   int      discard_slack = 0;
   int      replace_slack = 0;
   int      tx_slack = 0;
+  bit      link_exact = 1;
   int      rx_drain_limit = 0;
   int      core_reset_edges = 0;
   int      link_reset_edges = 0;
@@ -1008,6 +1011,10 @@ module twfd_tb;
     if (status_value[8] < decisions_total - decisions_link - tx_slack || status_value[8] > decisions_total - decisions_link)
       fail($sformatf("counter 8 (not sent) %0d, decisions %0d, on the link %0d", status_value[8], decisions_total, decisions_link));
 
+    // With the link free and out of reset every decision goes out
+    if (link_exact && (decisions_link != decisions_total || status_value[8] != 0))
+      fail($sformatf("%0d of %0d decisions on a free link, counter 8 %0d", decisions_link, decisions_total, status_value[8]));
+
     // Events: every required one seen, or dropped and counted
     for (int j = 0; j < LEVELS; j++) begin
       required_left = 0;
@@ -1229,6 +1236,12 @@ module twfd_tb;
     allow_drops = 1;
     lenient_readout = 1;
     link_saturate = 1;
+    link_exact = 0;
+
+    // Decisions here enter voting in the cycles in which older ones expire,
+    // and the specification fixes neither delay to the cycle, so a few
+    // replacements may be counted either way.
+    replace_slack = 8;
     start_source();
     steps_on(520, 700, 40, 3, 6000, 6000);
     wait_frame(680);
@@ -1308,6 +1321,7 @@ module twfd_tb;
     lenient_readout = 1;
     rx_drain_limit = 64;
     tx_slack = 64;
+    link_exact = 0;
     replace_slack = 1000;
     for (int k = 0; k < 10; k++) begin
       wait_cycles(240 + 3 * k);
@@ -1348,6 +1362,7 @@ module twfd_tb;
     link_saturate = 1;
     filler_mask = 8'hfd;
     lenient_readout = 1;
+    link_exact = 0;
     step_mask = 8'hfd;
     steps_on(530, 700, 100, 9, 2000, 600);
     wait_frame(540);
@@ -1412,6 +1427,7 @@ module twfd_tb;
     allow_drops = 1;
     lenient_readout = 1;
     tx_slack = 0;
+    link_exact = 0;
 
     // Filler words go only to terminals that have tripped, so that every
     // other terminal keeps its one remote decision held under saturation.
@@ -1436,6 +1452,13 @@ module twfd_tb;
   // --------------------------------------------------------------------------
   // Voting
   // --------------------------------------------------------------------------
+
+  // Remote offsets of the edge cases and whether each matches at VOTE_WIN 100
+  int edge_offset[8] = '{100, 101, -100, -101, -101, -100, 101, 100};
+  bit edge_match[8]  = '{1, 0, 1, 0, 0, 1, 0, 1};
+  bit      release_match[8];
+  longint  alias_offset[4] = '{64'h100_0000, 64'h1_0000_0000, 64'h10_0000, 64'h80_0000};
+  longint  release_entry[8];
 
   task automatic run_voting();
     model_decision decision;
@@ -1528,9 +1551,109 @@ module twfd_tb;
     send_config(command_word(1, 8'h02));
     wait_frame(946);
     check_trip(1, 0, "after clear trips");
+
+    // Window edges: a difference of exactly VOTE_WIN matches, one more does not
+    send_config(write_word('h203, 100));
+    send_config(write_word('h204, 6000));
+    send_config(command_word(1, 8'hff));
+    for (int t = 0; t < 8; t++)
+      add_step(960 + 12 * t, t, -2000, 1500, front_phase());
+    wait_frame(1075);
+    for (int t = 0; t < 8; t++) begin
+      require_decision(t, 1, 960 + 12 * t, 970 + 12 * t);
+      decision = predicted(t, 960 + 12 * t, 970 + 12 * t);
+      if (decision != null)
+        remote_q.push_back(decision_word(t, 1, decision_stamp(decision) + edge_offset[t]));
+    end
+    wait_frame(1082);
+    for (int t = 0; t < 8; t++)
+      check_trip(t, edge_match[t], $sformatf("with a remote stamp %0d from the local one", edge_offset[t]));
+    send_config(write_word('h204, 0));
+    wait_cycles(40);
+    send_config(command_word(1, 8'hff));
+
+    // Release edge: the remote word is released just after or just before
+    // the local decision enters, at VOTE_WIN + VOTE_LINK = 700
+    send_config(write_word('h203, 700));
+    for (int t = 0; t < 8; t++)
+      add_step(1095 + 12 * t, t, -2000, 1500, front_phase());
+    for (int t = 0; t < 8; t++) begin
+      waited = 0;
+      while (predicted(t, 1095 + 12 * t, 1105 + 12 * t) == null && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      decision = predicted(t, 1095 + 12 * t, 1105 + 12 * t);
+      release_match[t] = 0;
+      if (decision == null || !decision.forward) begin
+        fail($sformatf("stimulus: model makes no forward decision for terminal %0d at frame %0d", t, 1095 + 12 * t));
+        continue;
+      end
+      release_entry[t] = decision.close_cycle + LOCAL_ENTRY + 8 * model.dir_level;
+      remote_q.push_back(decision_word(t, 1, release_stamp(release_entry[t] - VOTE_STAMP_DELAY - 700, release_match[t])));
+    end
+    wait_frame(1210);
+    for (int t = 0; t < 8; t++) begin
+      check_trip(t, release_match[t], "with the remote word released at the local entry");
+      if (release_match[t])
+        $display("BENCH INFO terminal %0d trips %0d cycles after the nominal local entry", t, trip_rise_cycle[t] - release_entry[t]);
+    end
+    send_config(command_word(1, 8'hff));
+
+    // Remote replacement: terminals 4 to 7 get three words, the newest two
+    // held, while terminals 0 to 3 hold none, one, two and three words
+    send_config(write_word('h203, 2000));
+    send_config(write_word('h204, 8000));
+    wait_frame(1220);
+    for (int t = 0; t < 4; t++)
+      for (int k = 0; k < t; k++)
+        remote_q.push_back(decision_word(t, 1, stamp_of_frame(1240, 0) + 20000 + 3000 * k));
+    for (int t = 4; t < 8; t++) begin
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1240 + 12 * (t - 4), 2 * t) - 5000));
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1240 + 12 * (t - 4), 2 * t)));
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1240 + 12 * (t - 4), 2 * t) + 5000));
+      add_step(1240 + 12 * (t - 4), t, -2000, 1500, front_phase());
+    end
+    wait_frame(1310);
+    for (int t = 0; t < 8; t++)
+      check_trip(t, t >= 4, "after remote replacement");
+
+    // Stamps that differ only in bit 20, 23, 24 or 32 do not match
+    for (int t = 0; t < 4; t++) begin
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1320 + 12 * t, 2 * t) + alias_offset[t]));
+      add_step(1320 + 12 * t, t, -2000, 1500, front_phase());
+    end
+    wait_frame(1390);
+    for (int t = 0; t < 4; t++) begin
+      require_decision(t, 1, 1320 + 12 * t, 1330 + 12 * t);
+      check_trip(t, 0, $sformatf("with a remote stamp %0d away", alias_offset[t]));
+    end
     report_and_drain();
     final_checks();
   endtask
+
+  // Remote stamp released 12 to 52 cycles after the local entry when bit 6
+  // of the stamp is set, and as long before it when clear, so that a wrong
+  // bit 6 moves the release across the entry.
+  function automatic longint release_stamp(longint base, output bit match);
+    longint stamp;
+    for (int m = 12; m <= 52; m++) begin
+      stamp = ts_base + base + m;
+      if (stamp[6]) begin
+        match = 1;
+        return base + m;
+      end
+    end
+    for (int m = -12; m >= -52; m--) begin
+      stamp = ts_base + base + m;
+      if (!stamp[6]) begin
+        match = 0;
+        return base + m;
+      end
+    end
+    match = 1;
+    return base + 32;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Event overflow
@@ -1615,11 +1738,15 @@ module twfd_tb;
 
   task automatic run_channel();
     int fills_before;
+
+    // Channel 0 sits at 3000 so that every fill of it has bit 11 set
+    base_level[0] = 3000;
     bring_up(250);
     stamp_slack = 80;
     steps_on(525, 700, 60, 5, 2000, 600);
     anomaly[560 * 16 + 5] = 1;
     anomaly[570 * 16 + 15] = 1;
+    anomaly[576 * 16 + 0] = 1;
     anomaly[580 * 16 + 7] = 2;
     anomaly[590 * 16 + 9] = 3;
     anomaly_channel[590 * 16 + 9] = 3;
@@ -1650,6 +1777,8 @@ module twfd_tb;
   task automatic run_direction();
     int dv;
     int di;
+    int level_forward;
+    int level_reverse;
     bring_up(200);
     send_config(write_word('h202, 32));
     noise_amp = 8;
@@ -1663,6 +1792,36 @@ module twfd_tb;
         add_step(530 + 60 * k + 7 * t, t, dv, (t % 4 == 3) ? di * 3 : di, (k == 0 && t == 0) ? 70 : (13 * (8 * k + t)) % 100);
       end
     wait_frame(840);
+
+    // Level 4 steers the unit
+    send_config(write_word('h200, 4));
+    for (int t = 0; t < 8; t++)
+      add_step(850 + 4 * t, t, (t % 4 < 2) ? -4000 : 4000, (t % 2 == 0) ? 2000 : -2000, front_phase());
+    wait_frame(1000);
+    level_forward = 0;
+    level_reverse = 0;
+    foreach (decision_log[i])
+      if (decision_log[i].opener.level == 4) begin
+        if (decision_log[i].forward)
+          level_forward++;
+        else
+          level_reverse++;
+      end
+    if (level_forward < 2 || level_reverse < 2)
+      fail($sformatf("stimulus: model makes %0d forward and %0d reverse decisions at DIR_LEVEL 4", level_forward, level_reverse));
+
+    // A level outside 1 to LEVELS selects none, so no decision is made
+    send_config(write_word('h200, 7));
+    for (int t = 0; t < 8; t++)
+      add_step(1010 + 4 * t, t, -4000, 1500, front_phase());
+    wait_frame(1060);
+    send_config(write_word('h200, 0));
+    for (int t = 0; t < 8; t++)
+      add_step(1070 + 4 * t, t, 4000, 1500, front_phase());
+    wait_frame(1120);
+    foreach (decision_log[i])
+      if (decision_log[i].opener.frame >= 1005)
+        fail("stimulus: model decides with DIR_LEVEL outside 1 to LEVELS");
     report_and_drain();
     final_checks();
     $display("BENCH INFO decisions where the first events alone disagree: %0d", first_event_differs);
@@ -1677,7 +1836,6 @@ module twfd_tb;
   task automatic run_settle_bist();
     int h[5] = '{23130, -21846, 21845, -13108, 13107};
     int g[5] = '{-27307, 21845, -10923, 9362, -4681};
-    int waited;
     int frame_offset;
     power_on();
     while (s_in_ready !== 1'b1)
@@ -1727,9 +1885,41 @@ module twfd_tb;
     bist_checking = 1;
     link_saturate = 1;
     wait_cycles(10);
+
+    memory_test(1);
+
+    // A second start clears the first result
+    memory_test(2);
+    bist_checking = 0;
+    link_saturate = 0;
+
+    // Functional use again after a core reset
+    bist_mode = 0;
+    core_reset(100.0);
+    wait_ready_after_reset("core reset after the memory test");
+    configure_default(200);
+    wait_cycles(200);
+    commit_frame = gen_frame;
+    start_source();
+    wait_frame(commit_frame + 20);
+    frame_offset = gen_frame - model.frame;
+    add_step(commit_frame + 530, 4, -2000, 1500, 20);
+    wait_frame(commit_frame + 570);
+    require_decision(4, 1, commit_frame + 526 - frame_offset, commit_frame + 544 - frame_offset);
+    report_and_drain();
+    final_checks();
+  endtask
+
+  task automatic memory_test(int count);
+    int waited;
     bist_start = 1;
     wait_cycles(4);
     bist_start = 0;
+    if (count > 1) begin
+      wait_cycles(16);
+      if (bist_done !== 1'b0)
+        fail("bist_done still high after a new start");
+    end
     waited = 0;
     while (bist_done !== 1'b1 && waited < 200000) begin
       @(posedge clk_core);
@@ -1741,12 +1931,12 @@ module twfd_tb;
     if (bist_fail !== 1'b0)
       fail("bist_fail set");
     wait_cycles(100);
-    if (bist_words != 1)
-      fail($sformatf("%0d BIST result words", bist_words));
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b and bist_fail %b do not hold the result", bist_done, bist_fail));
+    if (bist_words != count)
+      fail($sformatf("%0d BIST result words after %0d tests", bist_words, count));
     else if (bist_word[16] !== 1'b1 || bist_word[15:0] !== 16'h0000)
       fail($sformatf("BIST result word %h", bist_word));
-    bist_checking = 0;
-    link_saturate = 0;
   endtask
 
   task automatic run_test();
