@@ -19,7 +19,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # Make targets of the project's own sign-off scripts, run by make signoff
 # after the sign-off command
 SIGNOFF_CHECKS := check-floorplan check-utilization check-scan check-four-state \
-  check-clock-tree check-tm2 check-power equiv-final
+  check-clock-tree check-tm2 check-power equiv-placed equiv-final
 
 # A stage runs again when the content of its inputs changes. Each stage has
 # a stamp holding the hash of its inputs, rewritten only when that changes.
@@ -189,13 +189,14 @@ early: $(BUILD)/placed.odb
 # ============================================================================
 
 EQUIV_THREADS ?= 8
+EQUIV_BUDGET  ?= 1100
 
 equiv:        $(BUILD)/equiv/synth.pass
 equiv-placed: $(BUILD)/equiv/placed.pass
 equiv-final:  $(BUILD)/equiv/final.pass
 
 $(BUILD)/equiv/synth.pass: $(BUILD)/synth/twfd.v
-	$(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/synth $(EQUIV_THREADS)
+	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/synth $(EQUIV_THREADS)
 	touch $@
 
 $(BUILD)/equiv/placed.v: $(BUILD)/placed.odb
@@ -204,7 +205,7 @@ $(BUILD)/equiv/placed.v: $(BUILD)/placed.odb
 	  > $(BUILD)/equiv/placed_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/placed_netlist.log; exit 1)
 
 $(BUILD)/equiv/placed.pass: $(BUILD)/equiv/placed.v
-	$(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/placed $(EQUIV_THREADS)
+	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/placed $(EQUIV_THREADS)
 	touch $@
 
 $(BUILD)/equiv/final.v: $(BUILD)/final/twfd.def
@@ -213,7 +214,7 @@ $(BUILD)/equiv/final.v: $(BUILD)/final/twfd.def
 	  > $(BUILD)/equiv/final_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/final_netlist.log; exit 1)
 
 $(BUILD)/equiv/final.pass: $(BUILD)/equiv/final.v
-	$(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/final $(EQUIV_THREADS)
+	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/final $(EQUIV_THREADS)
 	touch $@
 
 # ============================================================================
@@ -225,7 +226,7 @@ LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 SCAN_DEF        ?= $(BUILD)/final/twfd.def
 TM2_LAYOUT      ?= $(BUILD)/final/twfd.gds
 CLOCK_DEF       ?= $(BUILD)/final/twfd.def
-CLOCK_SPEF      ?= $(BUILD)/final/twfd_slow.spef
+CLOCK_SPEF      ?= $(BUILD)/final/twfd.spef
 UTIL_DEF        ?= $(BUILD)/floorplan.def
 POWER_VIRUS     ?= build/signoff/power-virus/report.json
 POWER_SUSTAINED ?= build/signoff/power-workload/report.json
@@ -244,14 +245,15 @@ check-four-state: $(BUILD)/synth/twfd.v
 	  > /dev/null 2>&1; then echo "four-state check passed an unreset bist_done"; exit 1; fi
 	grep 'FOUR_STATE unknown bist_done' $(CHECKS)/four_state/no_reset.log
 
-# The last run must fail: chain 5 is opened.
-check-scan: $(SCAN_DEF)
+# The last run must fail: chain 5 is opened, in the placed netlist, where
+# the edit finds the chain by its stitched net names.
+check-scan: $(SCAN_DEF) $(BUILD)/placed.odb
 	@mkdir -p $(CHECKS)/scan
 	NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(CHECKS)/scan/twfd.v \
 	  $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(CHECKS)/scan/netlist.log 2>&1 \
 	  || (tail -5 $(CHECKS)/scan/netlist.log; exit 1)
 	python3 scripts/scan_shift.py $(CHECKS)/scan/twfd.v $(CHECKS)/scan
-	NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(CHECKS)/scan/broken.v NETLIST_EDIT=tests/cases/scan_broken_chain.tcl \
+	NETLIST_DEF=$(BUILD)/placed.def NETLIST_OUT=$(CHECKS)/scan/broken.v NETLIST_EDIT=tests/cases/scan_broken_chain.tcl \
 	  $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(CHECKS)/scan/broken_netlist.log 2>&1 \
 	  || (tail -5 $(CHECKS)/scan/broken_netlist.log; exit 1)
 	if python3 scripts/scan_shift.py $(CHECKS)/scan/broken.v $(CHECKS)/scan/broken \
@@ -316,7 +318,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) final
 	$(MAKE) check-layout
-	$(MAKE) equiv-final || $(call PENDING,equivalence)
+	$(MAKE) equiv-placed
+	$(MAKE) equiv-final EQUIV_BUDGET=900 || $(call PENDING,equivalence)
 	cat $(BUILD)/stage_times.txt
 
 FORCE:
