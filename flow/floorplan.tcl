@@ -19,11 +19,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# Cells and macros fill 62% of a 1.25:1 core. Heights snap to the 3.78 um
-# cell row, widths to the 0.48 um site. The margins hold the supply ring and
-# keep the die corner on both grids.
-set utilization  0.62
-set aspect       1.25
+# Heights snap to the 3.78 um cell row, widths to the 0.48 um site. The
+# margins hold the supply ring and keep the die corner on both grids.
 set row_height   3.78
 set site_width   0.48
 set margin_x     30.72
@@ -41,9 +38,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# The outline was frozen at RTL freeze, from 2,121,182 um2 of synthesized
+# cells and 1,149,357 um2 of macros at 62%. A later netlist keeps it, so the
+# utilization printed below drifts with the RTL instead of the outline.
+set core_width  2569.92
+set core_height 2052.54
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
