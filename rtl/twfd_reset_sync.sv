@@ -25,8 +25,8 @@ module twfd_reset_sync (
   end
 
   // In test mode the pin drives the reset tree directly, so scan controls it.
-  // An AND-OR rather than a mux keeps the output free of pulses on the
-  // functional path when the pin changes.
-  assign rst_out_n = rst_in_n && (!stage[1] || test_mode);
+  // Outside test mode only the chain drives the tree, so the raw pin reaches
+  // no register but the chain's own.
+  assign rst_out_n = test_mode ? rst_in_n : !stage[1];
 
 endmodule

@@ -53,6 +53,37 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link.u_rx_fifo.read_gray", "u_link.u_rx_fifo.write_gray", "u_link.u_tx_fifo.read_gray", "u_link.u_tx_fifo.write_gray"]
+reason = "Gray-coded link FIFO pointers, one bit changing per cycle, through two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link.u_rx_fifo.storage", "u_link.u_tx_fifo.storage"]
+reason = "link FIFO words, read only once the synchronised write pointer shows them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_link_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins drive the reset trees directly, so that scan controls them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_link_n"]
+modes  = ["func", "bist"]
+reason = "reset pins, asserted asynchronously and released through a synchroniser in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_link.u_bridge.stage[1]", "u_link.link_open"]
+reason = "core reset bridged into clk_link, and the link half's release, each entering a reset synchroniser of the other domain"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
