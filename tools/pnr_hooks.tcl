@@ -15,10 +15,18 @@ proc hook_cts_options {} {
   return {-max_skew 0.15 -no_timing}
 }
 
+# Mode pins are held by case analysis in every mode, and repair leaves
+# such ports unbuffered unless asked (RSZ-9702). bist_mode alone drives the
+# BIST enable of all 16 SRAMs.
+proc hook_repair_design_options {} {
+  return {-case_ports}
+}
+
 # Setup and hold repair on extracted wires, with the reroutes it needs
 proc hook_routed_repair {rules hold_margin} {
   repair_routed_timing -hold_margin $hold_margin -more_rounds \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [hook_repair_design_options]
 }
 
 # Router markers left in the routed design, written to a report
