@@ -35,7 +35,7 @@ define layout_step
 	  $(PNR) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: synth floorplan scan grid place cts route final gds views report picture \
+.PHONY: synth floorplan scan grid place cts route eco final gds views report picture \
   check-floorplan check-layout early signoff ci equiv equiv-placed equiv-final \
   check-utilization check-scan check-four-state check-clock-tree check-tm2 check-power FORCE
 
@@ -71,6 +71,7 @@ grid:      $(BUILD)/grid.odb
 place:     $(BUILD)/placed.odb report picture
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/routed.odb
+eco:       $(BUILD)/eco.odb
 final:     $(BUILD)/final/twfd.def
 gds:       $(BUILD)/final/twfd.gds
 
@@ -114,7 +115,14 @@ $(BUILD)/routed.odb: $(BUILD)/routed.hash
 	$(call layout_step,route)
 	cat $(BUILD)/reports/repaired_summary.txt
 
-$(BUILD)/final.hash: $(BUILD)/routed.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/eco.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(call layout_step,eco)
+	cat $(BUILD)/reports/eco_summary.txt
+
+$(BUILD)/final.hash: $(BUILD)/eco.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/final/twfd.def: $(BUILD)/final.hash

@@ -514,7 +514,7 @@ report_clock_latency -digits 3
 # Timing repair
 # ============================================================================
 
-repair_design
+repair_design {*}[run_hook repair_design_options]
 repair_timing -setup
 # Hold into the SRAM inputs needs 0.1 ns in hand, where smaller margins
 # were used up by routing.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 load_timing 1
 
 set final_dir  $build_dir/final
@@ -81,9 +81,9 @@ close $checks
 # Extracted timing
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
 write_spef $final_dir/$design.spef
-read_spef $final_dir/$design.spef
+read_corner_spef $final_dir/$design.spef
 report_stage final
 
 check_setup -verbose -unconstrained_endpoints > $report_dir/final_unconstrained.txt

@@ -133,7 +133,7 @@ close $chain_channel
 # ============================================================================
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}[run_hook repair_design_options]
 detailed_placement
 
 estimate_parasitics -placement

@@ -57,7 +57,7 @@ report_stage global_route
 # ============================================================================
 
 global_route -start_incremental
-repair_design
+repair_design {*}[run_hook repair_design_options]
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -94,7 +94,10 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # A few nets of the level arithmetic join cells on both sides of a macro
 # row and run round it through the channel, which only extraction prices
-# right. The hold margin stays at 0.1 ns for the SRAM inputs.
-run_hook routed_repair $platform/rcx_patterns.rules 0.1
+# right. Repair extracts at the slow corner's capacitance, where setup is
+# judged, so the fast corner's hold reads a little late here and is checked
+# again on corner parasitics in the final step. The hold margin stays at
+# 0.1 ns for the SRAM inputs.
+run_hook routed_repair [slow_rules $build_dir/rcx_slow.rules] 0.1
 
 save_stage routed

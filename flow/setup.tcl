@@ -21,6 +21,15 @@ foreach master $macro_masters {
   read_lef $sram_kit/lef/$master.lef
 }
 
+# Cut resistance as the technology LEF states it, before any database or
+# setRC.tcl changes it
+set cut_ohms {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    lappend cut_ohms [$layer getName] [$layer getResistance]
+  }
+}
+
 # ============================================================================
 # Timing views
 # ============================================================================
@@ -73,7 +82,83 @@ proc load_timing {{tree_built 0}} {
     }
   }
   set_mode func
+  calibrate_rc
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Sign-off extracts with the platform's nominal rules, then scales every
+# capacitance by the kit's spread for the corner, and prices each cut at
+# the technology LEF's resistance. The platform's setRC.tcl gives the cuts
+# a tenth of that, which made long detours through the centre channel read
+# about 0.9 ns fast. Estimates and extraction follow sign-off here.
+set rc_rules $platform/rcx_patterns.rules
+set cap_scale(slow) 1.12
+set cap_scale(fast) 0.88
+
+proc calibrate_rc {} {
+  global platform modes corners cap_scale cut_ohms
   source $platform/setRC.tcl
+  foreach {name ohms} $cut_ohms {
+    set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+  }
+
+  # Wire values of setRC.tcl again for each scene, capacitance scaled
+  set channel [open $platform/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach mode $modes {
+    foreach corner $corners {
+      foreach line $lines {
+        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s.*-capacitance} $line]} {
+          continue
+        }
+        set index [expr {[lsearch -exact $line -capacitance] + 1}]
+        set words [lreplace $line $index $index [expr {[lindex $line $index] * $cap_scale($corner)}]]
+        {*}$words -corner ${mode}_$corner
+      }
+      foreach {name ohms} $cut_ohms {
+        set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}] -corner ${mode}_$corner
+      }
+    }
+  }
+}
+
+# Extraction rules with capacitance scaled for the slow corner, where setup
+# is judged. Coupling and fringe columns are scaled, resistance is not.
+proc slow_rules {path} {
+  global rc_rules cap_scale
+  set input [open $rc_rules]
+  set output [open $path w]
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^Metal \d+ (\w+)} $line -> kind]} {
+      set scaled [expr {$kind ne "RESOVER"}]
+    } elseif {$scaled && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+      lassign $line distance coupling fringe resistance
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $cap_scale(slow)}] \
+        [expr {$fringe * $cap_scale(slow)}] $resistance]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return $path
+}
+
+# Extracted parasitics for each scene from one nominal extraction, written
+# as sign-off does: the SPEF's capacitance unit carries the corner spread.
+proc read_corner_spef {spef} {
+  global modes corners cap_scale
+  foreach corner $corners {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $cap_scale($corner) PF/" $spef > $scaled
+    foreach mode $modes {
+      read_spef -corner ${mode}_$corner $scaled
+    }
+  }
 }
 
 # Supplies of cells, fill and macros
@@ -144,8 +229,12 @@ proc run_hook {name args} {
   return ""
 }
 
-# The count is fixed, so that a rerun of a stage gives the same layout.
-set_thread_count 8
+# A rerun of a stage gives the same layout only with the same count.
+set thread_count 4
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
+}
+set_thread_count $thread_count
 
 set build_dir build/twfd
 if {[info exists ::env(BUILD_DIR)]} {
