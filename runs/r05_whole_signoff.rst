@@ -55,6 +55,13 @@ Clock power                    88.6 mW
 IR drop VDD, VSS               1.40%, 1.47%
 =============================  ==============
 
+A second power run on the same layout, with the sustained workload
+(``-D workload=workload``), gave 320.6 mW, so the virus draws 0.997 times
+the sustained power against the 1.4 required. Clock power (88.8 mW) and
+register power (128.8 mW) are the same in both runs, and the sustained
+run's data, with noise on every channel, toggles about as much as the
+virus's.
+
 The IR drop at the virus power is within the 1.6% that 2% at 1.25 times the
 virus power allows, so this is the figure from before any grid work. The
 power run's activity comes from a simulation without cell delays, so glitch
