@@ -4,7 +4,7 @@
 
 BUILD    ?= build/twfd
 SIGNOFF  := signoff/twfd.toml
-THREADS  ?= 4
+THREADS  := 8
 OPENROAD ?= openroad
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -18,7 +18,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 # Make targets of the project's own sign-off scripts, run by make signoff
 # after the sign-off command
-SIGNOFF_CHECKS := check-floorplan check-utilization check-scan check-four-state \
+SIGNOFF_CHECKS := check-floorplan check-level-bands check-utilization check-scan check-four-state \
   check-clock-tree check-tm2 check-power equiv-placed equiv-final
 
 # A stage runs again when the content of its inputs changes. Each stage has
@@ -36,7 +36,7 @@ define layout_step
 endef
 
 .PHONY: synth floorplan scan grid place cts route eco final gds views report picture \
-  check-floorplan check-layout early signoff ci equiv equiv-placed equiv-final \
+  check-floorplan check-level-bands check-layout early signoff ci equiv equiv-placed equiv-final \
   check-utilization check-scan check-four-state check-clock-tree check-tm2 check-power FORCE
 
 # ============================================================================
@@ -185,6 +185,15 @@ check-floorplan: $(BUILD)/placed.odb
 	  $(CHECK) > $(BUILD)/check_moved.log 2>&1; then echo "check_floorplan passed a moved macro"; exit 1; fi
 	grep '^FAIL' $(BUILD)/check_moved.log
 
+# Filter levels in their bands, judged on the placed layout. The last run
+# must fail: it moves a level 5 register into band S2.
+check-level-bands: $(BUILD)/placed.odb
+	CHECK_DEF=$(BUILD)/placed.def CHECK_STAGE=placed CHECK_LEVELS=1 $(CHECK) > $(BUILD)/check_levels.log 2>&1; \
+	  status=$$?; grep 'level_.*_band' $(BUILD)/check_levels.log; \
+	  if CHECK_DEF=$(BUILD)/placed.def CHECK_STAGE=placed CHECK_LEVELS=1 CHECK_EDIT=tests/cases/level_cell_moved.tcl \
+	  $(CHECK) > $(BUILD)/check_level_moved.log 2>&1; then echo "check_floorplan passed a level 5 cell in band S2"; exit 1; fi; \
+	  grep '^FAIL  level_5_band' $(BUILD)/check_level_moved.log; exit $$status
+
 # Routed layout against its own checks and the pending list
 check-layout: $(BUILD)/final/twfd.def
 	python3 flow/check_layout.py $(BUILD)/reports signoff/pending
@@ -311,7 +320,7 @@ check-power: $(BUILD)/final/twfd.gds
 # Rebuilds what changed from the synthesized netlist to the GDS, then runs
 # the whole sign-off and the project's own scripts.
 signoff: $(BUILD)/final/twfd.gds
-	status=0; signoff run $(SIGNOFF) || status=1; \
+	status=0; signoff run $(SIGNOFF) --record || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
@@ -324,6 +333,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-level-bands || $(call PENDING,level_bands)
 	$(MAKE) final
 	$(MAKE) check-layout
 	$(MAKE) equiv-placed

@@ -344,9 +344,9 @@ columns is kept free of cells through every row, for the clock trunk and for
 every north-south signal of the west field. Each macro row faces the band of
 logic that it serves with its pin edge. Macro rows are exactly the macro's
 height, and band edges are snapped to the 3.78 um cell-row grid. Where two
-rows stack (rows 2 and 3, rows 6 and 7), the upper one stands at least 1 um
-above the lower one, in whole 0.42 um track steps, because rows closer than
-that left router spacing faults between them. The rows from north to south
+rows stack (rows 2 and 3, rows 6 and 7), the upper one stands at least 2 um
+above the lower one, in whole 0.42 um track steps, because the kit's well
+rule (NW.b1) needs 1.8 um of PWell between the NWells of two macros. The rows from north to south
 are given below (y in the core, for the first estimate of the outline).
 
 ================  ===========  =======================================  ===========

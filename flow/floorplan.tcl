@@ -165,10 +165,10 @@ foreach inst [$block getInsts] {
 }
 
 # Snapping leaves a sliver between a mirrored row and the row below it.
-# The macros' wide obstructions need 0.6 um there, so the mirrored row
-# steps up by whole tracks to leave at least 1 um, its pin edge staying on
-# the grid.
-set macro_gap 1.0
+# The kit's well rule (NW.b1) needs 1.8 um of PWell between the NWells of
+# two macros, so the mirrored row steps up by whole tracks to leave at
+# least 2 um, its pin edge staying on the grid.
+set macro_gap 2.0
 set placed 0
 foreach spot $spots {
   lassign $spot inst x y orientation height
@@ -196,18 +196,30 @@ if {$placed != 16} {
 # ============================================================================
 
 # Centre channel through each macro row, kept free of cells for the clock
-# trunk and the north to south signals of the west field.
+# trunk and the north to south signals of the west field. The spans come
+# from the placed macros of column A, stacked rows merged.
 set channel_x0 [expr {$margin_x + $macro_width}]
 set channel_x1 [expr {$margin_x + $column_b_x}]
-foreach span [list \
-  [list $row1_y $core_height] \
-  [list $row3_y [expr {$row2_y + $height_64}]] \
-  [list $row4_y [expr {$row4_y + $height_64}]] \
-  [list $row5_y [expr {$row5_y + $height_256}]] \
-  [list $row7_y [expr {$row6_y + $height_256}]] \
-  [list $row8_y [expr {$row8_y + $height_256}]]] {
+set spans {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock] || [$box xMin] > round($channel_x0 * $dbu)} {
+    continue
+  }
+  lappend spans [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+set merged {}
+foreach span [lsort -real -index 0 $spans] {
   lassign $span y0 y1
-  create_blockage -region [list $channel_x0 [expr {$margin_y + $y0}] $channel_x1 [expr {$margin_y + $y1}]]
+  if {[llength $merged] && $y0 - [lindex $merged end 1] < $row_height} {
+    lset merged end 1 [expr {max($y1, [lindex $merged end 1])}]
+  } else {
+    lappend merged [list $y0 $y1]
+  }
+}
+foreach span $merged {
+  lassign $span y0 y1
+  create_blockage -region [list $channel_x0 $y0 $channel_x1 $y1]
 }
 
 # Temperature and process monitor: 200 um square centred 40% of the die

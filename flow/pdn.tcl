@@ -65,7 +65,8 @@ pdngen
 # ============================================================================
 
 # Each rail enters at five TopMetal2 pins on its ring: three on the north
-# side and two on the south, 20 um long.
+# side and two on the south, 20 um long. Pin centres snap to the kit's
+# 5 nm manufacturing grid.
 set die_box   [$block getDieArea]
 set die_width [expr {double([$die_box dx]) / $dbu}]
 set tm2 [[[ord::get_db] getTech] findLayer TopMetal2]
@@ -99,7 +100,7 @@ foreach net_name {VDD VSS} {
   $bterm setIoType INOUT
   foreach {ring shares} [list $north {0.1667 0.5 0.8333} $south {0.25 0.75}] {
     foreach share $shares {
-      set center [expr {round($share * $die_width * $dbu)}]
+      set center [expr {5 * round($share * $die_width * $dbu / 5.0)}]
       set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin $tm2 [expr {$center - $pin_length / 2}] [$ring yMin] \
         [expr {$center + $pin_length / 2}] [$ring yMax]

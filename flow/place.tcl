@@ -129,6 +129,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $chain_channel
 
 # ============================================================================
+# Port and memory enable buffers
+# ============================================================================
+
+# Built here, before repair, so that they are legalised beside their pins
+# and repair sizes what they drive. Repair must not take a port buffer out.
+source flow/buffers.tcl
+set port_buffers   [buffer_ports]
+set enable_buffers [buffer_memory_enables]
+puts "place: $port_buffers port buffers, $enable_buffers memory enable buffers"
+set_dont_touch [get_cells port_buffer_*]
+
+# ============================================================================
 # Repair and legalisation
 # ============================================================================
 

@@ -229,12 +229,12 @@ proc run_hook {name args} {
   return ""
 }
 
-# A rerun of a stage gives the same layout only with the same count.
-set thread_count 4
-if {[info exists ::env(THREADS)]} {
-  set thread_count $::env(THREADS)
+# A rerun of a stage gives the same layout only with the same count, so
+# the Makefile pins it for every stage.
+if {![info exists ::env(THREADS)]} {
+  error "setup: THREADS is not set; run the stages through make"
 }
-set_thread_count $thread_count
+set_thread_count $::env(THREADS)
 
 set build_dir build/twfd
 if {[info exists ::env(BUILD_DIR)]} {

@@ -126,8 +126,8 @@ foreach {row members orientation} $table {
 }
 
 # Rows stack from north to south without overlap, row 1 at the north core
-# edge, row 8 at the south edge, rows 2-3 and 6-7 stacked with at most the
-# 1 um gap (rounded up to whole 0.42 um tracks) that the router needs.
+# edge, row 8 at the south edge, rows 2-3 and 6-7 stacked with the 2 um
+# gap of the well rule, rounded up to whole 0.42 um tracks.
 if {[llength $rows] == 8} {
   set ordered 1
   for {set index 1} {$index < 8} {incr index} {
@@ -138,8 +138,11 @@ if {[llength $rows] == 8} {
   judge row_order $ordered "rows 1 to 8 from north to south, no overlap"
   judge row1_north_edge [expr {$core_y1 - [lindex $rows 0 2] <= 0.42}] "row 1 at the north core edge"
   judge row8_south_edge [expr {[lindex $rows 7 1] - $core_y0 <= 0.42}] "row 8 at the south core edge"
-  judge rows_2_3_stacked [expr {[lindex $rows 1 1] - [lindex $rows 2 2] <= 1.5}] "gap below row 2"
-  judge rows_6_7_stacked [expr {[lindex $rows 5 1] - [lindex $rows 6 2] <= 1.5}] "gap below row 6"
+  foreach {upper lower} {1 2 5 6} {
+    set gap [expr {[lindex $rows $upper 1] - [lindex $rows $lower 2]}]
+    judge rows_[expr {$upper + 1}]_[expr {$lower + 1}]_stacked [expr {$gap >= 2.0 - 1e-6 && $gap <= 2.42 + 1e-6}] \
+      [format "gap below row %d %.2f um" [expr {$upper + 1}] $gap]
+  }
   set band_c_y0 [lindex $rows 4 2]
   set band_c_y1 [lindex $rows 3 1]
 } else {
@@ -364,6 +367,71 @@ if {$stage eq "placed"} {
   judge chains_balanced [expr {$spread <= 1}] "lengths $lengths"
   judge chains_complete [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] \
     "[tcl::mathop::+ {*}$lengths] of $scan_flops scan flops"
+}
+
+# ============================================================================
+# Level bands
+# ============================================================================
+
+# Each filter level's named cells stand in the band that its macros' pin
+# edges face, west of the east area, within one cell row of its edges.
+proc pin_side_span {inst} {
+  global macros core_y0 core_y1
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set y0 [um [$box yMax]]
+    set y1 $core_y1
+    foreach other $macros {
+      if {[um [[$other getBBox] yMin]] >= $y0} {
+        set y1 [expr {min($y1, [um [[$other getBBox] yMin]])}]
+      }
+    }
+  } else {
+    set y0 $core_y0
+    set y1 [um [$box yMin]]
+    foreach other $macros {
+      if {[um [[$other getBBox] yMax]] <= $y1} {
+        set y0 [expr {max($y0, [um [[$other getBBox] yMax]])}]
+      }
+    }
+  }
+  return [list $y0 $y1]
+}
+
+if {$stage eq "placed" && [info exists ::env(CHECK_LEVELS)]} {
+  set band_east [expr {$east_x + 40.0 + 3.78}]
+  set bands {}
+  dict for {key inst} $found {
+    lassign $key level
+    if {[string is integer $level]} {
+      dict set bands $level [pin_side_span $inst]
+    }
+  }
+  set outside {}
+  set counted {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp {^u_filter\.g_level\\?\[(\d+)\\?\]\.} [$inst getName] -> level]} {
+      continue
+    }
+    if {![dict exists $bands $level]} {
+      continue
+    }
+    dict incr counted $level
+    lassign [dict get $bands $level] y0 y1
+    set box [$inst getBBox]
+    set x [um [$box xMin]]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    if {$y < $y0 - 3.78 || $y > $y1 + 3.78 || $x > $band_east} {
+      dict incr outside $level
+    }
+  }
+  foreach level [lsort -integer [dict keys $bands]] {
+    set missed [expr {[dict exists $outside $level] ? [dict get $outside $level] : 0}]
+    set total  [expr {[dict exists $counted $level] ? [dict get $counted $level] : 0}]
+    lassign [dict get $bands $level] y0 y1
+    judge level_${level}_band [expr {$total > 0 && $missed == 0}] \
+      [format "%d of %d named cells outside y %.1f to %.1f, x below %.1f" $missed $total $y0 $y1 $band_east]
+  }
 }
 
 # ============================================================================

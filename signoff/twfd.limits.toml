@@ -84,3 +84,12 @@ max    = 2.0
 [[goal]]
 figure = "bench_cycles_per_detail"
 max    = 2.0
+
+# Outline frozen at RTL freeze: 2,121,182 um2 of synthesized cells and
+# 1,149,357 um2 of macros at 62% starting utilization and 1.25:1 give a core
+# of 2569.92 x 2052.54 um and, with the supply ring, a die of
+# 2631.36 x 2113.02 um.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 5561000
