@@ -6,32 +6,154 @@ Foredeck-TWFD integration notes
 
 ``twfd`` is a flat hard block of IHP SG13G2 with its own power grid up to
 TopMetal2. Its signals use Metal1 to Metal5 and its grid uses Metal5,
-TopMetal1 and TopMetal2. The outline is about 2.62 x 2.11 mm, set from the
-first synthesis at 62% starting utilization and 1.25:1. The exact outline
-is in the LEF view.
+TopMetal1 and TopMetal2. The outline is 2631.36 x 2113.02 um, set from the
+first synthesis at 62% starting utilization and 1.25:1 and frozen at RTL
+freeze. The origin is the lower left corner of the outline, and every
+coordinate below is in that frame.
 
 2. Hand-off views
 -----------------
 
-The views are built by ``make views`` from the routed database and are
+The views are built by ``make views`` from the final database and are listed
+below. CORNER is ``slow`` (1.08 V, 125 C) or ``fast`` (1.32 V, -40 C), and
+MODE is ``func``, ``shift`` or ``bist``.
+
+============  ===================================  =====================================
+View          File in build/twfd/views             Use
+============  ===================================  =====================================
+GDS           twfd.gds                             Layout, with the kit's cells and SRAM
+LEF           twfd.lef                             Abstract for the top-level floorplan
+Liberty       twfd_CORNER.lib                      Timing model, one file per corner
+Netlist       twfd.v                               Final netlist with scan
+SPEF          twfd_CORNER.spef                     Parasitics, one file per corner
+SDC           twfd_MODE_CORNER.sdc                 Constraints, one file per mode and corner
+============  ===================================  =====================================
+
+Each corner's Liberty model and constraints were written in a session with
+only that corner loaded, from the final database and the corner's extracted
+parasitics, as sign-off times the block. A fast model written with both
+corners loaded can carry the slow clock-to-output and hide hold misses at the
+top level. The model was written from the func constraints without driving
+cells, so that no driver delay on the clock port is counted into its arcs.
+
+The parasitics are those of sign-off. The wires are extracted once with the
+platform's nominal rules and the cuts priced at the technology LEF's
+resistance. Each corner's SPEF scales every capacitance by the kit's spread
+through its ``*C_UNIT`` line (1.12 PF at the slow corner, 0.88 PF at the fast
+one), so a reader must accept a capacitance unit other than 1 PF.
+
+The netlist is the final netlist, except that each port's net carries the
+port's name. In the final netlist the scan outputs are joined to the nets of
+their last flops by ``assign`` statements, and a SPEF written from the
+database names those eight nets after the flops, so they would read no
+parasitics. The hand-off SPEF files use the names of the hand-off netlist.
+
+The SDC files give the clocks, the mode pins, the port budgets and the
+exceptions as plain numbers, and need nothing beyond the netlist. The port
+budgets count from the clock arrival at the register nearest the mean of each
+clock, which differs by corner, so there is one file per mode and corner.
+Each file states the arrivals it was resolved with. The files keep the
+block's driving cell and output load, which the top level replaces with its
+own.
+
+3. Pins
+-------
+
+The signal pins are listed below. The table is generated from the LEF view by
+``scripts/views_lef.py``, which ``make views`` runs to
+``build/twfd/views/pins.rst``. A location is the centre of the pin along its
+edge, and a bus gives the range of its bits.
+
+=================  =========  =====  ======  ====================
+Port               Direction  Edge   Layer   Location (um)
+=================  =========  =====  ======  ====================
+s_in_data[31:0]    input      west   Metal3  y 921.48 to 983.64
+s_in_ready         output     west   Metal3  y 964.32
+s_in_valid         input      west   Metal3  y 972.72
+clk_core           input      west   Metal3  y 1056.72
+rst_core_n         input      west   Metal3  y 1217.16
+lnk_rx_data[63:0]  input      north  Metal2  x 1731.84 to 1967.04
+lnk_rx_valid       input      north  Metal2  x 1736.64
+lnk_rx_ready       output     north  Metal2  x 1738.56
+rst_link_n         input      north  Metal2  x 1741.44
+clk_link           input      north  Metal2  x 1746.24
+lnk_tx_valid       output     north  Metal2  x 1827.84
+lnk_tx_ready       input      north  Metal2  x 1836.48
+lnk_tx_data[63:0]  output     north  Metal2  x 1853.76 to 2161.92
+evt_data[63:0]     output     east   Metal3  y 383.04 to 946.68
+evt_valid          output     east   Metal3  y 716.52
+evt_ready          input      east   Metal3  y 718.20
+trip[7:0]          output     east   Metal3  y 1816.08 to 1833.72
+bist_mode          input      south  Metal2  x 1680.00
+bist_start         input      south  Metal2  x 1680.96
+bist_fail          output     south  Metal2  x 1681.92
+bist_done          output     south  Metal2  x 1682.88
+scan_en            input      south  Metal2  x 1683.84
+scan_in[7:0]       input      south  Metal2  x 1684.80 to 2611.20
+test_mode          input      south  Metal2  x 1744.32
+scan_out[7:0]      output     south  Metal2  x 2112.96 to 2126.40
+ts_in[47:0]        input      south  Metal2  x 2188.80 to 2349.12
+=================  =========  =====  ======  ====================
+
+The LEF check of ``make views`` requires exactly one pin for each of the 314
+ports of the netlist, each on the outline, the two supply pins and the
+keep-out obstruction of section 5.
+
+4. Power
+--------
+
+Each rail has five TopMetal2 pins of 20 x 10 um, three on the north edge and
+two on the south edge, at the x positions below. The chip's grid must reach
+all ten.
+
+=====  =====  ==============================  ==================
+Rail   Edge   x of the pin's west side (um)   y (um)
+=====  =====  ==============================  ==================
+VDD    North  428.65, 1305.68, 2182.71        2084.78 to 2094.78
+VSS    North  428.65, 1305.68, 2182.71        2099.78 to 2109.78
+VDD    South  647.84, 1963.52                 18.24 to 28.24
+VSS    South  647.84, 1963.52                 3.24 to 13.24
+=====  =====  ==============================  ==================
+
+The static IR drop from the chip's supply to the block's cells must stay
+within 2% of the supply per rail at 1.25 times the power of the virus
+workload, which drew 319.6 mW in r05. The block's own share is its drop from
+its pins, as sign-off measures it at the virus workload's power, and is
 listed below.
 
-============  =============================================  ===============================
-View          File                                           Use
-============  =============================================  ===============================
-GDS           build/twfd/views/twfd.gds                      Layout, with the kit's cells and SRAM
-LEF           build/twfd/views/twfd.lef                      Abstract for the top-level floorplan
-Liberty       build/twfd/views/twfd_CORNER.lib               Timing model, one file per corner
-Netlist       build/twfd/views/twfd.v                        Final netlist with scan
-SPEF          build/twfd/views/twfd_CORNER.spef              Parasitics, one file per corner
-SDC           build/twfd/views/twfd.sdc                      Constraints of the block's ports
-============  =============================================  ===============================
+=====  ================  ==================  =======================
+Rail   Drop, r05         Drop, final         Final, at 1.25 times
+=====  ================  ==================  =======================
+VDD    1.40%             TBD-RUN             TBD-RUN
+VSS    1.47%             TBD-RUN             TBD-RUN
+=====  ================  ==================  =======================
 
-Each Liberty view was written in a session with one corner loaded, from an
-SDC without driving cells, so that the fast view carries the fast
-clock-to-output.
+The top level must keep its own drop to the block's pins within what the
+block leaves of the 2%.
 
-3. Clocks and resets
+5. Keep-out
+-----------
+
+The chip's temperature and process monitor takes a 200 um square centred 40%
+of the die width from the west edge at mid-height, from (952.544, 956.510) to
+(1152.544, 1156.510) um. The block has no cells and no Metal1 to Metal4
+there, and the LEF obstructs exactly that square on Metal1 to Metal4.
+
+The block's Metal5, TopMetal1 and TopMetal2 straps cross the keep-out, and
+the LEF gives them there as drawn. Elsewhere it merges the block's shapes
+into larger obstructions. The monitor's own wiring can reach the keep-out on
+Metal5, TopMetal1 and TopMetal2 between the block's own shapes, which take
+the shares of the square listed below.
+
+==========  ==================
+Layer       Share obstructed
+==========  ==================
+Metal5      15%
+TopMetal1   12%
+TopMetal2   15%
+==========  ==================
+
+6. Clocks and resets
 --------------------
 
 ``clk_core`` must run at 160 MHz in operation and 50 MHz in scan shift.
@@ -42,7 +164,23 @@ bridge. Each reset must be held low for at least 100 ns with both clocks
 running. A link reset alone drains the link FIFOs and leaves the core
 running.
 
-4. Ports
+The clock tree figures of the final layout are listed below. Insertion delay
+is the mean arrival at the registers, and skew is the spread of arrivals over
+every register and macro clock pin.
+
+========  ======  =======================  ===========
+Clock     Corner  Insertion delay (ns)     Skew (ns)
+========  ======  =======================  ===========
+clk_core  slow    TBD-RUN                  TBD-RUN
+clk_core  fast    TBD-RUN                  TBD-RUN
+clk_link  slow    TBD-RUN                  TBD-RUN
+clk_link  fast    TBD-RUN                  TBD-RUN
+========  ======  =======================  ===========
+
+The Liberty models carry the insertion delay as clock tree arcs, so the top
+level times them with propagated clocks.
+
+7. Ports
 --------
 
 Every output is driven straight from a register, and every input is
@@ -61,30 +199,169 @@ South      ts_in, scan_*, test_mode, bist_*        3.1 ns      clk_core
 =========  ======================================  ==========  =========
 
 The block was timed with ``sg13g2_buf_4`` driving each input and 20 fF on each
-output.
+output. In ``shift`` the north ports are timed against ``clk_core``.
 
-5. Power
---------
+8. Modes and test
+-----------------
 
-Each rail (``VDD`` and ``VSS``) has five TopMetal2 pins, three on the north
-edge and two on the south edge. The chip's grid must reach all ten. The
-static IR drop inside the block counts against the chip's 2% budget per rail,
-so the top level must keep its own share within what is left.
+The modes are set by static pins, as listed below.
 
-6. Keep-out
------------
+=====  =========  =======  =========  ===========================================
+Mode   test_mode  scan_en  bist_mode  Operation
+=====  =========  =======  =========  ===========================================
+func   0          0        0          Detection
+shift  1          1        0          Scan shift through eight chains
+bist   0          0        1          Memory test
+=====  =========  =======  =========  ===========================================
 
-The chip's temperature and process monitor takes a 200 um square centred 40%
-of the die width from the west edge at mid-height. The block has no cells and
-no Metal1 to Metal4 there. The monitor's own wiring can reach it on Metal5
-and above, between the block's straps.
+In ``test_mode`` the link domain runs on ``clk_core`` through a clock
+multiplexer, and the resets pass straight from the pins. Scan capture is
+``test_mode`` high with ``scan_en`` low, and the ``shift`` constraints time
+it, since they leave ``scan_en`` free. Memory BIST runs with ``bist_mode``
+high: a rising ``bist_start`` tests all 16 macros, and ``bist_done`` and
+``bist_fail`` report the result. After a memory test a core reset is needed
+before operation, since the test overwrites the delay lines.
 
-7. Test
+9. Scan
 -------
 
-Scan runs in eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
-``test_mode`` and ``scan_en`` high at 50 MHz. In ``test_mode`` the link domain
-runs on ``clk_core``, and the resets pass straight from the pins. Memory BIST
-runs with ``bist_mode`` high: a rising ``bist_start`` tests all 16 macros, and
-``bist_done`` and ``bist_fail`` report the result. After a memory test a core
-reset is needed before operation, since the test overwrites the delay lines.
+Every flip-flop is a mux-D scan flop (``sg13g2_sdfrbpq`` and
+``sg13g2_sdfrbp``) with ``scan_en`` on its scan enable, and the clock gates
+take ``scan_en`` as their test enable. The eight chains run from
+``scan_in[i]`` to ``scan_out[i]`` and are shifted with ``test_mode`` and
+``scan_en`` high, ``bist_mode`` low and ``clk_core`` at 50 MHz. The chains are
+cut in turn from one order, which runs through the flops in horizontal
+stripes of 60 um from the south edge up, west to east in the first stripe
+and turning at each stripe. Chain 0 thus lies in the south of the block and
+chain 7 in the north, and no chain ends on the first stage of a
+synchroniser. Each scan output is driven from the last flop of its chain
+through buffers only. The lengths, traced from each ``scan_in`` pin in the
+placed database of the final run (``chains.txt``), are listed below.
+
+=====  ===========  ===========  ==========
+Chain  Scan input   Scan output  Flip-flops
+=====  ===========  ===========  ==========
+0      scan_in[0]   scan_out[0]  3046
+1      scan_in[1]   scan_out[1]  3046
+2      scan_in[2]   scan_out[2]  3046
+3      scan_in[3]   scan_out[3]  3045
+4      scan_in[4]   scan_out[4]  3045
+5      scan_in[5]   scan_out[5]  3045
+6      scan_in[6]   scan_out[6]  3045
+7      scan_in[7]   scan_out[7]  3045
+=====  ===========  ===========  ==========
+
+A full load takes 3046 shift cycles, 60.9 us at 50 MHz. Every chain shifts
+on the rising edge of ``clk_core`` and has no lock-up latch.
+
+10. Model against block
+-----------------------
+
+``make check-views`` reads each corner's Liberty model in a fresh session and
+times its port arcs, and compares them with the block's own timing on the
+hand-off netlist and SPEF at that corner. Both sides are timed with the func
+clocks at the ports, zero port budgets, 20 fF on each output, propagated
+clocks and the 5% derates of the project. The model's delay arcs are written
+underated, so the top level must apply its own derates to them, as it does to
+its cells. A port may differ by at most 0.010 ns. The table below gives the
+worst slack of each group of ports on both sides, and the largest difference
+in the group. It is written by ``scripts/views_compare.py`` to
+``build/twfd/views/readback.rst`` and copied here from the final run. The
+slacks are those of zero budgets at the ports, so a negative hold slack at an
+input is the hold time, after the clock edge at the block's clock port, that
+the top level must give that input.
+
+======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
+Corner  Edge   Clock     Check                   Ports  Block (ns)  Model (ns)  Largest difference (ns)  At port
+======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
+slow    West   clk_core  clock to output, early  1      3.212       3.211       -0.000                   s_in_ready
+slow    West   clk_core  clock to output, late   1      2.364       2.363       -0.001                   s_in_ready
+slow    West   clk_core  hold                    33     -1.965      -1.965      +0.000                   s_in_data[0]
+slow    West   clk_core  setup                   33     5.809       5.805       -0.004                   s_in_valid
+slow    North  clk_link  clock to output, early  66     1.678       1.678       -0.001                   lnk_tx_data[39]
+slow    North  clk_link  clock to output, late   66     5.311       5.311       -0.001                   lnk_tx_data[40]
+slow    North  clk_link  hold                    66     -0.390      -0.390      -0.000                   lnk_rx_data[59]
+slow    North  clk_link  setup                   66     6.786       6.786       -0.000                   lnk_rx_data[32]
+slow    East   clk_core  clock to output, early  73     3.038       3.037       -0.002                   evt_data[26]
+slow    East   clk_core  clock to output, late   73     1.871       1.871       -0.003                   evt_data[1]
+slow    East   clk_core  hold                    1      -1.540      -1.540      +0.000                   evt_ready
+slow    East   clk_core  setup                   1      5.494       5.494       -0.000                   evt_ready
+slow    South  clk_core  clock to output, early  10     2.943       2.942       -0.001                   bist_fail
+slow    South  clk_core  clock to output, late   10     1.761       1.757       -0.004                   scan_out[3]
+slow    South  clk_core  hold                    57     -1.933      -1.933      -0.000                   ts_in[42]
+slow    South  clk_core  setup                   57     7.006       7.006       +0.000                   ts_in[12]
+fast    West   clk_core  clock to output, early  1      1.315       1.314       -0.000                   s_in_ready
+fast    West   clk_core  clock to output, late   1      4.517       4.516       -0.001                   s_in_ready
+fast    West   clk_core  hold                    33     -0.885      -0.885      +0.000                   s_in_data[31]
+fast    West   clk_core  setup                   33     6.039       6.036       -0.003                   s_in_valid
+fast    North  clk_link  clock to output, early  66     0.663       0.663       -0.001                   lnk_tx_data[39]
+fast    North  clk_link  clock to output, late   66     6.787       6.787       +0.001                   lnk_tx_data[39]
+fast    North  clk_link  hold                    66     -0.209      -0.209      -0.000                   lnk_rx_data[53]
+fast    North  clk_link  setup                   66     7.404       7.404       -0.000                   lnk_rx_data[57]
+fast    East   clk_core  clock to output, early  73     1.257       1.256       -0.001                   evt_data[26]
+fast    East   clk_core  clock to output, late   73     4.366       4.366       -0.001                   evt_data[20]
+fast    East   clk_core  hold                    1      -0.714      -0.714      +0.000                   evt_ready
+fast    East   clk_core  setup                   1      5.923       5.923       -0.000                   evt_ready
+fast    South  clk_core  clock to output, early  10     1.217       1.216       -0.001                   bist_fail
+fast    South  clk_core  clock to output, late   10     4.236       4.237       +0.001                   bist_fail
+fast    South  clk_core  hold                    57     -0.871      -0.871      -0.000                   ts_in[7]
+fast    South  clk_core  setup                   57     6.518       6.518       +0.000                   ts_in[2]
+======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
+
+The same check reads each hand-off SDC on the hand-off netlist and SPEF in a
+fresh session and compares the worst slack of each mode, over all paths and
+over the port paths, with the project SDC read as sign-off reads it. A
+budget against a register's clock pin also earns the reconvergence credit of
+the clock path shared with the launching register, which a number cannot
+carry. The hand-off SDC may therefore be pessimistic by up to that credit,
+which is at most the spread between the early and the late clock arrival at
+the reference register, and never optimistic by more than 0.002 ns. The
+measured differences are listed below with the largest such spread. The
+largest difference, 0.085 ns on ``lnk_tx_data[63]`` in shift at the slow
+corner, is such a credit.
+
+======  =====  =====  =====  ================  =================  ===============  ===================
+Corner  Mode   Check  Paths  Project SDC (ns)  Hand-off SDC (ns)  Difference (ns)  Largest credit (ns)
+======  =====  =====  =====  ================  =================  ===============  ===================
+slow    func   setup  all    -0.027            -0.027             +0.000           0.251
+slow    func   setup  ports  0.085             0.085              +0.000           0.251
+slow    func   hold   all    0.255             0.255              +0.000           0.251
+slow    func   hold   ports  0.377             0.365              -0.012           0.251
+slow    shift  setup  all    10.232            10.232             -0.000           0.251
+slow    shift  setup  ports  10.232            10.232             -0.000           0.251
+slow    shift  hold   all    0.255             0.255              +0.000           0.251
+slow    shift  hold   ports  0.359             0.273              -0.085           0.251
+slow    bist   setup  all    -0.027            -0.027             +0.000           0.251
+slow    bist   setup  ports  0.088             0.088              -0.000           0.251
+slow    bist   hold   all    0.255             0.255              +0.000           0.251
+slow    bist   hold   ports  0.374             0.368              -0.007           0.251
+fast    func   setup  all    2.001             2.001              +0.000           0.108
+fast    func   setup  ports  2.001             2.001              +0.000           0.108
+fast    func   hold   all    0.087             0.087              +0.000           0.108
+fast    func   hold   ports  0.124             0.105              -0.019           0.108
+fast    shift  setup  all    13.829            13.829             -0.000           0.108
+fast    shift  setup  ports  13.829            13.829             -0.000           0.108
+fast    shift  hold   all    0.080             0.072              -0.008           0.108
+fast    shift  hold   ports  0.092             0.072              -0.020           0.108
+fast    bist   setup  all    2.002             2.002              -0.000           0.108
+fast    bist   setup  ports  2.002             2.002              -0.000           0.108
+fast    bist   hold   all    0.087             0.087              +0.000           0.108
+fast    bist   hold   ports  0.123             0.106              -0.017           0.108
+======  =====  =====  =====  ================  =================  ===============  ===================
+
+The check must fail once: a copy of the fast model with the setup arc of
+``s_in_valid`` moved 0.2 ns late is read and compared, and the comparison
+must report that port.
+
+11. Not checked
+---------------
+
+The model drops every exception with ``-to``, among them the bounds of the
+clock crossings, so a port reached across the two clocks is timed in it as
+a synchronous path, tighter than the block. The port comparison leaves the
+crossing bounds out on both sides.
+
+The resets, the mode pins and the clock ports are not compared, and the
+minimum pulse width and period arcs of the model are not checked. The SPEF
+files were read by the project's own timer only. The GDS view is the one the
+sign-off command checks, and was not read back.
