@@ -389,3 +389,31 @@ ci:
 	cat $(BUILD)/stage_times.txt
 
 FORCE:
+
+# ============================================================================
+# Power and IR report
+# ============================================================================
+
+POWER_RUN   ?= build/signoff/power-virus
+POWER_LIMIT ?= 1.6
+POWER_OUT   := $(BUILD)/power
+
+# Cell power by group and the drop per rail of one power run, with a drop
+# map per rail. The case runs must fail: a run without instances.tsv, a
+# report without its ir check, and a VDD drop of 2.1%.
+.PHONY: power-report
+power-report:
+	@mkdir -p $(POWER_OUT)/cases
+	python3 scripts/power_groups.py $(POWER_RUN) --label $(notdir $(POWER_RUN)) \
+	  --rst $(POWER_OUT)/groups.rst --json $(POWER_OUT)/groups.json
+	python3 scripts/ir_map.py $(POWER_RUN) --label $(notdir $(POWER_RUN)) --limit-pct $(POWER_LIMIT) \
+	  --out $(POWER_OUT) --rst $(POWER_OUT)/ir.rst --json $(POWER_OUT)/ir.json
+	if python3 scripts/power_groups.py tests/cases/power_run_no_table > $(POWER_OUT)/cases/no_table.log; \
+	  then echo "power groups passed a run without instances.tsv"; exit 1; fi
+	grep '^power_groups: FAIL .*instances.tsv' $(POWER_OUT)/cases/no_table.log
+	if python3 scripts/ir_map.py tests/cases/power_run_no_table --out $(POWER_OUT)/cases \
+	  > $(POWER_OUT)/cases/no_ir.log; then echo "IR map passed a report without its ir check"; exit 1; fi
+	grep '^ir_map: FAIL .*no ir check' $(POWER_OUT)/cases/no_ir.log
+	if python3 scripts/ir_map.py tests/cases/ir_run_high_drop --limit-pct 1.6 --out $(POWER_OUT)/cases \
+	  > $(POWER_OUT)/cases/high_drop.log; then echo "IR map passed a 2.1% drop"; exit 1; fi
+	grep '^ir_map: FAIL VDD drops' $(POWER_OUT)/cases/high_drop.log
