@@ -18,7 +18,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 # Make targets of the project's own sign-off scripts, run by make signoff
 # after the sign-off command
-SIGNOFF_CHECKS := check-floorplan check-level-bands check-utilization check-scan check-four-state \
+SIGNOFF_CHECKS := check-floorplan check-level-bands check-utilization check-scan check-four-state check-bist-stuck \
   check-clock-tree check-tm2 check-power equiv-placed equiv-final
 
 # A stage runs again when the content of its inputs changes. Each stage has
@@ -37,7 +37,7 @@ endef
 
 .PHONY: synth floorplan scan grid place cts route eco final gds views report picture \
   check-floorplan check-level-bands check-layout early signoff ci equiv equiv-placed equiv-final \
-  check-utilization check-scan check-four-state check-clock-tree check-tm2 check-power FORCE
+  check-utilization check-scan check-four-state check-bist-stuck check-clock-tree check-tm2 check-power FORCE
 
 # ============================================================================
 # Synthesis
@@ -296,19 +296,41 @@ UTIL_DEF        ?= $(BUILD)/floorplan.def
 POWER_VIRUS     ?= build/signoff/power-virus/report.json
 POWER_SUSTAINED ?= build/signoff/power-workload/report.json
 
-# The last run must fail: bist_done loses its reset.
-check-four-state: $(BUILD)/synth/twfd.v
+# On the RTL, the synthesized and the final routed netlist. The last run
+# must fail: bist_done loses its reset.
+check-four-state: $(BUILD)/synth/twfd.v $(BUILD)/final/twfd.def
 	@mkdir -p $(CHECKS)/four_state
 	printf '%s\n' $(RTL) tests/four_state/twfd_four_state_tb.sv > $(CHECKS)/four_state/rtl.f
 	tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/rtl.f $(CHECKS)/four_state/rtl.log
 	printf '%s\n' $(BUILD)/synth/twfd.v tests/four_state/twfd_four_state_tb.sv > $(CHECKS)/four_state/netlist.f
 	tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/netlist.f $(CHECKS)/four_state/netlist.log
+	printf '%s\n' $(BUILD)/final/twfd.v tests/four_state/twfd_four_state_tb.sv > $(CHECKS)/four_state/final.f
+	tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/final.f $(CHECKS)/four_state/final.log
 	patch -s -o $(CHECKS)/four_state/twfd_bist.sv rtl/twfd_bist.sv tests/cases/four_state_no_reset.patch
 	printf '%s\n' $(patsubst rtl/twfd_bist.sv,$(CHECKS)/four_state/twfd_bist.sv,$(RTL)) \
 	  tests/four_state/twfd_four_state_tb.sv > $(CHECKS)/four_state/no_reset.f
 	if tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/no_reset.f $(CHECKS)/four_state/no_reset.log \
 	  > /dev/null 2>&1; then echo "four-state check passed an unreset bist_done"; exit 1; fi
 	grep 'FOUR_STATE unknown bist_done' $(CHECKS)/four_state/no_reset.log
+
+# The memory test through the ports, with one data output bit of one macro
+# held, on the RTL and on the final routed netlist. Every run prints the
+# result of each of the 16 macros. The last run must fail: it expects
+# macro 5 to fail while nothing is held.
+STUCK = tools/sim.sh twfd_bist_stuck_tb
+check-bist-stuck: $(BUILD)/final/twfd.def
+	@mkdir -p $(CHECKS)/bist_stuck
+	printf '%s\n' $(RTL) tests/bist_stuck/twfd_bist_stuck_tb.sv > $(CHECKS)/bist_stuck/rtl.f
+	printf '%s\n' $(BUILD)/final/twfd.v tests/bist_stuck/twfd_bist_stuck_tb.sv > $(CHECKS)/bist_stuck/final.f
+	$(STUCK) $(CHECKS)/bist_stuck/rtl.f $(CHECKS)/bist_stuck/rtl_none.log
+	$(STUCK) $(CHECKS)/bist_stuck/rtl.f $(CHECKS)/bist_stuck/rtl_stuck5.log +stuck_macro=5
+	$(STUCK) $(CHECKS)/bist_stuck/rtl.f $(CHECKS)/bist_stuck/rtl_stuck14.log +stuck_macro=14
+	$(STUCK) $(CHECKS)/bist_stuck/final.f $(CHECKS)/bist_stuck/final_none.log +define+NETLIST
+	$(STUCK) $(CHECKS)/bist_stuck/final.f $(CHECKS)/bist_stuck/final_stuck5.log +stuck_macro=5 +define+NETLIST
+	grep -h 'BIST_STUCK' $(CHECKS)/bist_stuck/final_none.log $(CHECKS)/bist_stuck/final_stuck5.log
+	if $(STUCK) $(CHECKS)/bist_stuck/rtl.f $(CHECKS)/bist_stuck/bad.log +expect_macro=5 > /dev/null 2>&1; \
+	  then echo "stuck-bit check passed a missing fault"; exit 1; fi
+	grep 'BIST_STUCK FAIL' $(CHECKS)/bist_stuck/bad.log
 
 # The last run must fail: chain 5 is opened, in the placed netlist, where
 # the edit finds the chain by its stitched net names.

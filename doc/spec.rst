@@ -401,16 +401,48 @@ Each rail enters at five TopMetal2 pins, three on the north edge and two on
 the south. TopMetal2 straps along the north and south edges join the pins,
 vertical TopMetal1 straps carry the current north and south, horizontal
 TopMetal2 straps spread it, and Metal1 rails reach TopMetal1 through via
-stacks. Metal5 straps cross each macro's Metal4 supply pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``). Around the keep-out, Metal5 straps and via stacks
-feed the cut rails while leaving tracks for the datapath. TopMetal2 lines wider
-than 5 um that run side by side for over 50 um are kept 5 um apart.
+stacks. The TopMetal1 straps are 6 um wide and stand in VDD and VSS pairs,
+2 um apart, at a pitch of about 72 um that puts one pair 1 um outside each
+side of the keep-out, so the rails cut by the keep-out are fed at their
+ends. Metal5 straps cross each macro's Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) and are drawn over the macros only, so the
+datapath keeps every Metal5 track in the core, past the keep-out too.
+TopMetal2 lines wider than 5 um that run side by side for over 50 um are
+kept 5 um apart.
 
 Static IR drop must stay within 2% of the supply per rail at 1.25 times the
 power-virus workload's power. A static drop scales with current, so the limit
 at the virus power, which sign-off measures, is 2% / 1.25 = 1.6%, or 19.2 mV
 at the 1.20 V typical corner. The virus workload must draw at least 1.4 times
 the cell power of the sustained workload.
+
+10.1 Workloads
+~~~~~~~~~~~~~~
+
+Power is measured over the steady part of two workloads, from the first
+settled frame after the commit to the end of the input. Both run the input
+at full rate, one sample word in every slot.
+
+The sustained workload is the block in normal operation. The line is in
+steady state, with the pole voltage near 4800 LSB on every terminal, feeder
+currents of a few hundred to 1300 LSB that sum to about zero, and a noise
+floor of 3 LSB. The coefficients are the 9/7 wavelet pair at every level and
+every threshold is 250. A few disturbances occur in the whole run, two above
+the thresholds and two below them, and the link carries a remote decision
+word about every 16 us, none of which trips.
+
+The power virus switches every part of the block at its highest rate at
+once. Every channel carries a full-scale square wave that changes sign in
+every frame, with 64 LSB of noise and steps on every terminal. Every Booth
+digit of the coefficients is +1 or -1 and g = -h, so each partial product
+row inverts in every cycle, and the thresholds lie below the details of
+every level, so that every level queue and the event stream are full. The
+directional unit decides every few frames, the receive link is saturated,
+remote words match local decisions so that trips rise and start a look-back
+read-out, and a coefficient write to the shadow set uses the free cycle of
+every slot. The coefficients are not changed by commits during the
+measurement, since each commit restarts settling and stops the events for
+508 frames.
 
 11. Timing budgets
 ------------------

@@ -90,6 +90,8 @@ reason = "core reset bridged into clk_link, and the link half's release, each en
 [power]
 workload = "test=$workload"
 mode     = "func"
+from_ns  = "steady_ns"
+to_ns    = "steady_end_ns"
 
 [decks]
 extra_rules = false

@@ -142,12 +142,16 @@ module twfd_tb;
   int           low_run = 0;
   bit           junk_bits = 0;
   int           noise_amp = 30;
+  int           square_amp = 0;
+  int           pulse[int];
   int           dc_level[16];
   int           base_level[16];
   int           step_index[int];
   int           step_dv[$];
   int           step_di[$];
   int           step_phase[$];
+  bit           shadow_churn = 0;
+  int           churn_index = 0;
 
   function automatic int clamp14(int value);
     if (value > 8191)
@@ -175,11 +179,15 @@ module twfd_tb;
       dc_level[channel] += (channel % 2 == 0) ? step_dv[index] : step_di[index];
     end
     value = base_level[channel] + dc_level[channel];
+    if (pulse.exists(frame * 16 + channel))
+      return clamp14(value + pulse[frame * 16 + channel]);
     if (step_index.exists(frame * 8 + terminal)) begin
       index = step_index[frame * 8 + terminal];
       amplitude = (channel % 2 == 0) ? step_dv[index] : step_di[index];
       value += amplitude * (100 - step_phase[index]) / 100;
     end
+    if (square_amp > 0)
+      value += (frame % 2 == 0) ? square_amp : -square_amp - 1;
     if (noise_amp > 0)
       value += int'($urandom_range(0, 2 * noise_amp)) - noise_amp;
     return clamp14(value);
@@ -208,6 +216,14 @@ module twfd_tb;
     logic [31:0] word;
     while (config_q.size() > 0)
       out_q.push_back(config_q.pop_front());
+
+    // Shadow coefficient writes in the free cycle of each slot
+    if (shadow_churn) begin
+      out_q.push_back(write_word(16 * (churn_index / 10 % LEVELS) + (churn_index % 10 < 5 ? 0 : 8) + churn_index % 5,
+                                 churn_index % 2 == 0 ? 16'h5555 : 16'haaaa));
+      churn_index++;
+    end
+
     key = gen_frame * 16 + gen_channel;
     if (inserts.exists(key)) begin
       foreach (inserts[key][i])
@@ -343,6 +359,10 @@ module twfd_tb;
   real     fit_y[LEVELS];
   real     fit_xx[LEVELS];
   real     fit_xy[LEVELS];
+  int      fit_low[LEVELS];
+  int      fit_high[LEVELS];
+  int      fit_span[LEVELS];
+  int      trip_rises = 0;
 
   // ==========================================================================
   // Model feed
@@ -429,6 +449,11 @@ module twfd_tb;
           fit_y[level - 1]  += real'(cycle);
           fit_xx[level - 1] += real'(item.frame * 16 + channel) * real'(item.frame * 16 + channel);
           fit_xy[level - 1] += real'(item.frame * 16 + channel) * real'(cycle);
+          if (fit_n[level - 1] == 1.0 || item.frame * 16 + channel < fit_low[level - 1])
+            fit_low[level - 1] = item.frame * 16 + channel;
+          if (fit_n[level - 1] == 1.0 || item.frame * 16 + channel > fit_high[level - 1])
+            fit_high[level - 1] = item.frame * 16 + channel;
+          fit_span[level - 1] = fit_high[level - 1] - fit_low[level - 1];
         end
       end
       else if (item.optional || (allow_drops && skipped < 400)) begin
@@ -767,6 +792,7 @@ module twfd_tb;
           fail($sformatf("trip[%0d] is %b, model %b since 40 cycles", t, trip[t], model.trip[t]));
         if (rst_core_n && trip[t] === 1'b1 && trip_prev[t] === 1'b0) begin
           trip_rise_cycle[t] = cycle;
+          trip_rises++;
           if (trip_prev == 0 || !lenient_readout)
             expect_readout(model.lb_trip_rise(), 3);
         end
@@ -1184,30 +1210,80 @@ module twfd_tb;
   // Sustained workload and throughput
   // --------------------------------------------------------------------------
 
+  // Feeder currents of a bus in steady state, summing to about zero
+  int line_current[8] = '{900, -400, 1300, -700, 250, -1100, 600, -850};
+
+  // Remote terminals that send forward words, none of them faulted here
+  int remote_forward[4] = '{0, 2, 4, 7};
+
+  task automatic mark_steady();
+    wait_frame(SETTLE + 4);
+    $display("FIGURE steady_ns %0.1f", $realtime);
+  endtask
+
   task automatic run_workload();
     real slope;
     real worst;
     real denominator;
+    int  remote_count;
+    noise_amp = 3;
+    for (int t = 0; t < 8; t++) begin
+      base_level[2 * t] = 4800 + 6 * t;
+      base_level[2 * t + 1] = line_current[t];
+    end
+    step_mask = 8'h00;
     bring_up(250);
-    steps_on(530, 1560, 160, 20, 2000, 600);
-    window_first = 560;
-    window_last = 1600;
-    wait_frame(1640);
+
+    // Two faults above threshold and two disturbances below it
+    add_step(540, 3, -2000, 1500, front_phase());
+    add_step(690, 6, 150, -100, 40);
+    add_step(800, 1, -120, 90, 60);
+    add_step(880, 5, 2000, 1500, front_phase());
+    window_first = 520;
+    window_last = 1200;
+    mark_steady();
+
+    // Remote words every 2500 cycles, reverse or from an unfaulted terminal
+    remote_count = 0;
+    while (gen_frame < 1130) begin
+      wait_cycles(2500);
+      if (remote_count % 2 == 0)
+        remote_q.push_back(decision_word(remote_forward[remote_count / 2 % 4], 1, cycle - 60));
+      else
+        remote_q.push_back(decision_word(remote_count % 8, 0, cycle - 60));
+      remote_count++;
+    end
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    require_decision(3, 1, 540, 550);
+    require_decision(5, 0, 880, 890);
+    check_trip(0, 0, "in steady state");
     report_and_drain();
     final_checks();
+    if (trip !== 8'h00)
+      fail($sformatf("trip %b in steady state", trip));
+    foreach (decision_log[i])
+      if (decision_log[i].terminal != 3 && decision_log[i].terminal != 5)
+        fail($sformatf("stimulus: model decides on terminal %0d, which saw no fault", decision_log[i].terminal));
+
+    // Sample rate from accepted words and elapsed cycles, a word offered in every cycle
     if (window_samples > 1)
       $display("FIGURE cycles_per_sample %0.3f", real'(window_last_cycle - window_first_cycle) / real'(window_samples - 1));
     else
       fail("no samples in the measured window");
+
+    // Detail rate from the arrival cycle of each level's events against the
+    // detail index, so a level that fell behind would show a slope above 2
     worst = 0.0;
     for (int j = 0; j < LEVELS; j++) begin
       denominator = fit_n[j] * fit_xx[j] - fit_x[j] * fit_x[j];
-      if (fit_n[j] < 20.0 || denominator == 0.0) begin
-        fail($sformatf("level %0d: too few events (%0d) to measure its detail rate", j + 1, int'(fit_n[j])));
+      if (fit_n[j] < 2.0 || fit_span[j] < 4000) begin
+        fail($sformatf("level %0d: events too few (%0d) or too close (%0d details) to measure its detail rate",
+                       j + 1, int'(fit_n[j]), fit_span[j]));
         continue;
       end
       slope = (fit_n[j] * fit_xy[j] - fit_x[j] * fit_y[j]) / denominator;
-      $display("BENCH INFO level %0d: %0d events, %0.4f cycles per detail", j + 1, int'(fit_n[j]), slope);
+      $display("BENCH INFO level %0d: %0d events over %0d details, %0.4f cycles per detail", j + 1, int'(fit_n[j]),
+               fit_span[j], slope);
       if (slope > worst)
         worst = slope;
     end
@@ -1218,21 +1294,35 @@ module twfd_tb;
   // Power virus
   // --------------------------------------------------------------------------
 
+  // Every Booth digit of these coefficients is +1 or -1, and g = -h, so
+  // each partial product row is inverted between the lowpass and highpass
+  // cycles of a slot. The gain at the square wave's frequency is 0.8 per
+  // level, so no level saturates.
+  int virus_h[5] = '{13107, 10923, 10923, -10923, -10923};
+  int virus_g[5] = '{-13107, -10923, -10923, 10923, 10923};
+
+  // Thresholds at 60% of each level's detail magnitude, so that the noise
+  // makes maxima at every level
+  int virus_threshold[LEVELS] = '{3900, 3100, 2500, 2100, 2000, 2200};
+
   task automatic run_virus();
-    int h[5] = '{23130, -21846, 21845, -13108, 13107};
-    int g[5] = '{-27307, 21845, -10923, 9362, -4681};
     power_on();
     while (s_in_ready !== 1'b1)
       @(posedge clk_core);
     wait_cycles(6);
-    write_coefficients(h, g);
-    write_thresholds(9000);
+    write_coefficients(virus_h, virus_g);
+    for (int j = 0; j < LEVELS; j++)
+      for (int c = 0; c < 16; c++)
+        send_config(write_word('h100 + 16 * j + c, virus_threshold[j]));
     send_config(write_word('h201, 1));
     send_config(write_word('h202, 0));
+    send_config(write_word('h205, 127));
+    send_config(write_word('h206, 128));
     send_config(command_word(0));
     wait_cycles(300);
     junk_bits = 1;
-    noise_amp = 8191;
+    square_amp = 8191;
+    noise_amp = 64;
     allow_drops = 1;
     lenient_readout = 1;
     link_saturate = 1;
@@ -1243,10 +1333,34 @@ module twfd_tb;
     // replacements may be counted either way.
     replace_slack = 8;
     start_source();
-    steps_on(520, 700, 40, 3, 6000, 6000);
-    wait_frame(680);
+    steps_on(520, 800, 40, 3, 1500, 1500);
+    window_first = SETTLE + 4;
+    window_last = 790;
+    mark_steady();
+
+    // Matching remote words on every terminal, then clear and arm once the
+    // filler words have replaced them, so that trips rise again
+    shadow_churn = 1;
+    trip_rises = 0;
+    while (gen_frame < 790) begin
+      for (int t = 0; t < 8; t++)
+        remote_q.push_back(decision_word(t, 1, cycle - 60));
+      wait_cycles(2700);
+      send_config(command_word(1, 8'hff));
+      send_config(command_word(2));
+      send_config(command_word(4));
+      wait_cycles(300);
+    end
+    shadow_churn = 0;
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
     report_and_drain();
     final_checks();
+    $display("BENCH INFO %0d trip rises, %0d read-outs, %0.3f cycles per sample", trip_rises, readouts_checked,
+             real'(window_last_cycle - window_first_cycle) / real'(window_samples - 1));
+    if (trip_rises < 16)
+      fail($sformatf("stimulus: only %0d trip rises", trip_rises));
+    if (readouts_checked < 1)
+      fail("no look-back read-out checked");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1413,7 +1527,44 @@ module twfd_tb;
     link_saturate = 0;
     source_on = 0;
     wait_cycles(100);
+
+    // Both resets released in scan capture, with the link domain on clk_core
+    test_mode = 1;
+    rst_core_n = 0;
+    rst_link_n = 0;
+    model.core_reset();
+    model.link_reset();
+    clear_expectations();
+    #(100.0);
+    link_on_core = 1;
+    rst_core_n = 1;
+    rst_link_n = 1;
+    wait_cycles(60);
+    link_on_core = 0;
+    if (link_port_changes == 0)
+      fail("stimulus: no link port changed in test mode");
+    test_mode = 0;
   endtask
+
+  // In test mode the link domain runs on clk_core, so its outputs may change
+  // only just after a rising edge of clk_core
+  bit link_on_core = 0;
+  int link_port_changes = 0;
+
+  always @(negedge clk_core)
+    if (link_on_core) begin
+      logic ready_before;
+      logic valid_before;
+      ready_before = lnk_rx_ready;
+      valid_before = lnk_tx_valid;
+      #(core_period / 4.0);
+      if (lnk_rx_ready !== ready_before || lnk_tx_valid !== valid_before)
+        fail("link port changed after a falling edge of clk_core in test mode");
+    end
+
+  always @(lnk_rx_ready or lnk_tx_valid)
+    if (link_on_core)
+      link_port_changes++;
 
   // --------------------------------------------------------------------------
   // Link traffic with back-pressure
@@ -1624,10 +1775,18 @@ module twfd_tb;
       add_step(1320 + 12 * t, t, -2000, 1500, front_phase());
     end
     wait_frame(1390);
+
+    // Again after the local decision is held, so that the held stamp is the
+    // one compared
     for (int t = 0; t < 4; t++) begin
       require_decision(t, 1, 1320 + 12 * t, 1330 + 12 * t);
-      check_trip(t, 0, $sformatf("with a remote stamp %0d away", alias_offset[t]));
+      decision = predicted(t, 1320 + 12 * t, 1330 + 12 * t);
+      if (decision != null)
+        remote_q.push_back(decision_word(t, 1, decision_stamp(decision) + alias_offset[t]));
     end
+    wait_frame(1396);
+    for (int t = 0; t < 4; t++)
+      check_trip(t, 0, $sformatf("with a remote stamp %0d away", alias_offset[t]));
     report_and_drain();
     final_checks();
   endtask
@@ -1822,11 +1981,131 @@ module twfd_tb;
     foreach (decision_log[i])
       if (decision_log[i].opener.frame >= 1005)
         fail("stimulus: model decides with DIR_LEVEL outside 1 to LEVELS");
+    pass_through_checks(1125);
     report_and_drain();
     final_checks();
     $display("BENCH INFO decisions where the first events alone disagree: %0d", first_event_differs);
     if (first_event_differs == 0)
       fail("no case in which the first events alone would decide wrongly");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pass-through filters: rounding, magnitude ties, DIR_LEVEL, commit
+  // --------------------------------------------------------------------------
+
+  // With h0 = 1 and g0 = 16383/16384 every level passes its input on, so a
+  // one-sample pulse of x reaches the level-j detail 4 (2^j - 1) frames
+  // later with a magnitude of exactly |x|.
+  int pass_h[5] = '{16384, 0, 0, 0, 0};
+  int pass_g[5] = '{16383, 0, 0, 0, 0};
+  int double_g[5] = '{32767, 0, 0, 0, 0};
+
+  // DIR_LEVEL periods after the magnitude ties, in frames after settling
+  int dir_period_level[4] = '{3, 2, 5, 6};
+  int dir_period_end[4]   = '{215, 265, 330, 440};
+
+  // Direction cases by level, terminal and arrival at that level.
+  // Terminals 0 and 3 (mod 4) decide forward, 1 and 2 reverse.
+  int dir_case_level[10]    = '{3, 3, 3, 3, 2, 2, 5, 5, 6, 6};
+  int dir_case_terminal[10] = '{4, 5, 6, 7, 0, 1, 2, 3, 6, 7};
+  int dir_case_arrival[10]  = '{164, 168, 172, 176, 225, 229, 285, 289, 400, 404};
+
+  function automatic int level_delay(int level);
+    return 4 * ((1 << level) - 1);
+  endfunction
+
+  function automatic model_decision decision_at_level(int terminal, int level, int first_frame, int last_frame);
+    foreach (decision_log[i])
+      if (decision_log[i].terminal == terminal && decision_log[i].opener.level == level &&
+          decision_log[i].opener.frame >= first_frame && decision_log[i].opener.frame <= last_frame)
+        return decision_log[i];
+    return null;
+  endfunction
+
+  task automatic pass_through_checks(int start);
+    int settled;
+    int commit;
+    int channel;
+    model_decision decision;
+
+    // The line rests at zero, since a pass-through detail is the sample itself
+    noise_amp = 0;
+    foreach (dc_level[c]) begin
+      dc_level[c] = 0;
+      base_level[c] = 0;
+    end
+    write_coefficients(pass_h, pass_g);
+    write_thresholds(500);
+    send_config(write_word('h200, 1));
+    send_config(write_word('h202, 8));
+    send_config(command_word(0));
+    settled = start + SETTLE + 12;
+    commit = settled + 470;
+
+    // Rounding ties, where D = 16383 x sits exactly on or one below half an LSB
+    pulse[(settled + 5) * 16 + 9]  = -8192;
+    pulse[(settled + 10) * 16 + 9] = -8191;
+    pulse[(settled + 15) * 16 + 9] = 8191;
+
+    // Magnitude ties at level 1: a later event replaces only a greater one.
+    // Every terminal opens at 1000 and meets 1001 and then 1000 on its
+    // voltage, then 1001 and 1000 on its current.
+    for (int t = 0; t < 8; t++)
+      for (int round = 0; round < 4; round++) begin
+        channel = 2 * t + round / 2;
+        pulse[(settled + 30 + 25 * round) * 16 + channel] = 1000;
+        pulse[(settled + 32 + 25 * round) * 16 + (channel ^ 1)] = (round % 2 == 0) ? 700 : -700;
+        pulse[(settled + 35 + 25 * round) * 16 + channel] = (round % 2 == 0) ? -1001 : -1000;
+      end
+
+    // Direction at levels 2, 3, 5 and 6. Each pulse pair reaches its level
+    // while DIR_LEVEL selects it, and reaches the others while they are not
+    // selected or on terminals whose case it leaves unchanged.
+    for (int k = 0; k < 10; k++) begin
+      channel = 2 * dir_case_terminal[k];
+      pulse[(settled + dir_case_arrival[k] - level_delay(dir_case_level[k])) * 16 + channel] =
+        (dir_case_terminal[k] % 2 == 0) ? -1500 : 1500;
+      pulse[(settled + dir_case_arrival[k] + 1 - level_delay(dir_case_level[k])) * 16 + channel + 1] =
+        (dir_case_terminal[k] % 4 < 2) ? 1000 : -1000;
+    end
+
+    // Commit behind channel 0 of a frame. At every level the detail of that
+    // frame must still come from the old set, so the maximum one frame
+    // earlier (4000 ahead of 3000) is an event, which the doubled set
+    // would hide.
+    for (int j = 2; j <= LEVELS; j++) begin
+      pulse[(commit - 1 - level_delay(j)) * 16 + 9 + j] = 4000;
+      pulse[(commit - level_delay(j)) * 16 + 9 + j] = 3000;
+    end
+
+    wait_frame(settled + 128);
+    for (int t = 0; t < 8; t++)
+      for (int round = 0; round < 4; round++) begin
+        decision = decision_at_level(t, 1, settled + 30 + 25 * round, settled + 40 + 25 * round);
+        if (decision == null || !decision.forward)
+          fail($sformatf("stimulus: model makes no forward decision on terminal %0d in magnitude-tie round %0d", t, round));
+      end
+    for (int k = 0; k < 4; k++) begin
+      send_config(write_word('h200, dir_period_level[k]));
+      wait_frame(settled + dir_period_end[k]);
+    end
+    send_config(write_word('h200, 1));
+    for (int k = 0; k < 10; k++) begin
+      decision = decision_at_level(dir_case_terminal[k], dir_case_level[k], settled + dir_case_arrival[k] - 5,
+                                   settled + dir_case_arrival[k] + 30);
+      if (decision == null || decision.forward != (dir_case_terminal[k] % 4 == 0 || dir_case_terminal[k] % 4 == 3))
+        fail($sformatf("stimulus: model makes no %s decision at DIR_LEVEL %0d on terminal %0d",
+                       (dir_case_terminal[k] % 4 == 0 || dir_case_terminal[k] % 4 == 3) ? "forward" : "reverse",
+                       dir_case_level[k], dir_case_terminal[k]));
+    end
+
+    wait_frame(commit - 20);
+    write_coefficients(pass_h, double_g);
+    inserts[commit * 16 + 1] = '{command_word(0)};
+    wait_frame(commit + 20);
+    for (int j = 2; j <= LEVELS; j++)
+      if (model.event_total[j - 1] == 0)
+        fail($sformatf("stimulus: model has no level-%0d events", j));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1971,3 +2250,4 @@ module twfd_tb;
   end
 
 endmodule
+
