@@ -267,6 +267,7 @@ module twfd #(
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .bist_mode        (bist_mode),
     .tx_push          (tx_push),
     .tx_data          (tx_data),
@@ -299,6 +300,7 @@ module twfd #(
   twfd_bist u_bist (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bist_mode   (bist_mode),
     .bist_start  (bist_start),
     .slot_phase  (slot_phase),

@@ -5,6 +5,7 @@
 module twfd_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_mode,
   input  logic        bist_start,
   input  logic        slot_phase,
@@ -81,10 +82,24 @@ module twfd_bist (
   // Sequencer
   // ==========================================================================
 
+  // Outside memory test the sequencer is idle, and its clock stops once the
+  // last strobe has been cleared.
+  logic sequence_active;
+  logic sequence_gclk;
+
+  assign sequence_active = bist_mode || (state != IDLE) || bist_read || bist_write || bist_clear;
+
+  twfd_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_active),
+    .test_enable (scan_en),
+    .gclk        (sequence_gclk)
+  );
+
   // The collar registers the bus once, so a read is put on the bus in a
   // phase-1 cycle and reaches the macro in the phase-0 cycle after it. The
   // write follows one cycle later, in the slot's phase-1 cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_gclk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       element     <= '0;

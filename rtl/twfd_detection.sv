@@ -138,6 +138,7 @@ module twfd_detection
   ) u_direction (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .ev_valid       (ev_valid),
     .ev_channel     (ev_channel),
     .ev_negative    (ev_negative),
@@ -165,6 +166,7 @@ module twfd_detection
   twfd_voting u_voting (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .now_stamp       (vote_stamp),
     .cfg_vote_window (cfg_vote_window),
     .cfg_vote_link   (cfg_vote_link),
@@ -194,6 +196,7 @@ module twfd_detection
   twfd_lookback u_lookback (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .slot_phase   (slot_phase),
     .tok_valid    (det_valid[0]),
     .tok_channel  (det_channel[3:0]),
@@ -232,6 +235,7 @@ module twfd_detection
   ) u_status (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .inc_fill         (inc_fill),
     .inc_repeat       (inc_repeat),
     .inc_discard      (inc_discard),

@@ -9,6 +9,7 @@ module twfd_direction
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [LEVELS-1:0]    ev_valid,
   input  logic [LEVELS*4-1:0]  ev_channel,
   input  logic [LEVELS-1:0]    ev_negative,
@@ -140,7 +141,6 @@ module twfd_direction
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state[t]           <= IDLE;
-        frames_left[t]     <= '0;
         volt_seen[t]       <= 1'b0;
         curr_seen[t]       <= 1'b0;
         pending[t]         <= 1'b0;
@@ -153,10 +153,9 @@ module twfd_direction
         unique case (state[t])
           IDLE: begin
             if (hit) begin
-              state[t]       <= WINDOW;
-              frames_left[t] <= window_open;
-              volt_seen[t]   <= volt_seen_next;
-              curr_seen[t]   <= curr_seen_next;
+              state[t]     <= WINDOW;
+              volt_seen[t] <= volt_seen_next;
+              curr_seen[t] <= curr_seen_next;
               if (window_open == 17'd0) begin
                 state[t] <= IDLE;
               end
@@ -166,14 +165,10 @@ module twfd_direction
           WINDOW: begin
             volt_seen[t] <= volt_seen_next;
             curr_seen[t] <= curr_seen_next;
-            if (sel_frame_end) begin
-              frames_left[t] <= frames_left[t] - 17'd1;
-            end
             if (closing) begin
               if (volt_seen_next && curr_seen_next) begin
                 pending[t]         <= 1'b1;
                 pending_forward[t] <= volt_negative_next != curr_negative_next;
-                frames_left[t]     <= hold_load;
                 state[t]           <= (hold_load == 17'd0) ? IDLE : HOLD;
               end else begin
                 state[t] <= IDLE;
@@ -182,11 +177,8 @@ module twfd_direction
           end
 
           HOLD: begin
-            if (sel_frame_end) begin
-              frames_left[t] <= frames_left[t] - 17'd1;
-              if (frames_left[t] == 17'd1) begin
-                state[t] <= IDLE;
-              end
+            if (sel_frame_end && frames_left[t] == 17'd1) begin
+              state[t] <= IDLE;
             end
           end
 
@@ -197,19 +189,69 @@ module twfd_direction
       end
     end
 
+    // Frame count
+    logic opening;
+    logic count_gclk;
+
+    assign opening = (state[t] == IDLE) && hit;
+
+    twfd_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (opening || sel_frame_end),
+      .test_enable (scan_en),
+      .gclk        (count_gclk)
+    );
+
+    always_ff @(posedge count_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        frames_left[t] <= '0;
+      end else if (opening) begin
+        frames_left[t] <= window_open;
+      end else if (closing && volt_seen_next && curr_seen_next) begin
+        frames_left[t] <= hold_load;
+      end else if (sel_frame_end && (state[t] == WINDOW || state[t] == HOLD)) begin
+        frames_left[t] <= frames_left[t] - 17'd1;
+      end
+    end
+
     // Window contents
-    always_ff @(posedge clk) begin
-      if (state[t] == IDLE && hit) begin
-        open_stamp[t] <= sel_stamp;
-      end
-      if (volt_update) begin
-        volt_negative[t]  <= sel_negative;
-        volt_magnitude[t] <= sel_magnitude;
-      end
-      if (curr_update) begin
-        curr_negative[t]  <= sel_negative;
-        curr_magnitude[t] <= sel_magnitude;
-      end
+    logic open_gclk;
+    logic volt_gclk;
+    logic curr_gclk;
+
+    twfd_clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (opening),
+      .test_enable (scan_en),
+      .gclk        (open_gclk)
+    );
+
+    twfd_clock_gate u_volt_gate (
+      .clk         (clk),
+      .enable      (volt_update),
+      .test_enable (scan_en),
+      .gclk        (volt_gclk)
+    );
+
+    twfd_clock_gate u_curr_gate (
+      .clk         (clk),
+      .enable      (curr_update),
+      .test_enable (scan_en),
+      .gclk        (curr_gclk)
+    );
+
+    always_ff @(posedge open_gclk) begin
+      open_stamp[t] <= sel_stamp;
+    end
+
+    always_ff @(posedge volt_gclk) begin
+      volt_negative[t]  <= sel_negative;
+      volt_magnitude[t] <= sel_magnitude;
+    end
+
+    always_ff @(posedge curr_gclk) begin
+      curr_negative[t]  <= sel_negative;
+      curr_magnitude[t] <= sel_magnitude;
     end
 
     // A pending decision reads its window stamp, so no window may open on it
@@ -248,12 +290,19 @@ module twfd_direction
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit_any) begin
-      dec_terminal <= emit_terminal;
-      dec_forward  <= pending_forward[emit_terminal];
-      dec_stamp    <= open_stamp[emit_terminal];
-    end
+  logic decision_gclk;
+
+  twfd_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (emit_any),
+    .test_enable (scan_en),
+    .gclk        (decision_gclk)
+  );
+
+  always_ff @(posedge decision_gclk) begin
+    dec_terminal <= emit_terminal;
+    dec_forward  <= pending_forward[emit_terminal];
+    dec_stamp    <= open_stamp[emit_terminal];
   end
 
   // Link transmit

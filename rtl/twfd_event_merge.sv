@@ -112,16 +112,30 @@ module twfd_event_merge
   logic        bist_pending;
   logic [15:0] bist_failing;
   logic        bist_taken;
+  logic        bist_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_pending <= 1'b0;
-      bist_failing <= '0;
     end else if (bist_report) begin
       bist_pending <= 1'b1;
-      bist_failing <= bist_mask;
     end else if (bist_taken) begin
       bist_pending <= 1'b0;
+    end
+  end
+
+  twfd_clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_report),
+    .test_enable (scan_en),
+    .gclk        (bist_gclk)
+  );
+
+  always_ff @(posedge bist_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_failing <= '0;
+    end else begin
+      bist_failing <= bist_mask;
     end
   end
 
@@ -240,6 +254,7 @@ module twfd_event_merge
   ) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .write      (fifo_write),
     .write_data (fifo_word),
     .free       (free),

@@ -7,6 +7,7 @@ module twfd_link (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        bist_mode,
 
   input  logic        tx_push,
@@ -165,7 +166,10 @@ module twfd_link (
   // Receive FIFO
   // ==========================================================================
 
-  twfd_link_fifo #(.WIDTH(64), .DEPTH(DEPTH)) u_rx_fifo (
+  // The layout places every clock gate on a clk_core tap, so the FIFO
+  // written on clk_link keeps plain enables.
+  twfd_link_fifo #(.WIDTH(64), .DEPTH(DEPTH), .WORD_GATES(1'b0)) u_rx_fifo (
+    .scan_en     (scan_en),
     .write_clk   (clk_link),
     .write_rst_n (bridge_rst_n),
     .write_drain (1'b0),
@@ -192,6 +196,7 @@ module twfd_link (
   // ==========================================================================
 
   twfd_link_fifo #(.WIDTH(64), .DEPTH(DEPTH)) u_tx_fifo (
+    .scan_en     (scan_en),
     .write_clk   (clk),
     .write_rst_n (rst_n),
     .write_drain (link_reset),

@@ -3,9 +3,12 @@
 // ============================================================================
 
 module twfd_link_fifo #(
-  parameter int WIDTH = 64,
-  parameter int DEPTH = 8
+  parameter int WIDTH      = 64,
+  parameter int DEPTH      = 8,
+  parameter bit WORD_GATES = 1'b1
 ) (
+  input  logic                   scan_en,
+
   // write side
   input  logic                   write_clk,
   input  logic                   write_rst_n,
@@ -41,7 +44,7 @@ module twfd_link_fifo #(
     return result;
   endfunction
 
-  logic [WIDTH-1:0]    storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [PTR_BITS-1:0] write_bin;
   logic [PTR_BITS-1:0] write_gray;
@@ -74,9 +77,27 @@ module twfd_link_fifo #(
   // Pushes during a write-side drain are dropped, and the caller counts them.
   assign write_enable = push && !full && !write_drain;
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      storage[write_bin[ADDR_BITS-1:0]] <= write_data;
+  // One gate per word
+  if (WORD_GATES) begin : g_gated
+    for (genvar i = 0; i < DEPTH; i++) begin : g_word
+      logic word_gclk;
+
+      twfd_clock_gate u_gate (
+        .clk         (write_clk),
+        .enable      (write_enable && (write_bin[ADDR_BITS-1:0] == ADDR_BITS'(i))),
+        .test_enable (scan_en),
+        .gclk        (word_gclk)
+      );
+
+      always_ff @(posedge word_gclk) begin
+        storage[i] <= write_data;
+      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge write_clk) begin
+      if (write_enable) begin
+        storage[write_bin[ADDR_BITS-1:0]] <= write_data;
+      end
     end
   end
 

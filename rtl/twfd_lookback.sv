@@ -7,6 +7,7 @@ module twfd_lookback
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        slot_phase,
   input  logic        tok_valid,
   input  logic [3:0]  tok_channel,
@@ -48,11 +49,13 @@ module twfd_lookback
   logic [3:0]  written;
 
   logic        start_readout;
+  logic        trigger_taken;
   logic        write_now;
   logic [7:0]  post_load;
   logic [16:0] rearm_load;
 
   assign start_readout = (trip_rise || cmd_readout) && !readout_active;
+  assign trigger_taken = trigger && armed && !readout_active;
   assign write_now     = tok_valid && (recording || (record_request && tok_channel == 4'd0));
 
   // Both counts run from the end of the trigger frame
@@ -65,9 +68,7 @@ module twfd_lookback
       record_request <= 1'b1;
       armed          <= 1'b1;
       post_active    <= 1'b0;
-      post_left      <= '0;
       rearm_active   <= 1'b0;
-      rearm_left     <= '0;
       readout_active <= 1'b0;
       arm_pending    <= 1'b0;
       frame_slot     <= '0;
@@ -86,34 +87,26 @@ module twfd_lookback
       end
 
       // Post-trigger count
-      if (frame_end && post_active) begin
-        post_left <= post_left - 8'd1;
-        if (post_left == 8'd1) begin
-          post_active    <= 1'b0;
-          recording      <= 1'b0;
-          record_request <= 1'b0;
-        end
+      if (frame_end && post_active && post_left == 8'd1) begin
+        post_active    <= 1'b0;
+        recording      <= 1'b0;
+        record_request <= 1'b0;
       end
 
       // Re-arm timeout
-      if (frame_end && rearm_active) begin
-        rearm_left <= rearm_left - 17'd1;
-        if (rearm_left == 17'd1) begin
-          rearm_active   <= 1'b0;
-          armed          <= 1'b1;
-          post_active    <= 1'b0;
-          recording      <= recording || write_now;
-          record_request <= !(recording || write_now);
-        end
+      if (frame_end && rearm_active && rearm_left == 17'd1) begin
+        rearm_active   <= 1'b0;
+        armed          <= 1'b1;
+        post_active    <= 1'b0;
+        recording      <= recording || write_now;
+        record_request <= !(recording || write_now);
       end
 
       // Trigger
-      if (trigger && armed && !readout_active) begin
+      if (trigger_taken) begin
         armed        <= 1'b0;
         post_active  <= 1'b1;
-        post_left    <= (post_load == '0) ? 8'd1 : post_load;
         rearm_active <= 1'b1;
-        rearm_left   <= (rearm_load == '0) ? 17'd1 : rearm_load;
       end
 
       // Arm
@@ -144,6 +137,33 @@ module twfd_lookback
           armed          <= 1'b1;
           record_request <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Frame counts
+  logic count_gclk;
+
+  twfd_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (trigger_taken || frame_end),
+    .test_enable (scan_en),
+    .gclk        (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      post_left  <= '0;
+      rearm_left <= '0;
+    end else if (trigger_taken) begin
+      post_left  <= (post_load == '0) ? 8'd1 : post_load;
+      rearm_left <= (rearm_load == '0) ? 17'd1 : rearm_load;
+    end else begin
+      if (frame_end && post_active) begin
+        post_left <= post_left - 8'd1;
+      end
+      if (frame_end && rearm_active) begin
+        rearm_left <= rearm_left - 17'd1;
       end
     end
   end
@@ -281,12 +301,36 @@ module twfd_lookback
 
   always_ff @(posedge clk) begin
     read_macro <= {read_macro[2:0], issue_channel[3]};
-    if (read_stage[3]) begin
-      queue[queue_write] <= macro_data[read_macro[3]];
+  end
+
+  // Queue lines
+  for (genvar i = 0; i < QUEUE; i++) begin : g_line
+    logic line_gclk;
+
+    twfd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_stage[3] && (queue_write == 2'(i))),
+      .test_enable (scan_en),
+      .gclk        (line_gclk)
+    );
+
+    always_ff @(posedge line_gclk) begin
+      queue[i] <= macro_data[read_macro[3]];
     end
-    if (produce) begin
-      word <= {EV_LOOKBACK, read_channel, read_index, 1'b0, detail_first, detail_second, detail_third};
-    end
+  end
+
+  // Output word
+  logic word_gclk;
+
+  twfd_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (produce),
+    .test_enable (scan_en),
+    .gclk        (word_gclk)
+  );
+
+  always_ff @(posedge word_gclk) begin
+    word <= {EV_LOOKBACK, read_channel, read_index, 1'b0, detail_first, detail_second, detail_third};
   end
 
   // Every line read is used before the record ends, so the queue is empty
@@ -321,14 +365,34 @@ module twfd_lookback
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic address_gclk;
+  logic write_gclk;
+
+  twfd_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (write_now || issue_read),
+    .test_enable (scan_en),
+    .gclk        (address_gclk)
+  );
+
+  twfd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (scan_en),
+    .gclk        (write_gclk)
+  );
+
+  always_ff @(posedge address_gclk) begin
     if (write_now) begin
-      ram_addr  <= {tok_channel[2:0], frame_slot[6:2]};
-      ram_wdata <= {4{tok_value}};
-      ram_wmask <= 64'hFFFF << (16 * frame_slot[1:0]);
-    end else if (issue_read) begin
+      ram_addr <= {tok_channel[2:0], frame_slot[6:2]};
+    end else begin
       ram_addr <= {issue_channel[2:0], issue_line};
     end
+  end
+
+  always_ff @(posedge write_gclk) begin
+    ram_wdata <= {4{tok_value}};
+    ram_wmask <= 64'hFFFF << (16 * frame_slot[1:0]);
   end
 
   // ---------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module twfd_status
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              inc_fill,
   input  logic              inc_repeat,
   input  logic              inc_discard,
@@ -62,18 +63,30 @@ module twfd_status
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [16:0] sum;
+    logic        value_gclk;
 
     assign sum        = {1'b0, value[i]} + {13'd0, step[i]};
     assign changed[i] = (step[i] != '0) && (value[i] != 16'hFFFF);
 
+    twfd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (changed[i]),
+      .test_enable (scan_en),
+      .gclk        (value_gclk)
+    );
+
+    always_ff @(posedge value_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        value[i] <= '0;
+      end else begin
+        value[i] <= sum[16] ? 16'hFFFF : sum[15:0];
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        value[i]   <= '0;
         pending[i] <= 1'b0;
       end else begin
-        if (changed[i]) begin
-          value[i] <= sum[16] ? 16'hFFFF : sum[15:0];
-        end
         if (changed[i] || cmd_status) begin
           pending[i] <= 1'b1;
         end else if (sent[i]) begin

@@ -7,6 +7,7 @@ module twfd_voting
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [47:0] now_stamp,
   input  logic [15:0] cfg_vote_window,
   input  logic [15:0] cfg_vote_link,
@@ -196,12 +197,33 @@ module twfd_voting
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (local_take) begin
-      local_held_stamp[local_terminal][local_slot] <= local_stamp;
-    end
-    if (remote_take) begin
-      remote_held_stamp[remote_terminal][remote_slot] <= remote_stamp;
+  // One gate per held stamp
+  for (genvar t = 0; t < 8; t++) begin : g_held
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic local_gclk;
+      logic remote_gclk;
+
+      twfd_clock_gate u_local_gate (
+        .clk         (clk),
+        .enable      (local_write_slot[t][s]),
+        .test_enable (scan_en),
+        .gclk        (local_gclk)
+      );
+
+      twfd_clock_gate u_remote_gate (
+        .clk         (clk),
+        .enable      (remote_write_slot[t][s]),
+        .test_enable (scan_en),
+        .gclk        (remote_gclk)
+      );
+
+      always_ff @(posedge local_gclk) begin
+        local_held_stamp[t][s] <= local_stamp;
+      end
+
+      always_ff @(posedge remote_gclk) begin
+        remote_held_stamp[t][s] <= remote_stamp;
+      end
     end
   end
 
@@ -228,16 +250,25 @@ module twfd_voting
       for (genvar k = 0; k < 2; k++) begin : g_remote
         logic local_write;
         logic remote_write;
+        logic pair_gclk;
 
-        assign local_write  = local_take && (local_terminal == 3'(t)) && (local_slot == 1'(j));
-        assign remote_write = remote_take && (remote_terminal == 3'(t)) && (remote_slot == 1'(k));
+        assign local_write  = local_write_slot[t][j];
+        assign remote_write = remote_write_slot[t][k];
 
-        always_ff @(posedge clk) begin
+        twfd_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (local_write || remote_write),
+          .test_enable (scan_en),
+          .gclk        (pair_gclk)
+        );
+
+        // The gate opens only on a write, so the last arm needs no condition
+        always_ff @(posedge pair_gclk) begin
           if (local_write && remote_write) begin
             pair_difference[t][j][k] <= narrow(local_minus_remote);
           end else if (local_write) begin
             pair_difference[t][j][k] <= narrow(local_minus_held[k]);
-          end else if (remote_write) begin
+          end else begin
             pair_difference[t][j][k] <= narrow(held_minus_remote[j]);
           end
         end
