@@ -2,8 +2,9 @@
 # buffers.tcl  Port buffers and memory test enable buffers
 # ============================================================================
 
-# Every switching port must meet buffers and nothing else. A buffer is put
-# at each port whose net reaches any other cell, constant ports included.
+# Every switching port must meet buffers and nothing else (a hold delay
+# cell counts as one, and an antenna diode is no load). A buffer is put at
+# each port whose net reaches any other cell, constant ports included.
 # The port keeps its net, so a netlist written from the layout names the
 # port's net like the port; the loads or the driver move to a new net.
 proc buffer_ports {} {
@@ -24,7 +25,7 @@ proc buffer_ports {} {
     }
     set bare 0
     foreach iterm $iterms {
-      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
         set bare 1
       }
     }
@@ -34,7 +35,7 @@ proc buffer_ports {} {
 
     lassign [$bterm getFirstPinLocation] found x y
     set buffer [place_new_cell port_buffer_[$bterm getId] $master $x $y]
-    set inside [odb::dbNet_create $block port_buffer_[$bterm getId]_net]
+    set inside [odb::dbNet_create $block [$buffer getName]_net]
     drop_wire $net
     foreach iterm $iterms {
       $iterm disconnect
@@ -81,7 +82,7 @@ proc buffer_memory_enables {} {
       set y [expr {[$box yMin] - 4 * $dbu}]
     }
     set buffer [place_new_cell bist_enable_buffer_[$inst getId] $master $x $y]
-    set local [odb::dbNet_create $block bist_enable_buffer_[$inst getId]_net]
+    set local [odb::dbNet_create $block [$buffer getName]_net]
     drop_wire $net
     $pin disconnect
     $pin connect $local
@@ -95,6 +96,11 @@ proc buffer_memory_enables {} {
 proc place_new_cell {name master x y} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
+  set base $name
+  set copy 0
+  while {[$block findInst $name] ne "NULL"} {
+    set name ${base}_[incr copy]
+  }
   set inst [odb::dbInst_create $block $master $name]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]

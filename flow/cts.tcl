@@ -514,8 +514,11 @@ report_clock_latency -digits 3
 # Timing repair
 # ============================================================================
 
+# Setup reads about 1.5 ns worse on the first global routes than on the
+# placement estimate, and repair there stops short where each step costs
+# much area. The tree's repair keeps 0.3 ns in hand for that.
 repair_design {*}[run_hook repair_design_options]
-repair_timing -setup
+repair_timing -setup -setup_margin 0.3
 # Hold into the SRAM inputs needs 0.1 ns in hand, where smaller margins
 # were used up by routing.
 repair_timing -hold -hold_margin 0.1

@@ -64,10 +64,11 @@ check_placement
 # Last repairs
 # ============================================================================
 
-# The routed stage repairs to zero slack on slow-corner extraction. This
-# round asks 50 ps more of setup and hold, because a rerun at another
-# thread count read 20 ps short, and sign-off adds its own fill.
-run_hook routed_repair [slow_rules $build_dir/rcx_slow.rules] 0.05 0.05
+# The routed stage repairs to zero slack on slow-corner extraction and
+# stops where a round gains little. This round asks 50 ps more of setup
+# and hold and takes any gain, because a rerun at another thread count
+# read 20 ps short, and sign-off adds its own fill.
+run_hook routed_repair [slow_rules $build_dir/rcx_slow.rules] 0.05 0.05 -all_gains
 
 # ============================================================================
 # Extracted timing

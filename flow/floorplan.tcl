@@ -225,21 +225,38 @@ foreach span $merged {
 # Temperature and process monitor: 200 um square centred 40% of the die
 # width from the west edge at mid-height, free of cells and of Metal1 to
 # Metal4.
+# Its edges are widened to the 0.48 um and 0.42 um track grids: an edge
+# off the manufacturing grid left the router an off-grid patch beside it.
 set keepout_x [expr {0.4 * $die_width}]
 set keepout_y [expr {$die_height / 2}]
 set keepout [list \
-  [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $keepout_size / 2}] \
-  [expr {$keepout_x + $keepout_size / 2}] [expr {$keepout_y + $keepout_size / 2}]]
+  [expr {floor(($keepout_x - $keepout_size / 2) / $site_width) * $site_width}] \
+  [expr {floor(($keepout_y - $keepout_size / 2) / $track_y) * $track_y}] \
+  [expr {ceil(($keepout_x + $keepout_size / 2) / $site_width) * $site_width}] \
+  [expr {ceil(($keepout_y + $keepout_size / 2) / $track_y) * $track_y}]]
 create_blockage -region $keepout
 foreach layer {Metal1 Metal2 Metal3 Metal4} {
   create_obstruction -region $keepout -layer $layer
 }
 
 # Rows stop at the macros and at the keep-out, so no Metal1 rail crosses
-# either. The halo of 0.9 um keeps each rail 0.6 um from the macros' wide
-# obstructions. cut_rows sees only the macros, so the rows through the
-# keep-out are split here.
-cut_rows -halo_width_x 1.92 -halo_width_y 0.9
+# either. The halo keeps each rail 0.6 um from the macros' wide
+# obstructions, and a cell's NWell 1.8 um from a macro's (NW.b1): at 0.9 um
+# above a macro, a flipped row's NWell stood 1.79 um off. cut_rows sees only
+# the macros, so the rows through the keep-out are split here.
+cut_rows -halo_width_x 2.4 -halo_width_y 1.0
+
+# Row pieces left in the centre channel between the macros of a row hold
+# no cell under the channel's blockage, and their rails would be fed only
+# where a strap happens to cross them, so they are removed.
+set channel_dbu_x0 [expr {round($channel_x0 * $dbu)}]
+set channel_dbu_x1 [expr {round($channel_x1 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $channel_dbu_x0 && [$box xMax] <= $channel_dbu_x1} {
+    odb::dbRow_destroy $row
+  }
+}
 
 lassign [lmap value $keepout { expr {round($value * $dbu)} }] keep_x0 keep_y0 keep_x1 keep_y1
 foreach row [$block getRows] {

@@ -35,11 +35,39 @@ set tm2_width      5.0
 set tm2_sets     [expr {int(floor(($core_height - 2 * $ring_clearance - $strap_pitch / 2 - $tm2_width) / $strap_pitch)) + 1}]
 set tm2_offset   [expr {($core_height - ($tm2_sets - 1) * $strap_pitch - $strap_pitch / 2 - $tm2_width) / 2}]
 
+# The TopMetal1 straps carry the current north and south from the pins,
+# so the drop peaks at mid-height. They stand in VDD and VSS pairs, and
+# their pitch puts one pair just outside each side of the keep-out, where
+# the cut Metal1 rails end and the first run's worst drop stood beside a
+# clock buffer, with two pairs between (over the keep-out, above Metal4).
+set keepout_box ""
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "Metal1"} {
+    set keepout_box $box
+  }
+}
+if {$keepout_box eq ""} {
+  error "pdn: no keep-out obstruction on Metal1"
+}
+set core_x0     [expr {double([$core_box xMin]) / $dbu}]
+set keepout_x0  [expr {double([$keepout_box xMin]) / $dbu}]
+set keepout_x1  [expr {double([$keepout_box xMax]) / $dbu}]
+set tm1_width   6.0
+set tm1_spacing 2.0
+set tm1_gap     1.0
+set tm1_pair    [expr {2 * $tm1_width + $tm1_spacing}]
+set tm1_pitch   [expr {ceil(($keepout_x1 - $keepout_x0 + 2 * $tm1_gap + $tm1_pair) / 3.0 / 0.01) * 0.01}]
+set tm1_west    [expr {$keepout_x0 - $tm1_gap - $tm1_pair + $tm1_width / 2 - $core_x0}]
+set tm1_offset  [expr {round(($tm1_west - floor($tm1_west / $tm1_pitch) * $tm1_pitch) / 0.01) * 0.01}]
+puts [format "pdn: TopMetal1 pairs of %.1f um straps every %.2f um, offset %.2f um" $tm1_width $tm1_pitch $tm1_offset]
+
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
   -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -pitch $strap_pitch -offset 20.0 \
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
+  -pitch $tm1_pitch -offset $tm1_offset \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $strap_pitch -offset $tm2_offset \
   -extend_to_core_ring

@@ -41,8 +41,10 @@ set flops [lsort -integer -index 0 $flops]
 set order [lmap flop $flops { lindex $flop 2 }]
 
 # A chain must not end on the first stage of a synchroniser, where the
-# crossing check would see scan data enter the other domain's sampler.
-set first_stages {*.u_sync_*.stage* *.u_bridge.stage\[0\]* *.u_port_reset.stage\[0\]* u_core_reset.stage\[0\]*}
+# crossing check would see scan data enter the other domain's sampler, nor
+# on the storage of a link FIFO, which only the other domain's read mux may
+# read.
+set first_stages {*.u_sync_*.stage* *.u_bridge.stage\[0\]* *.u_port_reset.stage\[0\]* u_core_reset.stage\[0\]* u_link.u_*_fifo.storage*}
 proc is_first_stage {inst} {
   global first_stages
   foreach pattern $first_stages {
@@ -133,12 +135,13 @@ close $chain_channel
 # ============================================================================
 
 # Built here, before repair, so that they are legalised beside their pins
-# and repair sizes what they drive. Repair must not take a port buffer out.
+# and repair sizes what they drive. Repair must not take them out, as it
+# took 14 of the 16 enable buffers, whose nets case analysis holds still.
 source flow/buffers.tcl
 set port_buffers   [buffer_ports]
 set enable_buffers [buffer_memory_enables]
 puts "place: $port_buffers port buffers, $enable_buffers memory enable buffers"
-set_dont_touch [get_cells port_buffer_*]
+set_dont_touch [get_cells {port_buffer_* bist_enable_buffer_*}]
 
 # ============================================================================
 # Repair and legalisation

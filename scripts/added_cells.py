@@ -17,7 +17,8 @@ PURPOSES = [
     ("hold", r"^hold"),
     ("slew and capacitance", r"^(load_slew|wire|max_cap|max_length|fanout|slew)"),
     ("ports and memory enables", r"^(port_buffer_|bist_enable_buffer_|input\d|output\d)"),
-    ("clock tree", r"^(clkbuf|clkload|clk_|cts_|delaybuf|clock_gate_copy|core_trunk|trunk)"),
+    ("clock tree", r"^(clkbuf|clkload|clk_|cts_|delaybuf|trunk)|\.u_gate\.u_cell_\d+$|_gate\.u_cell_\d+$"),
+    ("ties split for their loads", r".*\.u_macro_\d+$|.*_tie\w*_\d+$"),
     ("antenna", r"^ANTENNA"),
     ("fill and taps", r"^(FILLER|TAP|fill|tap|PHY_)"),
 ]
@@ -46,8 +47,10 @@ def purpose_of(name, master):
     if master.startswith("RM_IHPSG13"):
         return "macros"
     for purpose, pattern in PURPOSES:
-        if re.match(pattern, name):
+        if re.match(pattern, name) or (purpose.startswith("clock") and re.search(pattern, name)):
             return purpose
+    if master.startswith("sg13g2_tie") and re.search(r"_\d+$", name):
+        return "ties split for their loads"
     return "netlist"
 
 

@@ -294,7 +294,7 @@ foreach name {VDD VSS} {
 # Scan chains
 # ============================================================================
 
-set first_stages {*.u_sync_*.stage* *.u_bridge.stage\[0\]* *.u_port_reset.stage\[0\]* u_core_reset.stage\[0\]*}
+set first_stages {*.u_sync_*.stage* *.u_bridge.stage\[0\]* *.u_port_reset.stage\[0\]* u_core_reset.stage\[0\]* u_link.u_*_fifo.storage*}
 # The next scan flop and whether the scan output is reached from a net,
 # through the buffers and inverters that repair may have put in between.
 proc next_in_chain {net port} {

@@ -23,8 +23,8 @@ proc hook_repair_design_options {} {
 }
 
 # Setup and hold repair on extracted wires, with the reroutes it needs
-proc hook_routed_repair {rules hold_margin {setup_margin 0.0}} {
-  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -more_rounds \
+proc hook_routed_repair {rules hold_margin {setup_margin 0.0} args} {
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -more_rounds {*}$args \
     -extract_args [list -ext_model_file $rules] \
     -design_args [hook_repair_design_options]
 }
