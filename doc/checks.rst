@@ -33,6 +33,14 @@ Utilization            Cells, taps and macros over the core  61 to 63%          
                        at the first placement
 Power ratio            Virus against sustained workload      at least 1.4         10
                        cell power
+IR and power report    Drop per rail, at each macro supply   1.6% at the virus    10
+                       pin, cell power by group              power
+Memory stuck bit       The memory test through the ports     the held macro       6
+                       with one macro output bit held        alone fails
+Level bands            Named cells of each filter level      none outside         8.2
+                       outside the band its macros face
+Views                  Timing model port arcs and hand-off   0.010 ns, and the    --
+                       SDC slacks against the block          arrival spread
 =====================  ====================================  ===================  ===============
 
 3. Commands
@@ -53,6 +61,13 @@ Clock tree             ``openroad -exit scripts/check_clock_tree.tcl`` with ``CL
                        and ``CLOCK_SPEF``
 Utilization            ``openroad -exit scripts/check_utilization.tcl`` with ``UTIL_DEF``
 Power ratio            ``scripts/power_ratio.py VIRUS_REPORT SUSTAINED_REPORT``
+IR and power report    ``make power-report POWER_RUN=RUN_FOLDER`` (``scripts/power_groups.py``,
+                       ``scripts/ir_map.py``)
+Memory stuck bit       ``make check-bist-stuck`` (``tests/bist_stuck/twfd_bist_stuck_tb.sv``,
+                       RTL and final netlist)
+Level bands            ``make check-level-bands`` (``scripts/check_floorplan.tcl`` with
+                       ``CHECK_LEVELS``)
+Views                  ``make check-views`` (``scripts/views_*``)
 =====================  =====================================================================
 
 4. Method
@@ -129,6 +144,11 @@ Case                                 Expected failure
 ``utilization_spares.tcl``           Spare buffers worth 3% of the core, 65% at floorplan
 ``power_low_virus.rpt``,             Virus power 1.2 times the sustained power
 ``power_sustained.rpt``
+``power_run_no_table/``              No ``instances.tsv`` for the groups, and no ir check
+``ir_run_high_drop/``                VDD drop of 2.1% against the 1.6% limit
+``level_cell_moved.tcl``             A level 5 register moved into band S2
+``views_shifted_arc.py``             The fast model's ``s_in_valid`` setup arc 0.2 ns late
+(stuck-bit bench, ``+expect_macro``) Macro 5 expected to fail while nothing is held
 ===================================  ========================================================
 
 The TopMetal2 case is written by ``check_tm2_spacing.py --make-test`` and

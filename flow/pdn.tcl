@@ -40,6 +40,9 @@ set tm2_offset   [expr {($core_height - ($tm2_sets - 1) * $strap_pitch - $strap_
 # their pitch puts one pair just outside each side of the keep-out, where
 # the cut Metal1 rails end and the first run's worst drop stood beside a
 # clock buffer, with two pairs between (over the keep-out, above Metal4).
+# A pair must also keep clear of the macros' east and west edges, where
+# the SRAM grid's TopVia1 cuts would meet the core grid's: the gap to the
+# keep-out is the one from 1 to 12 um that leaves most room there.
 set keepout_box ""
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -50,17 +53,55 @@ foreach obstruction [$block getObstructions] {
 if {$keepout_box eq ""} {
   error "pdn: no keep-out obstruction on Metal1"
 }
+set macro_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_edges [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] xMax]) / $dbu}]
+  }
+}
+set macro_edges [lsort -unique -real $macro_edges]
+
 set core_x0     [expr {double([$core_box xMin]) / $dbu}]
+set core_x1     [expr {double([$core_box xMax]) / $dbu}]
 set keepout_x0  [expr {double([$keepout_box xMin]) / $dbu}]
 set keepout_x1  [expr {double([$keepout_box xMax]) / $dbu}]
 set tm1_width   6.0
 set tm1_spacing 2.0
-set tm1_gap     1.0
 set tm1_pair    [expr {2 * $tm1_width + $tm1_spacing}]
-set tm1_pitch   [expr {ceil(($keepout_x1 - $keepout_x0 + 2 * $tm1_gap + $tm1_pair) / 3.0 / 0.01) * 0.01}]
+
+proc pair_clearance {gap} {
+  global keepout_x0 keepout_x1 tm1_pair core_x0 core_x1 macro_edges
+  set pitch [expr {ceil(($keepout_x1 - $keepout_x0 + 2 * $gap + $tm1_pair) / 3.0 / 0.01) * 0.01}]
+  set west  [expr {$keepout_x0 - $gap - $tm1_pair}]
+  set x     [expr {$west - floor(($west - $core_x0) / $pitch) * $pitch}]
+  set clearance 1e9
+  for {} {$x < $core_x1} {set x [expr {$x + $pitch}]} {
+    foreach edge $macro_edges {
+      if {$edge >= $x && $edge <= $x + $tm1_pair} {
+        set distance 0.0
+      } else {
+        set distance [expr {min(abs($edge - $x), abs($edge - $x - $tm1_pair))}]
+      }
+      set clearance [expr {min($clearance, $distance)}]
+    }
+  }
+  return [list $clearance $pitch]
+}
+
+set tm1_gap 1.0
+set best    -1.0
+for {set tenths 10} {$tenths <= 120} {incr tenths} {
+  lassign [pair_clearance [expr {$tenths / 10.0}]] clearance pitch
+  if {$clearance > $best + 1e-6} {
+    set best    $clearance
+    set tm1_gap [expr {$tenths / 10.0}]
+  }
+}
+lassign [pair_clearance $tm1_gap] clearance tm1_pitch
 set tm1_west    [expr {$keepout_x0 - $tm1_gap - $tm1_pair + $tm1_width / 2 - $core_x0}]
 set tm1_offset  [expr {round(($tm1_west - floor($tm1_west / $tm1_pitch) * $tm1_pitch) / 0.01) * 0.01}]
-puts [format "pdn: TopMetal1 pairs of %.1f um straps every %.2f um, offset %.2f um" $tm1_width $tm1_pitch $tm1_offset]
+puts [format "pdn: TopMetal1 pairs every %.2f um, %.1f um outside the keep-out, %.1f um from the nearest macro edge" \
+  $tm1_pitch $tm1_gap $clearance]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
