@@ -273,9 +273,11 @@ $(BUILD)/equiv/placed.pass: $(BUILD)/equiv/placed.v
 	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/placed $(EQUIV_THREADS)
 	touch $@
 
-$(BUILD)/equiv/final.v: $(BUILD)/final/twfd.def
+# The tree's copies of each clock gate are folded back into the gate, so
+# that every gate of the RTL has one partner (scripts/write_netlist.tcl).
+$(BUILD)/equiv/final.v: $(BUILD)/final/twfd.def scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	NETLIST_DEF=$(BUILD)/final/twfd.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
+	NETLIST_FOLD_GATES=1 NETLIST_DEF=$(BUILD)/final/twfd.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
 	  > $(BUILD)/equiv/final_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/final_netlist.log; exit 1)
 
 $(BUILD)/equiv/final.pass: $(BUILD)/equiv/final.v
