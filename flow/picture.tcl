@@ -14,8 +14,16 @@ foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
 }
 read_def $def_file
 
-set resolution 2.0
+# Supply and signal wires and fill are hidden, so that the macros, the
+# placed cells, the channel and keep-out blockages and the rows can be seen.
+set options {}
+foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock"
+                 "Instances/Physical/Fill cell"
+                 "Tracks/Pref" "Tracks/Non Pref"} {
+  lappend options -display_option [list $control false]
+}
+set resolution 2.8
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
 }
-save_image -resolution $resolution $png_file
+save_image -resolution $resolution {*}$options $png_file

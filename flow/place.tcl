@@ -42,9 +42,39 @@ set order [lmap flop $flops { lindex $flop 2 }]
 
 # A chain must not end on the first stage of a synchroniser, where the
 # crossing check would see scan data enter the other domain's sampler, nor
-# on the storage of a link FIFO, which only the other domain's read mux may
-# read.
-set first_stages {*.u_sync_*.stage* *.u_bridge.stage\[0\]* *.u_port_reset.stage\[0\]* u_core_reset.stage\[0\]* u_link.u_*_fifo.storage*}
+# on a register that clk_link can clock, since scan_out is timed on
+# clk_core (run r08 ended chain 7 on a link receive register).
+set first_stages {*.u_sync_*.stage* *.u_bridge.stage\[0\]* *.u_port_reset.stage\[0\]* u_core_reset.stage\[0\]*}
+
+# Clock ports that reach a register, through buffers, clock gates and the
+# link clock mux
+proc clock_ports {inst} {
+  set ports {}
+  set queue [list [[$inst findITerm CLK] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {A A0 A1 CLK}} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $ports]
+}
+
 proc is_first_stage {inst} {
   global first_stages
   foreach pattern $first_stages {
@@ -52,7 +82,7 @@ proc is_first_stage {inst} {
       return 1
     }
   }
-  return 0
+  return [expr {"clk_link" in [clock_ports $inst]}]
 }
 
 proc output_net {inst} {

@@ -294,7 +294,37 @@ foreach name {VDD VSS} {
 # Scan chains
 # ============================================================================
 
-set first_stages {*.u_sync_*.stage* *.u_bridge.stage\[0\]* *.u_port_reset.stage\[0\]* u_core_reset.stage\[0\]* u_link.u_*_fifo.storage*}
+set first_stages {*.u_sync_*.stage* *.u_bridge.stage\[0\]* *.u_port_reset.stage\[0\]* u_core_reset.stage\[0\]*}
+
+# Clock ports that reach a register, through buffers, clock gates and the
+# link clock mux; a chain that ends on a clk_link register crosses into
+# the clk_core timing of scan_out.
+proc clock_ports {inst} {
+  set ports {}
+  set queue [list [[$inst findITerm CLK] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {A A0 A1 CLK}} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $ports]
+}
 # The next scan flop and whether the scan output is reached from a net,
 # through the buffers and inverters that repair may have put in between.
 proc next_in_chain {net port} {
@@ -354,7 +384,7 @@ if {$stage eq "placed"} {
       incr count
       set net [[$next findITerm Q] getNet]
     }
-    set ends_ok [expr {$last ne "" && $reached_out}]
+    set ends_ok [expr {$last ne "" && $reached_out && ($last eq "" || "clk_link" ni [clock_ports $last])}]
     foreach pattern $first_stages {
       if {$last ne "" && [string match $pattern [$last getName]]} {
         set ends_ok 0
