@@ -275,8 +275,13 @@ $(BUILD)/equiv/placed.pass: $(BUILD)/equiv/placed.v
 
 # The tree's copies of each clock gate are folded back into the gate, so
 # that every gate of the RTL has one partner (scripts/write_netlist.tcl).
+# The fold must refuse a copy whose enable is not the gate's.
 $(BUILD)/equiv/final.v: $(BUILD)/final/twfd.def scripts/write_netlist.tcl
 	@mkdir -p $(@D)
+	if NETLIST_FOLD_GATES=1 NETLIST_EDIT=tests/cases/gate_copy_rewired.tcl NETLIST_DEF=$(BUILD)/final/twfd.def \
+	  NETLIST_OUT=$(@D)/rewired.v $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(@D)/rewired.log 2>&1; \
+	  then echo "netlist fold passed a gate copy with another enable"; exit 1; fi
+	grep 'write_netlist: FAIL .* on GATE' $(@D)/rewired.log
 	NETLIST_FOLD_GATES=1 NETLIST_DEF=$(BUILD)/final/twfd.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
 	  > $(BUILD)/equiv/final_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/final_netlist.log; exit 1)
 
