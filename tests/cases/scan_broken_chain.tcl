@@ -12,6 +12,25 @@ for {set step 0} {$step < 1500} {incr step} {
       set next $iterm
     }
   }
+  # Through the port buffer and the repair buffers and inverters on the way
+  if {$next eq ""} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            set out_net [$output getNet]
+          }
+        }
+        set net $out_net
+        incr step -1
+        set next skip
+      }
+    }
+    if {$next eq "skip"} {
+      continue
+    }
+  }
   if {$next eq ""} {
     break
   }
