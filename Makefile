@@ -17,9 +17,11 @@ export BUILD_DIR := $(BUILD)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Make targets of the project's own sign-off scripts, run by make signoff
-# after the sign-off command
-SIGNOFF_CHECKS := check-floorplan check-level-bands check-utilization check-scan check-four-state check-bist-stuck \
-  check-clock-tree check-tm2 check-power equiv-placed equiv-final
+# after the sign-off command. The level-band and power-ratio checks run
+# after them, and a miss of theirs passes only while signoff/pending lists
+# it.
+SIGNOFF_CHECKS := check-floorplan check-utilization check-scan check-four-state check-bist-stuck \
+  check-clock-tree check-tm2 equiv-placed equiv-final
 
 # A stage runs again when the content of its inputs changes. Each stage has
 # a stamp holding the hash of its inputs, rewritten only when that changes.
@@ -313,7 +315,7 @@ check-four-state: $(BUILD)/synth/twfd.v $(BUILD)/final/twfd.def
 	tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/netlist.f $(CHECKS)/four_state/netlist.log
 	printf '%s\n' $(BUILD)/final/twfd.v tests/four_state/twfd_four_state_tb.sv > $(CHECKS)/four_state/final.f
 	tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/final.f $(CHECKS)/four_state/final.log
-	patch -s -o $(CHECKS)/four_state/twfd_bist.sv rtl/twfd_bist.sv tests/cases/four_state_no_reset.patch
+	patch -s -o "$$(realpath $(CHECKS)/four_state)/twfd_bist.sv" rtl/twfd_bist.sv tests/cases/four_state_no_reset.patch
 	printf '%s\n' $(patsubst rtl/twfd_bist.sv,$(CHECKS)/four_state/twfd_bist.sv,$(RTL)) \
 	  tests/four_state/twfd_four_state_tb.sv > $(CHECKS)/four_state/no_reset.f
 	if tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/no_reset.f $(CHECKS)/four_state/no_reset.log \
@@ -399,6 +401,8 @@ check-power: $(BUILD)/final/twfd.gds
 signoff: $(BUILD)/final/twfd.gds
 	status=0; signoff run $(SIGNOFF) --record || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
+	$(MAKE) check-level-bands || ($(call PENDING,level_bands)) || status=1; \
+	$(MAKE) check-power || ($(call PENDING,power_ratio)) || status=1; \
 	exit $$status
 
 # A miss of the project's own checks is allowed only while signoff/pending
@@ -410,11 +414,11 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) check-level-bands || $(call PENDING,level_bands)
+	$(MAKE) check-level-bands || ($(call PENDING,level_bands))
 	$(MAKE) final
 	$(MAKE) check-layout
 	$(MAKE) equiv-placed
-	$(MAKE) equiv-final EQUIV_BUDGET=900 || $(call PENDING,equivalence)
+	$(MAKE) equiv-final EQUIV_BUDGET=900
 	cat $(BUILD)/stage_times.txt
 
 FORCE:

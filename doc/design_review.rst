@@ -74,3 +74,23 @@ No.  Failing case                                                        Severit
 18   A disturbance without a trip froze the look-back, so a later trip   Medium    The buffer re-arms when no trip has risen within LB_REARM        ``lookback`` run: a disturbance without a
      read out the wrong wave                                                        frames of the trigger (spec 5.6)                                 trip, then a real fault
 ===  ==================================================================  ========  ===============================================================  ==========================================
+
+4. Changes after RTL freeze
+---------------------------
+
+The clock gates on the event-driven units and the write stage of the output
+FIFO (section 9 of the specification) were worked through against the cases
+below. No separate review panel read them.
+
+===  ==================================================================  ========  ===============================================================  ==========================================
+No.  Failing case                                                        Severity  Fix                                                              Covered by
+===  ==================================================================  ========  ===============================================================  ==========================================
+19   A word held in the FIFO's write stage while the store is full       Medium    ``free`` counts a word from the cycle it is written, so the      ``overflow`` and ``virus`` runs with every
+     would be lost                                                                  stage and the store never hold more than the 16 words allowed    queue and the event stream full
+20   A gate enabled by the load alone misses a synchronous clear, so     Medium    Each gate's enable covers every load and clear of its            All 12 bench runs, equivalence of the
+     a cleared counter or mask keeps its value                                      registers                                                        synthesized and routed netlists
+21   A gate on a ``clk_link`` register moved onto a ``clk_core`` tap     High      The link FIFO written on ``clk_link`` and the link transmit      Sign-off crossings, run r09
+     runs the link storage on the wrong clock                                       register keep plain enables
+22   A scan chain that ends on a ``clk_link`` register crosses into      Medium    Chain ends move off every register that ``clk_link`` can clock   Sign-off crossings (failed in r08, passed
+     the ``clk_core`` timing of ``scan_out``                                                                                                         in r09) and the floorplan check
+===  ==================================================================  ========  ===============================================================  ==========================================

@@ -67,32 +67,32 @@ edge, and a bus gives the range of its bits.
 =================  =========  =====  ======  ====================
 Port               Direction  Edge   Layer   Location (um)
 =================  =========  =====  ======  ====================
-s_in_data[31:0]    input      west   Metal3  y 921.48 to 983.64
-s_in_ready         output     west   Metal3  y 964.32
-s_in_valid         input      west   Metal3  y 972.72
+s_in_ready         output     west   Metal3  y 1005.48
+s_in_data[31:0]    input      west   Metal3  y 1010.52 to 1103.76
+s_in_valid         input      west   Metal3  y 1012.20
 clk_core           input      west   Metal3  y 1056.72
 rst_core_n         input      west   Metal3  y 1217.16
-lnk_rx_data[63:0]  input      north  Metal2  x 1731.84 to 1967.04
-lnk_rx_valid       input      north  Metal2  x 1736.64
-lnk_rx_ready       output     north  Metal2  x 1738.56
-rst_link_n         input      north  Metal2  x 1741.44
-clk_link           input      north  Metal2  x 1746.24
-lnk_tx_valid       output     north  Metal2  x 1827.84
-lnk_tx_ready       input      north  Metal2  x 1836.48
-lnk_tx_data[63:0]  output     north  Metal2  x 1853.76 to 2161.92
-evt_data[63:0]     output     east   Metal3  y 383.04 to 946.68
-evt_valid          output     east   Metal3  y 716.52
-evt_ready          input      east   Metal3  y 718.20
-trip[7:0]          output     east   Metal3  y 1816.08 to 1833.72
+lnk_rx_data[63:0]  input      north  Metal2  x 2064.00 to 2458.56
+rst_link_n         input      north  Metal2  x 2108.16
+clk_link           input      north  Metal2  x 2113.92
+lnk_rx_ready       output     north  Metal2  x 2208.00
+lnk_rx_valid       input      north  Metal2  x 2212.80
+lnk_tx_valid       output     north  Metal2  x 2298.24
+lnk_tx_ready       input      north  Metal2  x 2378.88
+lnk_tx_data[63:0]  output     north  Metal2  x 2403.84 to 2587.20
+evt_data[63:0]     output     east   Metal3  y 297.36 to 777.00
+evt_valid          output     east   Metal3  y 336.00
+evt_ready          input      east   Metal3  y 337.68
+trip[7:0]          output     east   Metal3  y 1828.68 to 1869.00
 bist_mode          input      south  Metal2  x 1680.00
 bist_start         input      south  Metal2  x 1680.96
-bist_fail          output     south  Metal2  x 1681.92
-bist_done          output     south  Metal2  x 1682.88
-scan_en            input      south  Metal2  x 1683.84
-scan_in[7:0]       input      south  Metal2  x 1684.80 to 2611.20
-test_mode          input      south  Metal2  x 1744.32
-scan_out[7:0]      output     south  Metal2  x 2112.96 to 2126.40
-ts_in[47:0]        input      south  Metal2  x 2188.80 to 2349.12
+bist_done          output     south  Metal2  x 1681.92
+scan_en            input      south  Metal2  x 1682.88
+scan_in[7:0]       input      south  Metal2  x 1683.84 to 2611.20
+bist_fail          output     south  Metal2  x 1722.24
+scan_out[7:0]      output     south  Metal2  x 2042.88 to 2053.44
+test_mode          input      south  Metal2  x 2110.08
+ts_in[47:0]        input      south  Metal2  x 2121.60 to 2391.36
 =================  =========  =====  ======  ====================
 
 The LEF check of ``make views`` requires exactly one pin for each of the 314
@@ -117,16 +117,16 @@ VSS    South  647.84, 1963.52                 3.24 to 13.24
 
 The static IR drop from the chip's supply to the block's cells must stay
 within 2% of the supply per rail at 1.25 times the power of the virus
-workload, which drew 319.6 mW in r05. The block's own share is its drop from
-its pins, as sign-off measures it at the virus workload's power, and is
-listed below.
+workload, which drew 325.1 mW on the final layout (run r09). The block's own
+share is its drop from its pins, as sign-off measures it at the virus
+workload's power, and is listed below with the first grid's for comparison.
 
-=====  ================  ==================  =======================
-Rail   Drop, r05         Drop, final         Final, at 1.25 times
-=====  ================  ==================  =======================
-VDD    1.40%             TBD-RUN             TBD-RUN
-VSS    1.47%             TBD-RUN             TBD-RUN
-=====  ================  ==================  =======================
+=====  ==========================  ==================  =======================
+Rail   Drop, first grid (r06)      Drop, final (r09)   Final, at 1.25 times
+=====  ==========================  ==================  =======================
+VDD    1.425% (323.2 mW virus)     1.120%, 13.44 mV    1.400%, 16.80 mV
+VSS    1.452% (323.2 mW virus)     1.149%, 13.79 mV    1.436%, 17.24 mV
+=====  ==========================  ==================  =======================
 
 The top level must keep its own drop to the block's pins within what the
 block leaves of the 2%.
@@ -135,9 +135,11 @@ block leaves of the 2%.
 -----------
 
 The chip's temperature and process monitor takes a 200 um square centred 40%
-of the die width from the west edge at mid-height, from (952.544, 956.510) to
-(1152.544, 1156.510) um. The block has no cells and no Metal1 to Metal4
-there, and the LEF obstructs exactly that square on Metal1 to Metal4.
+of the die width from the west edge at mid-height. The block keeps that
+square widened outward to the 0.48 um and 0.42 um track grids, from
+(952.32, 956.34) to (1152.96, 1156.68) um. The block has no cells and no
+Metal1 to Metal4 there, and the LEF obstructs exactly that box on Metal1 to
+Metal4.
 
 The block's Metal5, TopMetal1 and TopMetal2 straps cross the keep-out, and
 the LEF gives them there as drawn. Elsewhere it merges the block's shapes
@@ -148,8 +150,8 @@ the shares of the square listed below.
 ==========  ==================
 Layer       Share obstructed
 ==========  ==================
-Metal5      15%
-TopMetal1   12%
+Metal5      14%
+TopMetal1   14%
 TopMetal2   15%
 ==========  ==================
 
@@ -164,18 +166,22 @@ bridge. Each reset must be held low for at least 100 ns with both clocks
 running. A link reset alone drains the link FIFOs and leaves the core
 running.
 
-The clock tree figures of the final layout are listed below. Insertion delay
-is the mean arrival at the registers, and skew is the spread of arrivals over
-every register and macro clock pin.
+The clock tree figures of the final layout are listed below. Skew is the
+spread of arrivals over every register and macro clock pin.
 
 ========  ======  =======================  ===========
 Clock     Corner  Insertion delay (ns)     Skew (ns)
 ========  ======  =======================  ===========
-clk_core  slow    TBD-RUN                  TBD-RUN
-clk_core  fast    TBD-RUN                  TBD-RUN
-clk_link  slow    TBD-RUN                  TBD-RUN
-clk_link  fast    TBD-RUN                  TBD-RUN
+clk_core  slow    2.865 mean, 2.988 latest 0.348
+clk_core  fast    1.231 mean               not measured
+clk_link  slow    1.343 mean, 1.332 latest 0.043
+clk_link  fast    0.567 mean               not measured
 ========  ======  =======================  ===========
+
+The mean arrivals are the sign-off command's (run r09, midway between its
+early and late arrivals with the 5% OCV derate), and the latest
+arrival and skew at the slow corner are the project's clock tree check on
+the final layout and its SPEF. The fast corner's skew was not measured.
 
 The Liberty models carry the insertion delay as clock tree arcs, so the top
 level times them with propagated clocks.
@@ -266,7 +272,7 @@ underated, so the top level must apply its own derates to them, as it does to
 its cells. A port may differ by at most 0.010 ns. The table below gives the
 worst slack of each group of ports on both sides, and the largest difference
 in the group. It is written by ``scripts/views_compare.py`` to
-``build/twfd/views/readback.rst`` and copied here from the final run. The
+``build/twfd/views/readback.rst`` and copied here from run r09. The
 slacks are those of zero budgets at the ports, so a negative hold slack at an
 input is the hold time, after the clock edge at the block's clock port, that
 the top level must give that input.
@@ -274,38 +280,38 @@ the top level must give that input.
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 Corner  Edge   Clock     Check                   Ports  Block (ns)  Model (ns)  Largest difference (ns)  At port
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
-slow    West   clk_core  clock to output, early  1      3.212       3.211       -0.000                   s_in_ready
-slow    West   clk_core  clock to output, late   1      2.364       2.363       -0.001                   s_in_ready
-slow    West   clk_core  hold                    33     -1.965      -1.965      +0.000                   s_in_data[0]
-slow    West   clk_core  setup                   33     5.809       5.805       -0.004                   s_in_valid
-slow    North  clk_link  clock to output, early  66     1.678       1.678       -0.001                   lnk_tx_data[39]
-slow    North  clk_link  clock to output, late   66     5.311       5.311       -0.001                   lnk_tx_data[40]
-slow    North  clk_link  hold                    66     -0.390      -0.390      -0.000                   lnk_rx_data[59]
-slow    North  clk_link  setup                   66     6.786       6.786       -0.000                   lnk_rx_data[32]
-slow    East   clk_core  clock to output, early  73     3.038       3.037       -0.002                   evt_data[26]
-slow    East   clk_core  clock to output, late   73     1.871       1.871       -0.003                   evt_data[1]
-slow    East   clk_core  hold                    1      -1.540      -1.540      +0.000                   evt_ready
-slow    East   clk_core  setup                   1      5.494       5.494       -0.000                   evt_ready
-slow    South  clk_core  clock to output, early  10     2.943       2.942       -0.001                   bist_fail
-slow    South  clk_core  clock to output, late   10     1.761       1.757       -0.004                   scan_out[3]
-slow    South  clk_core  hold                    57     -1.933      -1.933      -0.000                   ts_in[42]
-slow    South  clk_core  setup                   57     7.006       7.006       +0.000                   ts_in[12]
-fast    West   clk_core  clock to output, early  1      1.315       1.314       -0.000                   s_in_ready
-fast    West   clk_core  clock to output, late   1      4.517       4.516       -0.001                   s_in_ready
-fast    West   clk_core  hold                    33     -0.885      -0.885      +0.000                   s_in_data[31]
-fast    West   clk_core  setup                   33     6.039       6.036       -0.003                   s_in_valid
-fast    North  clk_link  clock to output, early  66     0.663       0.663       -0.001                   lnk_tx_data[39]
-fast    North  clk_link  clock to output, late   66     6.787       6.787       +0.001                   lnk_tx_data[39]
-fast    North  clk_link  hold                    66     -0.209      -0.209      -0.000                   lnk_rx_data[53]
-fast    North  clk_link  setup                   66     7.404       7.404       -0.000                   lnk_rx_data[57]
-fast    East   clk_core  clock to output, early  73     1.257       1.256       -0.001                   evt_data[26]
-fast    East   clk_core  clock to output, late   73     4.366       4.366       -0.001                   evt_data[20]
-fast    East   clk_core  hold                    1      -0.714      -0.714      +0.000                   evt_ready
-fast    East   clk_core  setup                   1      5.923       5.923       -0.000                   evt_ready
-fast    South  clk_core  clock to output, early  10     1.217       1.216       -0.001                   bist_fail
-fast    South  clk_core  clock to output, late   10     4.236       4.237       +0.001                   bist_fail
-fast    South  clk_core  hold                    57     -0.871      -0.871      -0.000                   ts_in[7]
-fast    South  clk_core  setup                   57     6.518       6.518       +0.000                   ts_in[2]
+slow    West   clk_core  clock to output, early  1      3.641       3.640       -0.000                   s_in_ready
+slow    West   clk_core  clock to output, late   1      1.910       1.908       -0.001                   s_in_ready
+slow    West   clk_core  hold                    33     -2.188      -2.188      -0.000                   s_in_data[16]
+slow    West   clk_core  setup                   33     6.363       6.363       +0.000                   s_in_data[9]
+slow    North  clk_link  clock to output, early  66     1.991       1.991       -0.001                   lnk_tx_data[30]
+slow    North  clk_link  clock to output, late   66     4.953       4.953       +0.001                   lnk_tx_data[27]
+slow    North  clk_link  hold                    66     -0.829      -0.829      +0.000                   lnk_rx_data[5]
+slow    North  clk_link  setup                   66     6.915       6.915       -0.000                   lnk_rx_data[55]
+slow    East   clk_core  clock to output, early  73     3.248       3.247       -0.001                   evt_data[17]
+slow    East   clk_core  clock to output, late   73     2.161       2.160       -0.002                   evt_data[21]
+slow    East   clk_core  hold                    1      -2.045      -2.045      +0.000                   evt_ready
+slow    East   clk_core  setup                   1      6.116       6.116       +0.000                   evt_ready
+slow    South  clk_core  clock to output, early  10     3.284       3.284       -0.002                   scan_out[4]
+slow    South  clk_core  clock to output, late   10     1.316       1.314       -0.004                   scan_out[3]
+slow    South  clk_core  hold                    57     -2.275      -2.275      -0.000                   ts_in[7]
+slow    South  clk_core  setup                   57     7.163       7.163       +0.000                   ts_in[24]
+fast    West   clk_core  clock to output, early  1      1.487       1.487       -0.000                   s_in_ready
+fast    West   clk_core  clock to output, late   1      4.337       4.336       -0.001                   s_in_ready
+fast    West   clk_core  hold                    33     -0.992      -0.992      -0.000                   s_in_data[28]
+fast    West   clk_core  setup                   33     6.260       6.260       +0.000                   s_in_data[24]
+fast    North  clk_link  clock to output, early  66     0.786       0.786       -0.001                   lnk_tx_data[40]
+fast    North  clk_link  clock to output, late   66     6.651       6.651       -0.000                   lnk_rx_ready
+fast    North  clk_link  hold                    66     -0.383      -0.383      -0.000                   lnk_rx_data[42]
+fast    North  clk_link  setup                   66     7.447       7.447       +0.000                   lnk_rx_data[8]
+fast    East   clk_core  clock to output, early  73     1.357       1.357       -0.001                   evt_data[17]
+fast    East   clk_core  clock to output, late   73     4.427       4.426       -0.001                   evt_data[27]
+fast    East   clk_core  hold                    1      -0.945      -0.945      -0.000                   evt_ready
+fast    East   clk_core  setup                   1      6.175       6.175       -0.000                   evt_ready
+fast    South  clk_core  clock to output, early  10     1.368       1.367       -0.001                   scan_out[1]
+fast    South  clk_core  clock to output, late   10     4.060       4.059       -0.001                   scan_out[4]
+fast    South  clk_core  hold                    57     -1.019      -1.019      +0.000                   ts_in[2]
+fast    South  clk_core  setup                   57     6.542       6.542       +0.000                   ts_in[35]
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 
 The same check reads each hand-off SDC on the hand-off netlist and SPEF in a
@@ -317,36 +323,36 @@ carry. The hand-off SDC may therefore be pessimistic by up to that credit,
 which is at most the spread between the early and the late clock arrival at
 the reference register, and never optimistic by more than 0.002 ns. The
 measured differences are listed below with the largest such spread. The
-largest difference, 0.085 ns on ``lnk_tx_data[63]`` in shift at the slow
-corner, is such a credit.
+largest difference on run r09, 0.135 ns of hold at the ports in func at the
+slow corner, is within its credit of 0.289 ns.
 
 ======  =====  =====  =====  ================  =================  ===============  ===================
 Corner  Mode   Check  Paths  Project SDC (ns)  Hand-off SDC (ns)  Difference (ns)  Largest credit (ns)
 ======  =====  =====  =====  ================  =================  ===============  ===================
-slow    func   setup  all    -0.027            -0.027             +0.000           0.251
-slow    func   setup  ports  0.085             0.085              +0.000           0.251
-slow    func   hold   all    0.255             0.255              +0.000           0.251
-slow    func   hold   ports  0.377             0.365              -0.012           0.251
-slow    shift  setup  all    10.232            10.232             -0.000           0.251
-slow    shift  setup  ports  10.232            10.232             -0.000           0.251
-slow    shift  hold   all    0.255             0.255              +0.000           0.251
-slow    shift  hold   ports  0.359             0.273              -0.085           0.251
-slow    bist   setup  all    -0.027            -0.027             +0.000           0.251
-slow    bist   setup  ports  0.088             0.088              -0.000           0.251
-slow    bist   hold   all    0.255             0.255              +0.000           0.251
-slow    bist   hold   ports  0.374             0.368              -0.007           0.251
-fast    func   setup  all    2.001             2.001              +0.000           0.108
-fast    func   setup  ports  2.001             2.001              +0.000           0.108
-fast    func   hold   all    0.087             0.087              +0.000           0.108
-fast    func   hold   ports  0.124             0.105              -0.019           0.108
-fast    shift  setup  all    13.829            13.829             -0.000           0.108
-fast    shift  setup  ports  13.829            13.829             -0.000           0.108
-fast    shift  hold   all    0.080             0.072              -0.008           0.108
-fast    shift  hold   ports  0.092             0.072              -0.020           0.108
-fast    bist   setup  all    2.002             2.002              -0.000           0.108
-fast    bist   setup  ports  2.002             2.002              -0.000           0.108
-fast    bist   hold   all    0.087             0.087              +0.000           0.108
-fast    bist   hold   ports  0.123             0.106              -0.017           0.108
+slow    func   setup  all    0.078             0.078              +0.000           0.289
+slow    func   setup  ports  0.305             0.305              -0.000           0.289
+slow    func   hold   all    0.258             0.258              +0.000           0.289
+slow    func   hold   ports  0.410             0.275              -0.135           0.289
+slow    shift  setup  all    11.158            11.158             -0.000           0.288
+slow    shift  setup  ports  11.158            11.158             -0.000           0.288
+slow    shift  hold   all    0.226             0.178              -0.048           0.288
+slow    shift  hold   ports  0.226             0.178              -0.048           0.288
+slow    bist   setup  all    0.078             0.078              +0.000           0.288
+slow    bist   setup  ports  0.310             0.310              -0.000           0.288
+slow    bist   hold   all    0.258             0.258              +0.000           0.288
+slow    bist   hold   ports  0.328             0.280              -0.048           0.288
+fast    func   setup  all    2.084             2.084              +0.000           0.124
+fast    func   setup  ports  2.084             2.084              +0.000           0.124
+fast    func   hold   all    0.064             0.064              +0.000           0.124
+fast    func   hold   ports  0.097             0.077              -0.020           0.124
+fast    shift  setup  all    14.163            14.163             +0.000           0.124
+fast    shift  setup  ports  14.163            14.163             +0.000           0.124
+fast    shift  hold   all    0.059             0.021              -0.038           0.124
+fast    shift  hold   ports  0.059             0.021              -0.038           0.124
+fast    bist   setup  all    2.086             2.086              +0.000           0.124
+fast    bist   setup  ports  2.086             2.086              +0.000           0.124
+fast    bist   hold   all    0.064             0.064              +0.000           0.124
+fast    bist   hold   ports  0.136             0.079              -0.057           0.124
 ======  =====  =====  =====  ================  =================  ===============  ===================
 
 The check must fail once: a copy of the fast model with the setup arc of

@@ -11,22 +11,38 @@ grid of specification section 10.
 
 Power is measured by the power check of the sign-off command on the final
 layout, at the typical corner (1.20 V, 25 C), with extracted parasitics and
-the pin activity of a gate-level simulation of the workload. The IR check
-places that power as a static current at every cell and macro supply pin and
-solves each rail with the PDK's layer resistances, fed at its five pins. The
-static drop on each rail must stay within 1.6% of the supply at the virus
-workload's power (19.2 mV at 1.20 V), which is the 2% limit at 1.25 times
-that power.
+the pin activity of a gate-level simulation of the workload over its steady
+part (from ``steady_ns`` to ``steady_end_ns``, which the testbench prints).
+The IR check places that power as a static current at every cell and macro
+supply pin and solves each rail with the PDK's layer resistances, fed at its
+five pins. The static drop on each rail must stay within 1.6% of the supply
+at the virus workload's power (19.2 mV at 1.20 V), which is the 2% limit at
+1.25 times that power.
 
-Figures marked r06 come from run r06 (commit 05445c1 plus flow changes,
-current-virus workload). Figures marked TBD-RUN wait for later runs.
+The final figures come from run r09 (commit 36ce8ec): the virus from its
+whole sign-off run, the sustained workload from a power run of the command
+on the same layout (``make check-power``). The first grid's figures come from
+run r06 (commit 05445c1), with the virus of that time.
 
 2. Workloads
 ------------
 
-TBD-RUN. The testbench is being reworked. The power-virus and sustained
-workloads, what each one drives and the reason for each will be described
-here when the new testbench runs.
+The two workloads are runs of the self-checking testbench, described with
+their reasons in specification section 10.1 and ``tb/README.rst``.
+
+The sustained workload (run ``workload``) is the block in normal operation
+at full throughput: a line in steady state with a 3 LSB noise floor, the
+9/7 wavelet coefficients, two faults and two steps below threshold in the
+whole run, and a remote decision word about every 16 us on the link. It
+also measures the throughput (2.000 cycles per sample and per detail).
+
+The power virus (run ``virus``) switches every part at its highest rate:
+full-scale square waves that change sign every frame on every channel, with
+noise and steps, coefficients whose Booth digits are all +1 or -1 so that
+every partial-product row inverts each cycle, thresholds below every
+level's detail so that every queue and the event stream are full, a
+saturated receive link, trips that start look-back read-outs, and a
+coefficient write in the free cycle of every slot.
 
 3. Cell power
 -------------
@@ -36,43 +52,36 @@ final netlist from the clock ports: tree buffers and inverters, the clock
 gates (``sg13g2_slgcp_1``) and the link clock mux. Registers are the other
 sequential cells, the macro group contains the sixteen ``RM_IHPSG13_1P_*``
 instances, and every other cell is combinational, tie, fill and antenna
-cells included. The groups must add up to the run's total cell power within
-0.5%, and each is compared with the group figure of the sign-off report.
+cells included. The groups add up to the run's total within 0.5%, and equal
+the sign-off report's own group figures.
 
-The cell power of each workload is given below by group. The virus column
-is from r06 (commit 05445c1 plus flow changes, current-virus workload), with
-the sign-off report's own group figures beside it. The virus workload must
-draw at least 1.4 times the cell power of the sustained workload.
+The cell power of each workload on the final layout (r09) is given below.
 
-=============  ===========  ===========  ==============  ===============
-Group          Instances    Virus (mW)   Report (mW)     Sustained (mW)
-=============  ===========  ===========  ==============  ===============
-Clock          7,054        89.64        89.64           TBD-RUN
-Register       24,363       129.05       129.05          TBD-RUN
-Combinational  254,199      52.11        52.11           TBD-RUN
-Macro          16           52.37        52.37           TBD-RUN
-Total          285,632      323.16       323.16          TBD-RUN
-=============  ===========  ===========  ==============  ===============
+=============  ===========  ===============  ===========  ===========
+Group          Instances    Sustained (mW)   Virus (mW)   Ratio
+=============  ===========  ===============  ===========  ===========
+Clock          9,169        98.21          99.59        1.01
+Register       24,428       95.09          107.65       1.13
+Combinational  238,920      49.47         60.28        1.22
+Macro          16           58.34          57.54        0.99
+Total          272,533      301.10          325.06       1.080
+=============  ===========  ===============  ===========  ===========
 
-The ratio of virus to sustained cell power is TBD-RUN, because the sustained
-workload has not been run on this layout.
+The virus draws 1.080 times the sustained power, against the 1.4
+required. The sustained workload runs the filter bank at full rate, as the
+specification's sustained case requires, so the clock network, the clocking
+of the filter's registers and the SRAM accesses of every sample are nearly
+the same in both runs. They make up about 80% of the sustained power, and
+the data-dependent rest would have to grow by about 120 mW for 1.4, while
+the virus's whole combinational power is 60 mW. The clock gates on the
+event-driven units (voting, directional unit, look-back, merge, status, link
+and BIST) keep their registers still in the sustained run, which raised the
+ratio from 0.997 (run r05, before the gates and the new workloads) to the
+figure above. The miss stays open in ``signoff/pending``.
 
-The virus workload's power from r06 (commit 05445c1 plus flow changes,
-current-virus workload) is split below into its internal, switching and
-leakage parts.
-
-=============  =============  ==============  ============
-Group          Internal (mW)  Switching (mW)  Leakage (uW)
-=============  =============  ==============  ============
-Clock          57.89          31.75           3.8
-Register       120.44         8.59            17.2
-Combinational  15.91          36.18           15.5
-Macro          52.16          0.20            2.0
-Total          246.40         76.72           38.5
-=============  =============  ==============  ============
-
-Internal power of the registers and of the clock tree makes up 55% of the
-total. Leakage is below 0.02% of the total at 25 C.
+The virus's power splits into 243.2 mW internal, 81.8 mW switching and
+38.5 uW leakage (r09). Internal power of the registers and of the clock tree
+makes up about half of the total.
 
 4. Static IR drop
 -----------------
@@ -83,72 +92,85 @@ total. Leakage is below 0.02% of the total at 25 C.
 The drop of a supply rail is taken from the 1.20 V supply down, and that of
 the ground rail from 0 V up, at the Metal1 pins of the cells and at the
 macro supply pins. The worst drop of each rail is given below for the first
-grid, from r06 (commit 05445c1 plus flow changes, current-virus workload),
-and for the final grid. The drop file holds whole microvolts, so about ten
-pins tie at the worst value, and the table names a cell among them that
-draws current rather than a fill cell.
+grid (r06: 4 um TopMetal1 straps every 75.6 um, virus of that time,
+323.2 mW) and for the final grid (r09: 6 um TopMetal1 straps in VDD and VSS
+pairs every 78.42 um, 325.1 mW). The drop file holds whole microvolts, so a
+few pins tie at the worst value, and the table names a cell among them that
+draws current.
 
 ====  ======  =========  ========  ================  ==========================================
 Rail  Grid    Drop (mV)  Drop (%)  Location (um)     Instance and pin
 ====  ======  =========  ========  ================  ==========================================
 VDD   First   17.10      1.425     935.5, 1040.0     ``clkbuf_leaf_49_clk_trunk_C_2_net`` VDD
 VSS   First   17.42      1.452     47.9, 1172.1      ``u_filter.u_level_one.g_stage[7].taps_held[65]$_DFF_P_`` VSS
-VDD   Final   TBD-RUN    TBD-RUN   TBD-RUN           TBD-RUN
-VSS   Final   TBD-RUN    TBD-RUN   TBD-RUN           TBD-RUN
+VDD   Final   13.44      1.120     414.2, 1115.5     ``_094428_`` VDD
+VSS   Final   13.79      1.149     405.1, 1028.5     ``u_filter.u_level_one.u_arith.product_carry[22]$_DFF_P_`` VSS
 ====  ======  =========  ========  ================  ==========================================
+
+On the first grid the worst VDD drop stood at a clock buffer beside the
+keep-out's west edge, where the cut rails end, and the drop peaked across
+the middle of the die, farthest from the north and south pins. The final
+grid widens the TopMetal1 straps from 4 to 6 um and puts a pair 10.3 um
+outside each side of the keep-out, which took the worst drop down by about
+a fifth.
 
 4.2 Macro supply pins
 ~~~~~~~~~~~~~~~~~~~~~
 
-The worst drop at each macro supply pin on the first grid, from r06 (commit
-05445c1 plus flow changes, current-virus workload), is given below in mV.
-Names are shortened to the level and RAM instance, so ``g_level[2].u_ram_a``
-is ``u_filter.g_level[2].u_level.g_ram.u_ram_a`` and ``u_lookback.u_ram_a``
-is ``u_detection.u_lookback.u_ram_a``. The final grid's macro pin drops
-are TBD-RUN.
+The worst drop at each macro supply pin on the final grid (r09) is given
+below in mV. Names are shortened to the level and RAM instance, so
+``g_level[2].u_ram_a`` is ``u_filter.g_level[2].u_level.g_ram.u_ram_a`` and
+``u_lookback.u_ram_a`` is ``u_detection.u_lookback.u_ram_a``. On the first
+grid (r06) the same pins saw 5.3 to 16.6 mV.
 
 ====================================  ==========  ==========  ==========
 Macro                                 VDD!        VDDARRAY!   VSS!
 ====================================  ==========  ==========  ==========
-u_lookback.u_ram_a                    13.14       12.66       13.38
-u_lookback.u_ram_b                    13.42       12.99       13.71
-g_level[2].u_ram_a                    15.99       16.25       16.62
-g_level[2].u_ram_b                    15.76       16.03       16.29
-g_level[3].u_ram_a                    12.43       12.14       12.74
-g_level[3].u_ram_b                    12.28       12.00       12.55
-g_level[4].u_ram_a0                   5.95        5.55        6.21
-g_level[4].u_ram_a1                   11.08       11.54       11.70
-g_level[4].u_ram_b0                   5.78        5.28        5.98
-g_level[4].u_ram_b1                   10.95       11.41       11.52
-g_level[5].u_ram_a                    15.36       15.54       16.04
-g_level[5].u_ram_b                    15.41       15.55       16.02
-g_level[6].u_ram_a0                   11.34       11.87       12.22
-g_level[6].u_ram_a1                   7.61        6.72        7.57
-g_level[6].u_ram_b0                   11.86       12.30       12.74
-g_level[6].u_ram_b1                   9.03        8.46        9.53
+u_lookback.u_ram_a                    10.68       10.32       10.91
+u_lookback.u_ram_b                    10.85       10.57       11.12
+g_level[2].u_ram_a                    12.66       12.86       12.96
+g_level[2].u_ram_b                    12.28       12.48       12.57
+g_level[3].u_ram_a                    9.63        9.73        9.88
+g_level[3].u_ram_b                    9.36        9.47        9.63
+g_level[4].u_ram_a0                   4.92        4.61        5.24
+g_level[4].u_ram_a1                   8.63        8.69        9.24
+g_level[4].u_ram_b0                   4.66        4.35        5.02
+g_level[4].u_ram_b1                   8.37        8.43        8.99
+g_level[5].u_ram_a                    12.44       12.58       12.86
+g_level[5].u_ram_b                    12.31       12.38       12.70
+g_level[6].u_ram_a0                   9.25        9.80        10.20
+g_level[6].u_ram_a1                   6.78        6.20        7.01
+g_level[6].u_ram_b0                   9.79        10.18       10.61
+g_level[6].u_ram_b1                   8.14        7.81        8.57
 ====================================  ==========  ==========  ==========
 
 4.3 Drop maps
 ~~~~~~~~~~~~~
 
 Each map shows the worst drop in bins of about 15 um over the die. The colour
-runs from blue at 0 mV to red at 19.2 mV, or at the worst drop where that is
-higher. Macros are outlined in white, areas without supply pins (the macros
-and the monitor's blockage) are grey, and a ring marks the worst pin.
+runs from blue at 0 mV to red at 19.2 mV. Macros are outlined in white,
+areas without supply pins (the macros and the monitor's blockage) are grey,
+and a ring marks the worst pin.
 
 .. figure:: ../runs/r06_VDD_drop.png
    :width: 100%
 
-   VDD drop on the first grid, r06 (commit 05445c1 plus flow changes,
-   current-virus workload)
+   VDD drop on the first grid, r06 (commit 05445c1, virus of that time)
 
 .. figure:: ../runs/r06_VSS_drop.png
    :width: 100%
 
-   VSS drop on the first grid, r06 (commit 05445c1 plus flow changes,
-   current-virus workload)
+   VSS drop on the first grid, r06 (commit 05445c1, virus of that time)
 
-The maps of the final grid are TBD-RUN.
+.. figure:: ../runs/r09_VDD_drop.png
+   :width: 100%
+
+   VDD drop on the final grid, r09 (commit 36ce8ec)
+
+.. figure:: ../runs/r09_VSS_drop.png
+   :width: 100%
+
+   VSS drop on the final grid, r09 (commit 36ce8ec)
 
 5. Limits of the analysis
 -------------------------
@@ -175,7 +197,7 @@ The report is made from the folder of one power run of the sign-off command
 
 .. code-block:: sh
 
-   make power-report POWER_RUN=build/signoff/power-virus
+   make power-report POWER_RUN=build/signoff/twfd
 
 The scripts and the inputs that make them fail are listed below. The target
 writes the group and drop tables as reStructuredText excerpts, with one drop

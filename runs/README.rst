@@ -6,17 +6,24 @@ Foredeck-TWFD runs
 
 Every layout run that decided something is listed below, failed ones too.
 Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the
-specification's uncertainty, and hold at the fast corner. Area is the
-standard-cell area without macros. DRC is the router's marker count, and
-for r05 the kit deck's count at sign-off. A record of each run follows in
-its own file.
+specification's uncertainty, and hold at the fast corner. DRC is the
+router's marker count, and after a slash the kit deck's count at sign-off.
+Threads is the count every layout stage of the run used; from r06 on it is
+pinned at 8 in the Makefile. A record of each run follows in its own file,
+and the cell area of each run is given there. The figures of r06 and r07
+are the flow's own, on its extracted wires; those of r05, r08 and r09 are
+sign-off's.
 
-======  ==========  ===========  ===========  =========  ===========  ========  =====  ==============  =================================
-Run     Commit      Stage        WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC    Area (mm2)      Record
-======  ==========  ===========  ===========  =========  ===========  ========  =====  ==============  =================================
-r01     3df910d     synthesis    --           --         --           --        --     2.093           ``r01_first_synthesis.rst``
-r02     3df910d     placement    +0.266       0.000      -0.719       --        --     2.561           ``r02_first_placement.rst``
-r03     a2d5a79     routed       -0.863       -5.23      +0.073       0         0      2.79            ``r03_first_route.rst``
-r04     1f8687a     routed+ECO   +0.101       0.000      +0.083       0         0      2.80 (est.)     ``r04_closure.rst``
-r05     0e4a3c5     sign-off     -0.124       -4.01      +0.087       0         1,579  2.819           ``r05_whole_signoff.rst``
-======  ==========  ===========  ===========  =========  ===========  ========  =====  ==============  =================================
+======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
+Run     Commit      Threads  Stage        WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC             Record
+======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
+r01     3df910d     4        synthesis    --           --         --           --        --              ``r01_first_synthesis.rst``
+r02     3df910d     4        placement    +0.266       0.000      -0.719       --        --              ``r02_first_placement.rst``
+r03     a2d5a79     4        routed       -0.863       -5.23      +0.073       0         0               ``r03_first_route.rst``
+r04     1f8687a     6        routed+ECO   +0.101       0.000      +0.083       0         0               ``r04_closure.rst``
+r05     0e4a3c5     4        sign-off     -0.124       -4.01      +0.087       0         1,579           ``r05_whole_signoff.rst``
+r06     05445c1     8        routed+ECO   -0.027       -0.096     +0.080       0         0 / 522 NW.b1   ``r06_layout_fixes.rst``
+r07     f61e749     8        routed+ECO   +0.066       0.000      +0.101       0         126 (TopVia1)   ``r07_gating_and_grid.rst``
+r08     39e6339     8        sign-off     +0.347       0.000      +0.085       0         0 / 520 NW.b1   ``r08_whole_signoff.rst``
+r09     36ce8ec     8        sign-off     +0.156       0.000      +0.066       0         0 / 520 NW.b1   ``r09_release.rst``
+======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
