@@ -76,6 +76,10 @@ Equivalence             placed and routed netlists proved (35 s and 37 s)
 Views                   model arcs within 0.004 ns of the block; SDC read-back
 ======================  ==========================================================
 
+A clean clone of commit 9a1e47f, built by ``.ci/run`` (``make ci``, 27
+minutes, CI passed), gave a final DEF identical to this run's (same
+SHA-256), and ``make views`` built every view from it.
+
 5. Not checked
 --------------
 
