@@ -148,7 +148,7 @@ Case                                 Expected failure
 ``ir_run_high_drop/``                VDD drop of 2.1% against the 1.6% limit
 ``level_cell_moved.tcl``             A level 5 register moved into band S2
 ``views_shifted_arc.py``             The fast model's ``s_in_valid`` setup arc 0.2 ns late
-(stuck-bit bench, ``+expect_macro``) Macro 5 expected to fail while nothing is held
+``+expect_macro=5`` (stuck-bit)      Macro 5 expected to fail while nothing is held
 ===================================  ========================================================
 
 The TopMetal2 case is written by ``check_tm2_spacing.py --make-test`` and

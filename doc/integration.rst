@@ -169,14 +169,14 @@ running.
 The clock tree figures of the final layout are listed below. Skew is the
 spread of arrivals over every register and macro clock pin.
 
-========  ======  =======================  ===========
-Clock     Corner  Insertion delay (ns)     Skew (ns)
-========  ======  =======================  ===========
-clk_core  slow    2.865 mean, 2.988 latest 0.348
-clk_core  fast    1.231 mean               not measured
-clk_link  slow    1.343 mean, 1.332 latest 0.043
-clk_link  fast    0.567 mean               not measured
-========  ======  =======================  ===========
+========  ======  ==========================  ============
+Clock     Corner  Insertion delay (ns)        Skew (ns)
+========  ======  ==========================  ============
+clk_core  slow    2.865 mean, 2.988 latest    0.348
+clk_core  fast    1.231 mean                  not measured
+clk_link  slow    1.343 mean, 1.332 latest    0.043
+clk_link  fast    0.567 mean                  not measured
+========  ======  ==========================  ============
 
 The mean arrivals are the sign-off command's (run r09, midway between its
 early and late arrivals with the 5% OCV derate), and the latest

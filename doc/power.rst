@@ -60,11 +60,11 @@ The cell power of each workload on the final layout (r09) is given below.
 =============  ===========  ===============  ===========  ===========
 Group          Instances    Sustained (mW)   Virus (mW)   Ratio
 =============  ===========  ===============  ===========  ===========
-Clock          9,169        98.21          99.59        1.01
-Register       24,428       95.09          107.65       1.13
-Combinational  238,920      49.47         60.28        1.22
-Macro          16           58.34          57.54        0.99
-Total          272,533      301.10          325.06       1.080
+Clock          9,169        98.21            99.59        1.01
+Register       24,428       95.09            107.65       1.13
+Combinational  238,920      49.47            60.28        1.22
+Macro          16           58.34            57.54        0.99
+Total          272,533      301.10           325.06       1.080
 =============  ===========  ===============  ===========  ===========
 
 The virus draws 1.080 times the sustained power, against the 1.4

@@ -1,5 +1,5 @@
 r06: well spacing, buffers at placement and the level bands
-==========================================================
+===========================================================
 
 1. Run
 ------
