@@ -162,41 +162,41 @@ $(VIEWS)/twfd.gds: $(BUILD)/final/twfd.gds
 
 # The model is copied out last, so that a failed step leaves no view behind.
 $(VIEWS)/twfd_%.lib: $(BUILD)/final/twfd.def $(VIEW_SCRIPTS) $(LAYOUT_COMMON)
-	@mkdir -p $(VIEWS)/work
+	@mkdir -p $(VIEWS)/staging
 	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
 	for mode in $(VIEW_MODES); do \
-	  python3 scripts/views_sdc.py $(VIEWS)/work/twfd_$${mode}_$*.sdc $(VIEWS)/work/arrivals_$${mode}_$*.txt \
+	  python3 scripts/views_sdc.py $(VIEWS)/staging/twfd_$${mode}_$*.sdc $(VIEWS)/staging/arrivals_$${mode}_$*.txt \
 	    $$mode $* $(VIEWS)/twfd_$${mode}_$*.sdc || exit 1; \
 	done
-	python3 scripts/views_spef.py $(VIEWS)/work/renames_$*.txt $(BUILD)/final/twfd_$*.spef $(VIEWS)/twfd_$*.spef
-	cp $(VIEWS)/work/twfd_$*.lib $@
+	python3 scripts/views_spef.py $(VIEWS)/staging/renames_$*.txt $(BUILD)/final/twfd_$*.spef $(VIEWS)/twfd_$*.spef
+	cp $(VIEWS)/staging/twfd_$*.lib $@
 
 # Read-back of the views, each corner in fresh sessions. The netlist comes
 # from the slow session.
-$(VIEWS)/work/readback_%.txt: $(VIEWS)/twfd_%.lib $(VIEWS)/twfd_slow.lib scripts/views_readback.tcl scripts/views_slack.tcl
-	VIEW_CORNER=$* $(PNR) scripts/views_readback.tcl > $(VIEWS)/work/readback_$*.log 2>&1 \
-	  || (tail -20 $(VIEWS)/work/readback_$*.log; exit 1)
+$(VIEWS)/staging/readback_%.txt: $(VIEWS)/twfd_%.lib $(VIEWS)/twfd_slow.lib scripts/views_readback.tcl scripts/views_slack.tcl
+	VIEW_CORNER=$* $(PNR) scripts/views_readback.tcl > $(VIEWS)/staging/readback_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS)/staging/readback_$*.log; exit 1)
 
-$(VIEWS)/work/ports_block_%.txt: $(VIEWS)/twfd_%.lib $(VIEWS)/twfd_slow.lib scripts/views_ports.tcl scripts/views_slack.tcl
+$(VIEWS)/staging/ports_block_%.txt: $(VIEWS)/twfd_%.lib $(VIEWS)/twfd_slow.lib scripts/views_ports.tcl scripts/views_slack.tcl
 	VIEW_CORNER=$* PORTS_SIDE=block PORTS_OUT=$@ $(PNR) scripts/views_ports.tcl > $(@:.txt=.log) 2>&1 \
 	  || (tail -20 $(@:.txt=.log); exit 1)
 
-$(VIEWS)/work/ports_model_%.txt: $(VIEWS)/twfd_%.lib $(VIEWS)/twfd_slow.lib scripts/views_ports.tcl scripts/views_slack.tcl
+$(VIEWS)/staging/ports_model_%.txt: $(VIEWS)/twfd_%.lib $(VIEWS)/twfd_slow.lib scripts/views_ports.tcl scripts/views_slack.tcl
 	VIEW_CORNER=$* PORTS_SIDE=model PORTS_LIB=$< PORTS_OUT=$@ $(PNR) scripts/views_ports.tcl > $(@:.txt=.log) 2>&1 \
 	  || (tail -20 $(@:.txt=.log); exit 1)
 
 # The last run must fail: the fast model's setup arc at s_in_valid is
 # moved 0.2 ns late.
 .PHONY: check-views
-check-views: views $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/work/readback_$(corner).txt \
-  $(VIEWS)/work/ports_block_$(corner).txt $(VIEWS)/work/ports_model_$(corner).txt)
-	python3 scripts/views_compare.py --work $(VIEWS)/work --out $(VIEWS)/readback.rst --corners $(VIEW_CORNERS)
-	python3 tests/cases/views_shifted_arc.py $(VIEWS)/twfd_fast.lib $(VIEWS)/work/shifted_fast.lib
-	VIEW_CORNER=fast PORTS_SIDE=model PORTS_LIB=$(VIEWS)/work/shifted_fast.lib \
-	  PORTS_OUT=$(VIEWS)/work/ports_shifted_fast.txt $(PNR) scripts/views_ports.tcl > $(VIEWS)/work/ports_shifted_fast.log 2>&1
-	if python3 scripts/views_compare.py --ports $(VIEWS)/work/ports_block_fast.txt $(VIEWS)/work/ports_shifted_fast.txt \
-	  > $(VIEWS)/work/shifted.log; then echo "check-views passed a shifted setup arc"; exit 1; fi
-	grep '^FAIL.* s_in_valid setup' $(VIEWS)/work/shifted.log
+check-views: views $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/staging/readback_$(corner).txt \
+  $(VIEWS)/staging/ports_block_$(corner).txt $(VIEWS)/staging/ports_model_$(corner).txt)
+	python3 scripts/views_compare.py --work $(VIEWS)/staging --out $(VIEWS)/readback.rst --corners $(VIEW_CORNERS)
+	python3 tests/cases/views_shifted_arc.py $(VIEWS)/twfd_fast.lib $(VIEWS)/staging/shifted_fast.lib
+	VIEW_CORNER=fast PORTS_SIDE=model PORTS_LIB=$(VIEWS)/staging/shifted_fast.lib \
+	  PORTS_OUT=$(VIEWS)/staging/ports_shifted_fast.txt $(PNR) scripts/views_ports.tcl > $(VIEWS)/staging/ports_shifted_fast.log 2>&1
+	if python3 scripts/views_compare.py --ports $(VIEWS)/staging/ports_block_fast.txt $(VIEWS)/staging/ports_shifted_fast.txt \
+	  > $(VIEWS)/staging/shifted.log; then echo "check-views passed a shifted setup arc"; exit 1; fi
+	grep '^FAIL.* s_in_valid setup' $(VIEWS)/staging/shifted.log
 
 # ============================================================================
 # Reports

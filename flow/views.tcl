@@ -6,7 +6,7 @@ source flow/setup.tcl
 source scripts/views_slack.tcl
 set corner   $::env(VIEW_CORNER)
 set view_dir $build_dir/views
-set work_dir $view_dir/work
+set work_dir $view_dir/staging
 file mkdir $work_dir
 
 read_db $build_dir/final/$design.odb

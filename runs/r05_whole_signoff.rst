@@ -7,7 +7,7 @@ r05: first whole sign-off run
 A clean checkout of commit 0e4a3c5 was built from synthesis to the GDS with
 the flow of r03 and its later RTL (the unsettled flag and bounded array
 reads), and the whole sign-off command was run on it
-(``signoff run signoff/twfd.toml``, 53 minutes on the shared machine). The
+(``signoff run signoff/twfd.toml``, 53 minutes on this machine). The
 RTL and constraints of this run differ from the landed ones only in the
 reset synchroniser's output and the crossings entries, which commit 931ac2b
 added after this run; the flow differs by the closure of r04.

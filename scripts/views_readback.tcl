@@ -35,7 +35,7 @@ foreach mode $modes {
 # Slacks
 # ============================================================================
 
-set channel [open $view_dir/work/readback_$corner.txt w]
+set channel [open $view_dir/staging/readback_$corner.txt w]
 foreach mode $modes {
   write_mode_slacks $channel $mode ${mode}_$corner
 }
