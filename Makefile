@@ -392,6 +392,9 @@ check-utilization: $(UTIL_DEF)
 check-power: $(BUILD)/final/twfd.gds
 	signoff run $(SIGNOFF) --only power -D workload=virus --out build/signoff/power-virus || true
 	signoff run $(SIGNOFF) --only power -D workload=workload --out build/signoff/power-workload || true
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/clock_idle_power.py $(BUILD)/final/twfd.v build/signoff/power-workload/activity/activity.tcl \
+	  build/signoff/power-workload/power/instances.tsv --out $(BUILD)/checks/clock_idle_power.txt
 	python3 scripts/power_ratio.py $(POWER_VIRUS) $(POWER_SUSTAINED)
 	if python3 scripts/power_ratio.py tests/cases/power_low_virus.rpt tests/cases/power_sustained.rpt; \
 	  then echo "power ratio check passed 1.2"; exit 1; fi

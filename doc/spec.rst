@@ -319,9 +319,10 @@ synchroniser's first stage. Clock gates take ``scan_en`` as their test enable.
 8.1 Outline
 ~~~~~~~~~~~
 
-The outline is set from the first synthesis and frozen at RTL freeze. The
-first estimate used 2.0 mm2 of cells and the macros as the kit draws them,
-listed below.
+The core is a 1.25:1 rectangle that holds the synthesized cells and the
+macros at 62% starting utilization. Its height is a whole number of 3.78 um
+cell rows and its width a whole number of 0.48 um sites. The macros are
+drawn by the kit at the sizes below.
 
 =================================  ================  =====  ==========
 Macro                              Size (um)         Count  Area (mm2)
@@ -330,8 +331,13 @@ RM_IHPSG13_1P_64x64_c2_bm_bist     784.48 x 64.36    8      0.404
 RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78   8      0.745
 =================================  ================  =====  ==========
 
-At 62% starting utilization of cells and macros over the core, 3.149 mm2
-needs a core of 5.08 mm2, which is 2520 x 2016 um at 1.25:1.
+At RTL freeze, 2.121 mm2 of cells and 1.149 mm2 of macros set an outline
+of 2569.92 x 2052.54 um of core, which stands as the upper bound of the die
+area. The clock gates added after freeze took the netlist down to 2.033 mm2
+of cells, so the core is derived again from the netlist at the same
+utilization and ratio: 3.182 mm2 at 62% needs 5.133 mm2, which is
+2533.44 x 2026.08 um. A supply ring margin of 30.72 um in x and 30.24 um in
+y gives a die of 2594.88 x 2086.56 um (5.414 mm2).
 
 8.2 Macro rows and bands
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -38,11 +38,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline was frozen at RTL freeze, from 2,121,182 um2 of synthesized
-# cells and 1,149,357 um2 of macros at 62%. A later netlist keeps it, so the
-# utilization printed below drifts with the RTL instead of the outline.
-set core_width  2569.92
-set core_height 2052.54
+# The core holds cells and macros at 62% in a 1.25:1 rectangle, its height
+# in whole cell rows. It stays within the outline frozen at RTL freeze
+# (2569.92 x 2052.54 um), which the netlist has since shrunk under.
+set target_utilization 0.62
+set aspect_ratio       1.25
+set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+if {$core_width > 2569.92 || $core_height > 2052.54} {
+  error [format "floorplan: core %.2f x %.2f um exceeds the frozen outline" $core_width $core_height]
+}
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 

@@ -60,19 +60,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
 if {$stage eq "floorplan"} {
-  # A netlist that shrank after the outline was frozen is held open only
-  # while signoff/pending lists the miss.
-  set listed 0
-  if {[file exists signoff/pending]} {
-    set channel [open signoff/pending r]
-    set listed [regexp -line {^utilization\s} [read $channel]]
-    close $channel
-  }
-  if {$utilization < 61.0 && $listed} {
-    puts [format "OPEN  %-28s %.2f%% (62 +- 1), listed in signoff/pending" utilization $utilization]
-  } else {
-    judge utilization [expr {abs($utilization - 62.0) <= 1.0}] [format "%.2f%% (62 +- 1)" $utilization]
-  }
+  judge utilization [expr {abs($utilization - 62.0) <= 1.0}] [format "%.2f%% (62 +- 1)" $utilization]
 } else {
   puts [format "INFO  %-28s %.2f%%" utilization $utilization]
 }

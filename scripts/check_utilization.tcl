@@ -84,20 +84,6 @@ puts [format "  %-12s %8s  %14.1f um2  (%.2f x %.2f um)" core "" $core_area \
 puts [format "  %-12s %8d" "not counted" $skipped]
 puts [format "  %-12s %8s  %14.2f %%" utilization "" $utilization]
 
-# A netlist that shrank after the outline was frozen leaves the block below
-# the window; that miss is held open only while signoff/pending lists it.
-# Any other miss fails.
-set listed 0
-if {[file exists signoff/pending]} {
-  set channel [open signoff/pending r]
-  set listed [regexp -line {^utilization\s} [read $channel]]
-  close $channel
-}
-if {$utilization < $target - $window && $listed} {
-  puts [format "check_utilization: OPEN %.2f%% is below %.0f to %.0f%%, listed in signoff/pending" \
-    $utilization [expr {$target - $window}] [expr {$target + $window}]]
-  exit 0
-}
 if {abs($utilization - $target) > $window} {
   puts [format "check_utilization: FAIL %.2f%% is outside %.0f to %.0f%%" \
     $utilization [expr {$target - $window}] [expr {$target + $window}]]
