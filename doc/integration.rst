@@ -6,9 +6,9 @@ Foredeck-TWFD integration notes
 
 ``twfd`` is a flat hard block of IHP SG13G2 with its own power grid up to
 TopMetal2. Its signals use Metal1 to Metal5 and its grid uses Metal5,
-TopMetal1 and TopMetal2. The outline is 2631.36 x 2113.02 um, set from the
-first synthesis at 62% starting utilization and 1.25:1 and frozen at RTL
-freeze. The origin is the lower left corner of the outline, and every
+TopMetal1 and TopMetal2. The outline is 2594.88 x 2086.56 um, sized from
+the netlist at 62% starting utilization and 1.25:1, within the outline of
+2631.36 x 2113.02 um frozen at RTL freeze. The origin is the lower left corner of the outline, and every
 coordinate below is in that frame.
 
 2. Hand-off views

@@ -343,7 +343,7 @@ y gives a die of 2594.88 x 2086.56 um (5.414 mm2).
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The macros stand in two columns, A at the west core edge (x 0 to 784.5 um)
-and B from x 844.5 to 1629 um, with the A and B halves of each word side by
+and B from x 844.8 to 1629.3 um, with the A and B halves of each word side by
 side. The macros block Metal1 to Metal4, and Metal5 runs east to west, so no
 signal crosses a macro row from north to south. A 60 um channel between the
 columns is kept free of cells through every row, for the clock trunk and for
@@ -353,25 +353,34 @@ height, and band edges are snapped to the 3.78 um cell-row grid. Where two
 rows stack (rows 2 and 3, rows 6 and 7), the upper one stands at least 2 um
 above the lower one, in whole 0.42 um track steps, because the kit's well
 rule (NW.b1) needs 1.8 um of PWell between the NWells of two macros. The rows from north to south
-are given below (y in the core, for the first estimate of the outline).
+are given below (y in the core of 2533.44 x 2026.08 um).
 
 ================  ===========  =======================================  ===========
 y (um)            Row or band  Contents                                 Orientation
 ================  ===========  =======================================  ===========
-1951.6 to 2016    Row 1        Level 4 A0, B0                           R0
-1731.6 to 1951.6  Band N2      Level 4 logic
-1667.3 to 1731.6  Row 2        Level 4 A1, B1                           MX
-1602.9 to 1667.3  Row 3        Level 3 A, B                             R0
-1232.9 to 1602.9  Band N1      Levels 2 and 3 logic
-1168.6 to 1232.9  Row 4        Level 2 A, B                             MX
-848.6 to 1168.6   Band C       Input, configuration, level 1, keep-out
-729.8 to 848.6    Row 5        Level 5 A, B                             R0
-543.1 to 729.8    Band S1      Level 5 logic, look-back control
-424.3 to 543.1    Row 6        Look-back A, B                           MX
-305.5 to 424.3    Row 7        Level 6 A0, B0                           R0
-118.8 to 305.5    Band S2      Level 6 logic
-0 to 118.8        Row 8        Level 6 A1, B1                           MX
+1961.4 to 2025.8  Row 1        Level 4 A0, B0                           R0
+1737.5 to 1961.4  Band N2      Level 4 logic
+1673.2 to 1737.5  Row 2        Level 4 A1, B1                           MX
+1606.5 to 1670.9  Row 3        Level 3 A, B                             R0
+1240.3 to 1606.5  Band N1      Levels 2 and 3 logic
+1175.9 to 1240.3  Row 4        Level 2 A, B                             MX
+848.3 to 1175.9   Band C       Input, configuration, level 1, keep-out
+729.5 to 848.3    Row 5        Level 5 A, B                             R0
+542.2 to 729.5    Band S1      Level 5 logic, look-back control
+423.4 to 542.2    Row 6        Look-back A, B                           MX
+302.4 to 421.2    Row 7        Level 6 A0, B0                           R0
+118.9 to 302.4    Band S2      Level 6 logic
+0.1 to 118.9      Row 8        Level 6 A1, B1                           MX
 ================  ===========  =======================================  ===========
+
+Each filter level's logic must stand in the band that its macros face,
+because no wire below Metal5 crosses a macro row. The placer's wire model
+does not see that, so during global placement each level's registers, its
+pending coefficients and the logic cones that end on them alone are held to
+a stripe along its macros' pin edge, west of the macro columns' east edge
+and as tall as that logic needs at 65% density. Levels 2 and 3 take the
+south and north edges of band N1, and the middle stays free. The stripes
+are removed before timing repair and legalisation.
 
 The east area, from x 1629 um to the core's east edge, holds the detectors at
 the east ends of their bands, the time stamp pipeline from the south-east pins
@@ -417,9 +426,13 @@ the south. TopMetal2 straps along the north and south edges join the pins,
 vertical TopMetal1 straps carry the current north and south, horizontal
 TopMetal2 straps spread it, and Metal1 rails reach TopMetal1 through via
 stacks. The TopMetal1 straps are 6 um wide and stand in VDD and VSS pairs,
-2 um apart, at a pitch of about 72 um that puts one pair 1 um outside each
-side of the keep-out, so the rails cut by the keep-out are fed at their
-ends. Metal5 straps cross each macro's Metal4 supply pins (``VDD!``,
+2 um apart, with two pairs over the keep-out and one pair just outside each
+side of it, so the rails cut by the keep-out are fed at their ends. The gap
+to the keep-out is chosen between 1 and 12 um to keep every pair farthest
+from the macros' east and west edges, where the macro grid's TopVia1 cuts
+would meet the core grid's. On the final floorplan this gives a pitch of
+77.06 um, 8.5 um outside the keep-out and 23.2 um from the nearest macro
+edge. Metal5 straps cross each macro's Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) and are drawn over the macros only, so the
 datapath keeps every Metal5 track in the core, past the keep-out too.
 TopMetal2 lines wider than 5 um that run side by side for over 50 um are

@@ -247,9 +247,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 
 # Rows stop at the macros and at the keep-out, so no Metal1 rail crosses
 # either. The halo keeps each rail 0.6 um from the macros' wide
-# obstructions, and a cell's NWell 1.8 um from a macro's (NW.b1): at 0.9 um
-# above a macro, a flipped row's NWell stood 1.79 um off. cut_rows sees only
-# the macros, so the rows through the keep-out are split here.
+# obstructions. cut_rows sees only the macros, so the rows through the
+# keep-out are split here.
 cut_rows -halo_width_x 2.4 -halo_width_y 1.0
 
 # Row pieces left in the centre channel between the macros of a row hold
@@ -264,12 +263,9 @@ foreach row [$block getRows] {
   }
 }
 
-lassign [lmap value $keepout { expr {round($value * $dbu)} }] keep_x0 keep_y0 keep_x1 keep_y1
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1 || [$box xMax] <= $keep_x0 || [$box xMin] >= $keep_x1} {
-    continue
-  }
+proc split_row {row x0 x1} {
+  global block
+  set box    [$row getBBox]
   set site   [$row getSite]
   set pitch  [$row getSpacing]
   set name   [$row getName]
@@ -277,14 +273,53 @@ foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
   set row_end [$box xMax]
   odb::dbRow_destroy $row
-  set west_sites [expr {($keep_x0 - $row_x) / $pitch}]
+  set west_sites [expr {($x0 - $row_x) / $pitch}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
   }
-  set piece_x [expr {$row_x + int(ceil(double($keep_x1 - $row_x) / $pitch)) * $pitch}]
+  set piece_x [expr {$row_x + int(ceil(double($x1 - $row_x) / $pitch)) * $pitch}]
   set east_sites [expr {($row_end - $piece_x) / $pitch}]
   if {$east_sites > 0} {
     odb::dbRow_create $block ${name}_east $site $piece_x $row_y $orient HORIZONTAL $east_sites $pitch
+  }
+}
+
+lassign [lmap value $keepout { expr {round($value * $dbu)} }] keep_x0 keep_y0 keep_x1 keep_y1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1 || [$box xMax] <= $keep_x0 || [$box xMin] >= $keep_x1} {
+    continue
+  }
+  split_row $row $keep_x0 $keep_x1
+}
+
+# The macros draw the NWell of their bit array up to the edge away from the
+# pins. A cell row that starts within 2.2 um of that edge (the 1.8 um of
+# NW.b1 and the 0.39 um by which a cell's NWell passes its row edge) is cut
+# back there, so that no cell NWell stands closer, whatever the nets.
+set well_clearance [expr {round(2.2 * $dbu)}]
+set halo_x         [expr {round(2.4 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set y0 [$box yMax]
+    set y1 [expr {[$box yMax] + $well_clearance}]
+  } else {
+    set y0 [expr {[$box yMin] - $well_clearance}]
+    set y1 [$box yMin]
+  }
+  set x0 [expr {[$box xMin] - $halo_x}]
+  set x1 [expr {[$box xMax] + $halo_x}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
+      continue
+    }
+    puts [format "floorplan: row %s cut back beside the well edge of %s" [$row getName] [$inst getName]]
+    split_row $row $x0 $x1
   }
 }
 

@@ -12,10 +12,216 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
+# Level bands
+# ============================================================================
+
+# Each filter level is held in the band that its macros' pin edges face,
+# during global placement only. The placer's wire model does not see that
+# a macro row stops every wire below Metal5, so a free placement split the
+# pipelines of levels 3 and 5 across the macro row beside their bands and
+# pushed level 6 east, where other logic had taken the room.
+#
+# The placer keeps every other cell out of a region. A level's group is
+# therefore its named cells, its pending coefficients and the logic cones
+# that end on them alone, and its region is a stripe along the macros' pin
+# edge, west of the macro columns' east edge, only as tall as that logic
+# needs at the stripe density. The rest of each band stays free. Regions
+# and groups are removed after global placement, so that repair buffers and
+# legalisation are not held to them.
+set band_density 0.65
+
+# Cells that end a cone: registers, latches, clock gates and macros
+proc is_cone_end {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  foreach name {CLK GATE} {
+    if {[$master findMTerm $name] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Level of a named cell: u_filter.g_level[N].* or its pending coefficients
+proc band_level {name} {
+  if {[regexp {^u_filter\.g_(?:level|pending)\\?\[(\d+)\\?\]\.} $name -> level]} {
+    return $level
+  }
+  return ""
+}
+
+proc level_bands {} {
+  global band_density
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+
+  set macros {}
+  set east_x [$core xMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+      set east_x [expr {max($east_x, [[$inst getBBox] xMax])}]
+    }
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set band_x0 [$core xMin]
+  set band_x1 [expr {$band_x0 + (($east_x - $band_x0) / $site_width) * $site_width}]
+
+  # Band of each level, from the pin edge of its macros to the next macro
+  # row or the core edge, and the edges of the band where its macros stand
+  set bands {}
+  set sides {}
+  foreach inst $macros {
+    set level [band_level [$inst getName]]
+    if {$level eq "" || ![string match u_filter.g_level* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set side south
+      set y0 [$box yMax]
+      set y1 [$core yMax]
+      foreach other $macros {
+        set other_y0 [[$other getBBox] yMin]
+        if {$other_y0 >= $y0} {
+          set y1 [expr {min($y1, $other_y0)}]
+        }
+      }
+    } else {
+      set side north
+      set y0 [$core yMin]
+      set y1 [$box yMin]
+      foreach other $macros {
+        set other_y1 [[$other getBBox] yMax]
+        if {$other_y1 <= $y1} {
+          set y0 [expr {max($y0, $other_y1)}]
+        }
+      }
+    }
+    if {[dict exists $bands $level] && [dict get $bands $level] ne [list $y0 $y1]} {
+      error "place: the macros of level $level face different bands"
+    }
+    dict set bands $level [list $y0 $y1]
+    dict lappend sides $level $side
+  }
+
+  # Named cells, then the cones that end on them: every cell from which an
+  # input of a level's cell is reached through logic alone. A cell reached
+  # from two levels stays free.
+  set owner {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    set level [band_level [$inst getName]]
+    if {$level eq "" || [[$inst getMaster] isBlock] || ![dict exists $bands $level]} {
+      continue
+    }
+    dict set owner $inst $level
+    lappend queue $inst $level
+  }
+  set named [dict size $owner]
+  set shared {}
+  while {[llength $queue]} {
+    set queue [lassign $queue inst level]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [[$iterm getMTerm] getName] in {CLK GATE SCD SCE RESET_B}} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        if {![$source isOutputSignal]} {
+          continue
+        }
+        set driver [$source getInst]
+        if {[dict exists $shared $driver] || [is_cone_end $driver]} {
+          continue
+        }
+        if {[dict exists $owner $driver]} {
+          if {[dict get $owner $driver] != $level} {
+            dict unset owner $driver
+            dict set shared $driver 1
+          }
+          continue
+        }
+        dict set owner $driver $level
+        lappend queue $driver $level
+      }
+    }
+  }
+
+  # Area of each level's group
+  set area {}
+  set members {}
+  dict for {inst level} $owner {
+    set master [$inst getMaster]
+    dict set area $level [expr {([dict exists $area $level] ? [dict get $area $level] : 0.0) \
+      + double([$master getWidth]) * [$master getHeight]}]
+    dict lappend members $level $inst
+  }
+
+  # Stripes: a level whose macros stand on one edge of its band takes a
+  # stripe along that edge, so that two levels facing one band from either
+  # edge leave the middle free; a level with macros on both edges is
+  # centred in its band.
+  set width [expr {$band_x1 - $band_x0}]
+  foreach level [lsort -integer [dict keys $bands]] {
+    lassign [dict get $bands $level] y0 y1
+    set height [expr {[dict get $area $level] / $band_density / $width}]
+    set height [expr {min($y1 - $y0, int(ceil($height / $row_height)) * $row_height)}]
+    set level_sides [lsort -unique [dict get $sides $level]]
+    if {$level_sides eq "south"} {
+      set stripe [list $y0 [expr {$y0 + $height}]]
+    } elseif {$level_sides eq "north"} {
+      set stripe [list [expr {$y1 - $height}] $y1]
+    } else {
+      set middle [expr {($y0 + $y1) / 2}]
+      set stripe_y0 [expr {$y0 + (($middle - $height / 2 - $y0) / $row_height) * $row_height}]
+      set stripe [list $stripe_y0 [expr {$stripe_y0 + $height}]]
+    }
+    lassign $stripe stripe_y0 stripe_y1
+    set region [odb::dbRegion_create $block band_level_$level]
+    odb::dbBox_create $region $band_x0 $stripe_y0 $band_x1 $stripe_y1
+    set group [odb::dbGroup_create $region band_level_$level]
+    foreach inst [dict get $members $level] {
+      $group addInst $inst
+    }
+    set cells [llength [dict get $members $level]]
+    puts [format "place: level %d band y %.2f to %.2f, stripe y %.2f to %.2f, x %.2f to %.2f, %d cells of %.0f um2" \
+      $level [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($stripe_y0) / $dbu}] \
+      [expr {double($stripe_y1) / $dbu}] [expr {double($band_x0) / $dbu}] [expr {double($band_x1) / $dbu}] \
+      $cells [expr {[dict get $area $level] / $dbu / $dbu}]]
+  }
+  puts "place: $named named and pending cells and [expr {[dict size $owner] - $named}] cone cells in level groups, [dict size $shared] shared cells free"
+}
+
+# Regions and groups go once the cells are spread
+proc release_level_bands {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    if {[string match band_level_* [$group getName]]} {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+  }
+  foreach region [$block getRegions] {
+    if {[string match band_level_* [$region getName]]} {
+      odb::dbRegion_destroy $region
+    }
+  }
+}
+
+level_bands
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
 global_placement -timing_driven -density 0.70
+release_level_bands
 
 # ============================================================================
 # Scan stitching
