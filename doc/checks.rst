@@ -126,6 +126,15 @@ Each report is either the table of ``report_power`` or a saved
 the table, or ``power_mw`` less pad power. Both reports must come from the
 final netlist with extracted parasitics at the same corner.
 
+``make check-power`` also reports, for the sustained run, the power of the
+clock network spent above clock gates that are idle, meaning that their
+output toggles at under a tenth of the clock rate
+(``scripts/clock_idle_power.py``). Buffers whose every sink lies behind an
+idle gate, with the idle gates themselves, are what gating the tree above
+its leaf gates would mainly save. Each buffer's power in the share of its
+sinks that lie behind idle gates, with the idle gates, bounds that saving
+from above.
+
 5. Failing cases
 ----------------
 

@@ -67,32 +67,32 @@ edge, and a bus gives the range of its bits.
 =================  =========  =====  ======  ====================
 Port               Direction  Edge   Layer   Location (um)
 =================  =========  =====  ======  ====================
-s_in_ready         output     west   Metal3  y 1005.48
-s_in_data[31:0]    input      west   Metal3  y 1010.52 to 1103.76
-s_in_valid         input      west   Metal3  y 1012.20
-clk_core           input      west   Metal3  y 1056.72
-rst_core_n         input      west   Metal3  y 1217.16
-lnk_rx_data[63:0]  input      north  Metal2  x 2064.00 to 2458.56
-rst_link_n         input      north  Metal2  x 2108.16
-clk_link           input      north  Metal2  x 2113.92
-lnk_rx_ready       output     north  Metal2  x 2208.00
-lnk_rx_valid       input      north  Metal2  x 2212.80
-lnk_tx_valid       output     north  Metal2  x 2298.24
-lnk_tx_ready       input      north  Metal2  x 2378.88
-lnk_tx_data[63:0]  output     north  Metal2  x 2403.84 to 2587.20
-evt_data[63:0]     output     east   Metal3  y 297.36 to 777.00
-evt_valid          output     east   Metal3  y 336.00
-evt_ready          input      east   Metal3  y 337.68
-trip[7:0]          output     east   Metal3  y 1828.68 to 1869.00
-bist_mode          input      south  Metal2  x 1680.00
-bist_start         input      south  Metal2  x 1680.96
-bist_done          output     south  Metal2  x 1681.92
-scan_en            input      south  Metal2  x 1682.88
-scan_in[7:0]       input      south  Metal2  x 1683.84 to 2611.20
-bist_fail          output     south  Metal2  x 1722.24
-scan_out[7:0]      output     south  Metal2  x 2042.88 to 2053.44
-test_mode          input      south  Metal2  x 2110.08
-ts_in[47:0]        input      south  Metal2  x 2121.60 to 2391.36
+s_in_ready         output     west   Metal3  y 979.44
+s_in_valid         input      west   Metal3  y 984.48
+s_in_data[31:0]    input      west   Metal3  y 987.84 to 1093.68
+clk_core           input      west   Metal3  y 1043.28
+rst_core_n         input      west   Metal3  y 1205.40
+lnk_rx_data[63:0]  input      north  Metal2  x 1754.88 to 2044.80
+rst_link_n         input      north  Metal2  x 1790.40
+clk_link           input      north  Metal2  x 1794.24
+lnk_rx_ready       output     north  Metal2  x 1824.00
+lnk_tx_data[63:0]  output     north  Metal2  x 1826.88 to 1994.88
+lnk_tx_valid       output     north  Metal2  x 1828.80
+lnk_rx_valid       input      north  Metal2  x 1831.68
+lnk_tx_ready       input      north  Metal2  x 1836.48
+evt_data[63:0]     output     east   Metal3  y 145.32 to 474.60
+evt_valid          output     east   Metal3  y 181.44
+evt_ready          input      east   Metal3  y 182.28
+trip[7:0]          output     east   Metal3  y 1687.56 to 1701.84
+bist_done          output     south  Metal2  x 1680.00
+bist_mode          input      south  Metal2  x 1680.96
+bist_start         input      south  Metal2  x 1681.92
+scan_in[7:0]       input      south  Metal2  x 1682.88 to 2574.72
+bist_fail          output     south  Metal2  x 1692.48
+scan_en            input      south  Metal2  x 1706.88
+test_mode          input      south  Metal2  x 1792.32
+ts_in[47:0]        input      south  Metal2  x 2017.92 to 2420.16
+scan_out[7:0]      output     south  Metal2  x 2027.52 to 2038.08
 =================  =========  =====  ======  ====================
 
 The LEF check of ``make views`` requires exactly one pin for each of the 314
@@ -109,23 +109,23 @@ all ten.
 =====  =====  ==============================  ==================
 Rail   Edge   x of the pin's west side (um)   y (um)
 =====  =====  ==============================  ==================
-VDD    North  428.65, 1305.68, 2182.71        2084.78 to 2094.78
-VSS    North  428.65, 1305.68, 2182.71        2099.78 to 2109.78
-VDD    South  647.84, 1963.52                 18.24 to 28.24
-VSS    South  647.84, 1963.52                 3.24 to 13.24
+VDD    North  422.57, 1287.44, 2152.32        2058.32 to 2068.32
+VSS    North  422.57, 1287.44, 2152.32        2073.32 to 2083.32
+VDD    South  638.72, 1936.16                 18.24 to 28.24
+VSS    South  638.72, 1936.16                 3.24 to 13.24
 =====  =====  ==============================  ==================
 
 The static IR drop from the chip's supply to the block's cells must stay
 within 2% of the supply per rail at 1.25 times the power of the virus
-workload, which drew 325.1 mW on the final layout (run r09). The block's own
+workload, which drew 336.9 mW on the final layout (run r11). The block's own
 share is its drop from its pins, as sign-off measures it at the virus
 workload's power, and is listed below with the first grid's for comparison.
 
 =====  ==========================  ==================  =======================
-Rail   Drop, first grid (r06)      Drop, final (r09)   Final, at 1.25 times
+Rail   Drop, first grid (r06)      Drop, final (r11)   Final, at 1.25 times
 =====  ==========================  ==================  =======================
-VDD    1.425% (323.2 mW virus)     1.120%, 13.44 mV    1.400%, 16.80 mV
-VSS    1.452% (323.2 mW virus)     1.149%, 13.79 mV    1.436%, 17.24 mV
+VDD    1.425% (323.2 mW virus)     1.134%, 13.61 mV    1.418%, 17.01 mV
+VSS    1.452% (323.2 mW virus)     1.147%, 13.76 mV    1.434%, 17.20 mV
 =====  ==========================  ==================  =======================
 
 The top level must keep its own drop to the block's pins within what the
@@ -137,7 +137,7 @@ block leaves of the 2%.
 The chip's temperature and process monitor takes a 200 um square centred 40%
 of the die width from the west edge at mid-height. The block keeps that
 square widened outward to the 0.48 um and 0.42 um track grids, from
-(952.32, 956.34) to (1152.96, 1156.68) um. The block has no cells and no
+(937.92, 942.90) to (1138.08, 1143.66) um. The block has no cells and no
 Metal1 to Metal4 there, and the LEF obstructs exactly that box on Metal1 to
 Metal4.
 
@@ -150,7 +150,7 @@ the shares of the square listed below.
 ==========  ==================
 Layer       Share obstructed
 ==========  ==================
-Metal5      14%
+Metal5      23%
 TopMetal1   14%
 TopMetal2   15%
 ==========  ==================
@@ -172,13 +172,13 @@ spread of arrivals over every register and macro clock pin.
 ========  ======  ==========================  ============
 Clock     Corner  Insertion delay (ns)        Skew (ns)
 ========  ======  ==========================  ============
-clk_core  slow    2.865 mean, 2.988 latest    0.348
-clk_core  fast    1.231 mean                  not measured
-clk_link  slow    1.343 mean, 1.332 latest    0.043
-clk_link  fast    0.567 mean                  not measured
+clk_core  slow    2.731 mean, 2.867 latest    0.323
+clk_core  fast    1.176 mean                  not measured
+clk_link  slow    1.161 mean, 1.151 latest    0.024
+clk_link  fast    0.487 mean                  not measured
 ========  ======  ==========================  ============
 
-The mean arrivals are the sign-off command's (run r09, midway between its
+The mean arrivals are the sign-off command's (run r11, midway between its
 early and late arrivals with the 5% OCV derate), and the latest
 arrival and skew at the slow corner are the project's clock tree check on
 the final layout and its SPEF. The fast corner's skew was not measured.
@@ -247,17 +247,17 @@ placed database of the final run (``chains.txt``), are listed below.
 =====  ===========  ===========  ==========
 Chain  Scan input   Scan output  Flip-flops
 =====  ===========  ===========  ==========
-0      scan_in[0]   scan_out[0]  3046
-1      scan_in[1]   scan_out[1]  3046
-2      scan_in[2]   scan_out[2]  3046
-3      scan_in[3]   scan_out[3]  3045
-4      scan_in[4]   scan_out[4]  3045
-5      scan_in[5]   scan_out[5]  3045
-6      scan_in[6]   scan_out[6]  3045
-7      scan_in[7]   scan_out[7]  3045
+0      scan_in[0]   scan_out[0]  3054
+1      scan_in[1]   scan_out[1]  3054
+2      scan_in[2]   scan_out[2]  3054
+3      scan_in[3]   scan_out[3]  3054
+4      scan_in[4]   scan_out[4]  3053
+5      scan_in[5]   scan_out[5]  3053
+6      scan_in[6]   scan_out[6]  3053
+7      scan_in[7]   scan_out[7]  3053
 =====  ===========  ===========  ==========
 
-A full load takes 3046 shift cycles, 60.9 us at 50 MHz. Every chain shifts
+A full load takes 3054 shift cycles, 61.1 us at 50 MHz. Every chain shifts
 on the rising edge of ``clk_core`` and has no lock-up latch.
 
 10. Model against block
@@ -272,7 +272,7 @@ underated, so the top level must apply its own derates to them, as it does to
 its cells. A port may differ by at most 0.010 ns. The table below gives the
 worst slack of each group of ports on both sides, and the largest difference
 in the group. It is written by ``scripts/views_compare.py`` to
-``build/twfd/views/readback.rst`` and copied here from run r09. The
+``build/twfd/views/readback.rst`` and copied here from run r11. The
 slacks are those of zero budgets at the ports, so a negative hold slack at an
 input is the hold time, after the clock edge at the block's clock port, that
 the top level must give that input.
@@ -280,38 +280,38 @@ the top level must give that input.
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 Corner  Edge   Clock     Check                   Ports  Block (ns)  Model (ns)  Largest difference (ns)  At port
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
-slow    West   clk_core  clock to output, early  1      3.641       3.640       -0.000                   s_in_ready
-slow    West   clk_core  clock to output, late   1      1.910       1.908       -0.001                   s_in_ready
-slow    West   clk_core  hold                    33     -2.188      -2.188      -0.000                   s_in_data[16]
-slow    West   clk_core  setup                   33     6.363       6.363       +0.000                   s_in_data[9]
-slow    North  clk_link  clock to output, early  66     1.991       1.991       -0.001                   lnk_tx_data[30]
-slow    North  clk_link  clock to output, late   66     4.953       4.953       +0.001                   lnk_tx_data[27]
-slow    North  clk_link  hold                    66     -0.829      -0.829      +0.000                   lnk_rx_data[5]
-slow    North  clk_link  setup                   66     6.915       6.915       -0.000                   lnk_rx_data[55]
-slow    East   clk_core  clock to output, early  73     3.248       3.247       -0.001                   evt_data[17]
-slow    East   clk_core  clock to output, late   73     2.161       2.160       -0.002                   evt_data[21]
-slow    East   clk_core  hold                    1      -2.045      -2.045      +0.000                   evt_ready
-slow    East   clk_core  setup                   1      6.116       6.116       +0.000                   evt_ready
-slow    South  clk_core  clock to output, early  10     3.284       3.284       -0.002                   scan_out[4]
-slow    South  clk_core  clock to output, late   10     1.316       1.314       -0.004                   scan_out[3]
-slow    South  clk_core  hold                    57     -2.275      -2.275      -0.000                   ts_in[7]
-slow    South  clk_core  setup                   57     7.163       7.163       +0.000                   ts_in[24]
-fast    West   clk_core  clock to output, early  1      1.487       1.487       -0.000                   s_in_ready
-fast    West   clk_core  clock to output, late   1      4.337       4.336       -0.001                   s_in_ready
-fast    West   clk_core  hold                    33     -0.992      -0.992      -0.000                   s_in_data[28]
-fast    West   clk_core  setup                   33     6.260       6.260       +0.000                   s_in_data[24]
-fast    North  clk_link  clock to output, early  66     0.786       0.786       -0.001                   lnk_tx_data[40]
-fast    North  clk_link  clock to output, late   66     6.651       6.651       -0.000                   lnk_rx_ready
-fast    North  clk_link  hold                    66     -0.383      -0.383      -0.000                   lnk_rx_data[42]
-fast    North  clk_link  setup                   66     7.447       7.447       +0.000                   lnk_rx_data[8]
-fast    East   clk_core  clock to output, early  73     1.357       1.357       -0.001                   evt_data[17]
-fast    East   clk_core  clock to output, late   73     4.427       4.426       -0.001                   evt_data[27]
-fast    East   clk_core  hold                    1      -0.945      -0.945      -0.000                   evt_ready
-fast    East   clk_core  setup                   1      6.175       6.175       -0.000                   evt_ready
-fast    South  clk_core  clock to output, early  10     1.368       1.367       -0.001                   scan_out[1]
-fast    South  clk_core  clock to output, late   10     4.060       4.059       -0.001                   scan_out[4]
-fast    South  clk_core  hold                    57     -1.019      -1.019      +0.000                   ts_in[2]
-fast    South  clk_core  setup                   57     6.542       6.542       +0.000                   ts_in[35]
+slow    West   clk_core  clock to output, early  1      3.502       3.500       -0.001                   s_in_ready
+slow    West   clk_core  clock to output, late   1      2.066       2.067       +0.001                   s_in_ready
+slow    West   clk_core  hold                    33     -2.145      -2.145      +0.000                   s_in_data[4]
+slow    West   clk_core  setup                   33     5.875       5.871       -0.003                   s_in_valid
+slow    North  clk_link  clock to output, early  66     2.061       2.060       -0.002                   lnk_tx_data[38]
+slow    North  clk_link  clock to output, late   66     4.827       4.827       -0.001                   lnk_tx_data[14]
+slow    North  clk_link  hold                    66     -0.708      -0.708      +0.000                   lnk_rx_data[8]
+slow    North  clk_link  setup                   66     6.762       6.762       +0.000                   lnk_rx_data[62]
+slow    East   clk_core  clock to output, early  73     3.092       3.092       -0.001                   evt_data[37]
+slow    East   clk_core  clock to output, late   73     1.869       1.868       -0.002                   trip[2]
+slow    East   clk_core  hold                    1      -1.939      -1.939      -0.000                   evt_ready
+slow    East   clk_core  setup                   1      6.108       6.108       +0.000                   evt_ready
+slow    South  clk_core  clock to output, early  10     3.211       3.210       -0.005                   scan_out[4]
+slow    South  clk_core  clock to output, late   10     1.383       1.387       -0.004                   scan_out[5]
+slow    South  clk_core  hold                    57     -2.280      -2.280      -0.000                   ts_in[32]
+slow    South  clk_core  setup                   57     7.085       7.085       +0.000                   ts_in[23]
+fast    West   clk_core  clock to output, early  1      1.440       1.439       -0.001                   s_in_ready
+fast    West   clk_core  clock to output, late   1      4.387       4.387       -0.000                   s_in_ready
+fast    West   clk_core  hold                    33     -0.966      -0.966      +0.000                   s_in_data[2]
+fast    West   clk_core  setup                   33     6.134       6.132       -0.002                   s_in_valid
+fast    North  clk_link  clock to output, early  66     0.787       0.786       -0.001                   lnk_tx_valid
+fast    North  clk_link  clock to output, late   66     6.636       6.636       +0.001                   lnk_tx_valid
+fast    North  clk_link  hold                    66     -0.338      -0.338      +0.000                   lnk_rx_data[47]
+fast    North  clk_link  setup                   66     7.394       7.394       +0.000                   lnk_rx_data[32]
+fast    East   clk_core  clock to output, early  73     1.295       1.295       -0.001                   evt_data[37]
+fast    East   clk_core  clock to output, late   73     4.337       4.336       -0.001                   evt_data[2]
+fast    East   clk_core  hold                    1      -0.891      -0.891      -0.000                   evt_ready
+fast    East   clk_core  setup                   1      6.187       6.187       -0.000                   evt_ready
+fast    South  clk_core  clock to output, early  10     1.337       1.337       -0.001                   scan_out[4]
+fast    South  clk_core  clock to output, late   10     4.160       4.159       -0.002                   scan_out[4]
+fast    South  clk_core  hold                    57     -1.012      -1.012      +0.000                   ts_in[47]
+fast    South  clk_core  setup                   57     6.501       6.501       -0.000                   ts_in[11]
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 
 The same check reads each hand-off SDC on the hand-off netlist and SPEF in a
@@ -323,36 +323,36 @@ carry. The hand-off SDC may therefore be pessimistic by up to that credit,
 which is at most the spread between the early and the late clock arrival at
 the reference register, and never optimistic by more than 0.002 ns. The
 measured differences are listed below with the largest such spread. The
-largest difference on run r09, 0.135 ns of hold at the ports in func at the
-slow corner, is within its credit of 0.289 ns.
+largest difference on run r11, 0.039 ns of hold at the ports in func at the
+slow corner, is within its credit of 0.275 ns.
 
 ======  =====  =====  =====  ================  =================  ===============  ===================
 Corner  Mode   Check  Paths  Project SDC (ns)  Hand-off SDC (ns)  Difference (ns)  Largest credit (ns)
 ======  =====  =====  =====  ================  =================  ===============  ===================
-slow    func   setup  all    0.078             0.078              +0.000           0.289
-slow    func   setup  ports  0.305             0.305              -0.000           0.289
-slow    func   hold   all    0.258             0.258              +0.000           0.289
-slow    func   hold   ports  0.410             0.275              -0.135           0.289
-slow    shift  setup  all    11.158            11.158             -0.000           0.288
-slow    shift  setup  ports  11.158            11.158             -0.000           0.288
-slow    shift  hold   all    0.226             0.178              -0.048           0.288
-slow    shift  hold   ports  0.226             0.178              -0.048           0.288
-slow    bist   setup  all    0.078             0.078              +0.000           0.288
-slow    bist   setup  ports  0.310             0.310              -0.000           0.288
-slow    bist   hold   all    0.258             0.258              +0.000           0.288
-slow    bist   hold   ports  0.328             0.280              -0.048           0.288
-fast    func   setup  all    2.084             2.084              +0.000           0.124
-fast    func   setup  ports  2.084             2.084              +0.000           0.124
-fast    func   hold   all    0.064             0.064              +0.000           0.124
-fast    func   hold   ports  0.097             0.077              -0.020           0.124
-fast    shift  setup  all    14.163            14.163             +0.000           0.124
-fast    shift  setup  ports  14.163            14.163             +0.000           0.124
-fast    shift  hold   all    0.059             0.021              -0.038           0.124
-fast    shift  hold   ports  0.059             0.021              -0.038           0.124
-fast    bist   setup  all    2.086             2.086              +0.000           0.124
-fast    bist   setup  ports  2.086             2.086              +0.000           0.124
-fast    bist   hold   all    0.064             0.064              +0.000           0.124
-fast    bist   hold   ports  0.136             0.079              -0.057           0.124
+slow    func   setup  all    0.250             0.250              +0.000           0.275
+slow    func   setup  ports  0.453             0.453              -0.000           0.275
+slow    func   hold   all    0.285             0.263              -0.022           0.275
+slow    func   hold   ports  0.301             0.263              -0.039           0.275
+slow    shift  setup  all    11.099            11.099             -0.000           0.275
+slow    shift  setup  ports  11.099            11.099             -0.000           0.275
+slow    shift  hold   all    0.280             0.268              -0.012           0.275
+slow    shift  hold   ports  0.297             0.268              -0.029           0.275
+slow    bist   setup  all    0.250             0.250              +0.000           0.275
+slow    bist   setup  ports  0.458             0.458              -0.000           0.275
+slow    bist   hold   all    0.285             0.268              -0.016           0.275
+slow    bist   hold   ports  0.297             0.268              -0.029           0.275
+fast    func   setup  all    2.155             2.155              +0.000           0.118
+fast    func   setup  ports  2.155             2.155              +0.000           0.118
+fast    func   hold   all    0.098             0.075              -0.022           0.118
+fast    func   hold   ports  0.098             0.075              -0.023           0.118
+fast    shift  setup  all    14.132            14.132             +0.000           0.118
+fast    shift  setup  ports  14.132            14.132             +0.000           0.118
+fast    shift  hold   all    0.090             0.077              -0.012           0.118
+fast    shift  hold   ports  0.096             0.077              -0.019           0.118
+fast    bist   setup  all    2.157             2.157              +0.000           0.118
+fast    bist   setup  ports  2.157             2.157              +0.000           0.118
+fast    bist   hold   all    0.096             0.077              -0.019           0.118
+fast    bist   hold   ports  0.096             0.077              -0.019           0.118
 ======  =====  =====  =====  ================  =================  ===============  ===================
 
 The check must fail once: a copy of the fast model with the setup arc of

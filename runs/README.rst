@@ -11,8 +11,8 @@ router's marker count, and after a slash the kit deck's count at sign-off.
 Threads is the count every layout stage of the run used; from r06 on it is
 pinned at 8 in the Makefile. A record of each run follows in its own file,
 and the cell area of each run is given there. The figures of r06 and r07
-are the flow's own, on its extracted wires; those of r05, r08 and r09 are
-sign-off's.
+are the flow's own, on its extracted wires; those of r05 and r08 to r11
+are sign-off's.
 
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
 Run     Commit      Threads  Stage        WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC             Record
@@ -26,4 +26,6 @@ r06     05445c1     8        routed+ECO   -0.027       -0.096     +0.080       0
 r07     f61e749     8        routed+ECO   +0.066       0.000      +0.101       0         126 (TopVia1)   ``r07_gating_and_grid.rst``
 r08     39e6339     8        sign-off     +0.347       0.000      +0.085       0         0 / 520 NW.b1   ``r08_whole_signoff.rst``
 r09     36ce8ec     8        sign-off     +0.156       0.000      +0.066       0         0 / 520 NW.b1   ``r09_release.rst``
+r10     e87fd91     8        sign-off     +0.170       0.000      +0.081       0         0 / 520 NW.b1   ``r10_outline.rst``
+r11     6f26fb5     8        sign-off     +0.311       0.000      +0.089       0         0 / 0           ``r11_signoff_pass.rst``
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================

@@ -165,8 +165,8 @@ def main():
     lines = [f"{'Group':40s} {'Cells':>7s} {'Power (mW)':>11s}"]
     for label, count, watts in rows:
         lines.append(f"{label:40s} {count:7d} {watts * 1e3:11.2f}")
-    lines.append(f"Bound on a tree gated above its leaves: {(above_idle_power + idle_gate_power) * 1e3:.2f} mW "
-                 f"to {(share_power + idle_gate_power) * 1e3:.2f} mW")
+    lines.append(f"Saving of a tree gated above its leaf gates: about {(above_idle_power + idle_gate_power) * 1e3:.2f} mW, "
+                 f"at most {(share_power + idle_gate_power) * 1e3:.2f} mW")
     text = "\n".join(lines)
     print(text)
     if arguments.out:
