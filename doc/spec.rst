@@ -352,8 +352,11 @@ logic that it serves with its pin edge. Macro rows are exactly the macro's
 height, and band edges are snapped to the 3.78 um cell-row grid. Where two
 rows stack (rows 2 and 3, rows 6 and 7), the upper one stands at least 2 um
 above the lower one, in whole 0.42 um track steps, because the kit's well
-rule (NW.b1) needs 1.8 um of PWell between the NWells of two macros. The rows from north to south
-are given below (y in the core of 2533.44 x 2026.08 um).
+rule (NW.b1) needs 1.8 um of PWell between the NWells of two macros. Each
+macro also draws the NWell of its bit array up to its edge away from the
+pins, so a cell row that starts within 2.2 um of that edge is cut back
+beside the macro. This takes one row piece, above row 5. The rows from north
+to south are given below (y in the core of 2533.44 x 2026.08 um).
 
 ================  ===========  =======================================  ===========
 y (um)            Row or band  Contents                                 Orientation
