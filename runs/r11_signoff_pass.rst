@@ -83,6 +83,12 @@ VSS at a level-1 register at (806.5, 937.1), beside the keep-out's west
 edge, against 19.2 mV. The macro supply pins see 4.5 to 13.1 mV. The drop
 maps are ``r11_VDD_drop.png`` and ``r11_VSS_drop.png``.
 
+The release run of the command on the same build (``signoff run
+--release``) gave SIGNOFF PASS with 30 checks, its figures equal to those
+recorded (``excerpts/r11_release.txt``). A clean clone of commit 8f4fcf6,
+built by ``.ci/run`` (``make ci``, 24 minutes, passed), gave a final DEF
+identical to this run's (same SHA-256).
+
 5. Own checks
 -------------
 
