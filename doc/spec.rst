@@ -416,10 +416,10 @@ Registers that load on an enable sit behind a clock gate, one gate for each
 word or for each group of at least eight registers with one enable: the
 filter bank's stages and coefficients, the detectors' histories, and the
 voting, directional, look-back, merge, status, link and BIST registers.
-The link FIFO written on ``clk_link`` and the link transmit register keep
-plain enables, because the tree script moves every gate onto a ``clk_core``
-tap. In the sustained workload most of the detection side is idle, so its
-clock power stays low, while the virus opens every gate.
+The words of the link receive FIFO and the link transmit register are gated
+on ``clk_link``, and their gates must stay on the ``clk_link`` tree. In the
+sustained workload most of the detection side is idle, so its clock power
+stays low, while the virus opens every gate.
 
 10. Power grid
 --------------

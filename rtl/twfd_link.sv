@@ -166,9 +166,7 @@ module twfd_link (
   // Receive FIFO
   // ==========================================================================
 
-  // The layout places every clock gate on a clk_core tap, so the FIFO
-  // written on clk_link keeps plain enables.
-  twfd_link_fifo #(.WIDTH(64), .DEPTH(DEPTH), .WORD_GATES(1'b0)) u_rx_fifo (
+  twfd_link_fifo #(.WIDTH(64), .DEPTH(DEPTH)) u_rx_fifo (
     .scan_en     (scan_en),
     .write_clk   (clk_link),
     .write_rst_n (bridge_rst_n),
@@ -248,10 +246,17 @@ module twfd_link (
     end
   end
 
-  always_ff @(posedge clk_link) begin
-    if (tx_load) begin
-      lnk_tx_data <= tx_read_data;
-    end
+  logic tx_data_clock;
+
+  twfd_clock_gate u_tx_data_gate (
+    .clk         (clk_link),
+    .enable      (tx_load),
+    .test_enable (scan_en),
+    .gclk        (tx_data_clock)
+  );
+
+  always_ff @(posedge tx_data_clock) begin
+    lnk_tx_data <= tx_read_data;
   end
 
 endmodule

@@ -3,9 +3,8 @@
 // ============================================================================
 
 module twfd_link_fifo #(
-  parameter int WIDTH      = 64,
-  parameter int DEPTH      = 8,
-  parameter bit WORD_GATES = 1'b1
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 8
 ) (
   input  logic                   scan_en,
 
@@ -78,26 +77,18 @@ module twfd_link_fifo #(
   assign write_enable = push && !full && !write_drain;
 
   // One gate per word
-  if (WORD_GATES) begin : g_gated
-    for (genvar i = 0; i < DEPTH; i++) begin : g_word
-      logic word_gclk;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_gclk;
 
-      twfd_clock_gate u_gate (
-        .clk         (write_clk),
-        .enable      (write_enable && (write_bin[ADDR_BITS-1:0] == ADDR_BITS'(i))),
-        .test_enable (scan_en),
-        .gclk        (word_gclk)
-      );
+    twfd_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write_enable && (write_bin[ADDR_BITS-1:0] == ADDR_BITS'(i))),
+      .test_enable (scan_en),
+      .gclk        (word_gclk)
+    );
 
-      always_ff @(posedge word_gclk) begin
-        storage[i] <= write_data;
-      end
-    end
-  end else begin : g_plain
-    always_ff @(posedge write_clk) begin
-      if (write_enable) begin
-        storage[write_bin[ADDR_BITS-1:0]] <= write_data;
-      end
+    always_ff @(posedge word_gclk) begin
+      storage[i] <= write_data;
     end
   end
 
