@@ -45,6 +45,7 @@ module twfd_config #(
   logic        command;
   logic [13:0] address;
   logic [15:0] data;
+  logic [15:0] write_data;
   logic [3:0]  code;
 
   assign write   = config_valid & (config_word[31:30] == IN_WRITE);
@@ -52,6 +53,10 @@ module twfd_config #(
   assign address = config_word[29:16];
   assign data    = config_word[15:0];
   assign code    = config_word[29:26];
+
+  // The word bus carries every sample word, so the register data is held at
+  // zero outside writes to keep the D pins behind closed gates still.
+  assign write_data = write ? data : '0;
 
   // Address groups
   logic [LEVELS*10-1:0]   coefficient_hit;
@@ -98,7 +103,7 @@ module twfd_config #(
       if (!rst_n) begin
         coefficient <= '0;
       end else begin
-        coefficient <= data;
+        coefficient <= write_data;
       end
     end
 
@@ -124,7 +129,7 @@ module twfd_config #(
       if (!rst_n) begin
         threshold <= 16'hFFFF;
       end else begin
-        threshold <= data;
+        threshold <= write_data;
       end
     end
 
@@ -149,7 +154,7 @@ module twfd_config #(
   // A level outside 1 to LEVELS is kept as 0, which selects no level.
   logic [2:0] dir_level_value;
 
-  assign dir_level_value = (data >= 16'd1 && data <= 16'(LEVELS)) ? data[2:0] : 3'd0;
+  assign dir_level_value = (data >= 16'd1 && data <= 16'(LEVELS)) ? write_data[2:0] : 3'd0;
 
   always_ff @(posedge control_clock[0] or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,7 +168,7 @@ module twfd_config #(
     if (!rst_n) begin
       cfg_dir_window <= 16'd16;
     end else begin
-      cfg_dir_window <= data;
+      cfg_dir_window <= write_data;
     end
   end
 
@@ -171,7 +176,7 @@ module twfd_config #(
     if (!rst_n) begin
       cfg_dir_hold <= 16'd256;
     end else begin
-      cfg_dir_hold <= data;
+      cfg_dir_hold <= write_data;
     end
   end
 
@@ -179,7 +184,7 @@ module twfd_config #(
     if (!rst_n) begin
       cfg_vote_window <= 16'd2000;
     end else begin
-      cfg_vote_window <= data;
+      cfg_vote_window <= write_data;
     end
   end
 
@@ -187,7 +192,7 @@ module twfd_config #(
     if (!rst_n) begin
       cfg_vote_link <= 16'd0;
     end else begin
-      cfg_vote_link <= data;
+      cfg_vote_link <= write_data;
     end
   end
 
@@ -195,7 +200,7 @@ module twfd_config #(
     if (!rst_n) begin
       cfg_lb_post <= 7'd96;
     end else begin
-      cfg_lb_post <= data[6:0];
+      cfg_lb_post <= write_data[6:0];
     end
   end
 
@@ -203,7 +208,7 @@ module twfd_config #(
     if (!rst_n) begin
       cfg_lb_rearm <= 16'd1024;
     end else begin
-      cfg_lb_rearm <= data;
+      cfg_lb_rearm <= write_data;
     end
   end
 
@@ -211,7 +216,7 @@ module twfd_config #(
     if (!rst_n) begin
       cfg_evt_enable <= '1;
     end else begin
-      cfg_evt_enable <= data[LEVELS-1:0];
+      cfg_evt_enable <= write_data[LEVELS-1:0];
     end
   end
 
