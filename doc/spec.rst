@@ -120,9 +120,16 @@ channel read as the delay line's contents, which are not cleared (section
 Each level keeps eight taps per channel. A memory word at address
 (channel, n mod L) holds taps 1 to 8. In each slot the word is read, the new
 input becomes tap 0, and the word shifted by one tap is written back to the
-same address. Level 1 keeps its delay line in a 16-stage rotating register of
-flip-flops. Levels 2 to 6 keep theirs in single-port SRAM, two 64-bit macros
-side by side for each 128-bit word.
+same address. Level 1 keeps the taps of each channel in flip-flops of its
+own, which shift only in the slot of that channel's sample, and the taps of
+the sample's channel are read into a register in the cycle before they are
+used. Levels 2 to 6 keep theirs in single-port SRAM, two 64-bit macros side
+by side for each 128-bit word.
+
+A core reset clears none of the delay lines. After it, the level-1 taps of
+a channel that are older than its first new sample are the last samples of
+that channel that level 1 took before the reset. They reach the ports only
+in a look-back record, since every frame that uses them is unsettled.
 
 ============  ===========  ==============================  ======================
 User          Words used   Macros                          Address

@@ -65,42 +65,55 @@ module twfd_level_one (
   end
 
   // ==========================================================================
-  // Rotating delay line
+  // Channel histories
   // ==========================================================================
 
-  // Stage 0 holds taps 1 to 8 of the channel in the tap cycle. After each
-  // token the line turns by one stage and the shifted word enters at the top.
-  logic [8:1][SAMPLE-1:0] line [CHANNELS];
-  logic [8:0][15:0]                     taps;
+  // Each channel keeps its own taps 1 to 8 and shifts them by one tap at the
+  // end of its token's tap cycle, with the new sample entering as tap 1.
+  logic [8:1][SAMPLE-1:0] history [CHANNELS];
+  logic [8:1][SAMPLE-1:0] selected;
+  logic                   selected_clock;
+  logic [8:0][15:0]       taps;
 
-  for (genvar stage = 0; stage < CHANNELS; stage++) begin : g_stage
-    logic                   stage_clock;
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    logic                   channel_clock;
     logic [8:1][SAMPLE-1:0] taps_held;
 
     twfd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_valid[2]),
+      .enable      (stage_valid[2] && stage_channel[2] == 4'(channel)),
       .test_enable (scan_en),
-      .gclk        (stage_clock)
+      .gclk        (channel_clock)
     );
 
-    if (stage == CHANNELS - 1) begin : g_top
-      always_ff @(posedge stage_clock) begin
-        taps_held <= {line[0][7:1], value_tap[SAMPLE-1:0]};
-      end
-    end else begin : g_rest
-      always_ff @(posedge stage_clock) begin
-        taps_held <= line[stage+1];
-      end
+    always_ff @(posedge channel_clock) begin
+      taps_held <= {taps_held[7:1], value_tap[SAMPLE-1:0]};
     end
 
-    assign line[stage] = taps_held;
+    assign history[channel] = taps_held;
   end
+
+  // Token's history
+  // The 16-to-1 selection is registered a cycle ahead of the tap cycle, so
+  // that it stays out of the pre-adder path. Tokens are at least two cycles
+  // apart, so the history that a token reads has taken the previous write.
+  twfd_clock_gate u_selected_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .gclk        (selected_clock)
+  );
+
+  always_ff @(posedge selected_clock) begin
+    selected <= history[stage_channel[1]];
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid[1] && stage_valid[2]));
 
   assign taps[0] = value_tap;
 
   for (genvar tap = 1; tap <= 8; tap++) begin : g_tap
-    assign taps[tap] = {{(16 - SAMPLE){line[0][tap][SAMPLE-1]}}, line[0][tap]};
+    assign taps[tap] = {{(16 - SAMPLE){selected[tap][SAMPLE-1]}}, selected[tap]};
   end
 
   // ==========================================================================
