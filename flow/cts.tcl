@@ -251,33 +251,31 @@ foreach iterm $old_sinks {
 }
 
 # ============================================================================
-# Clock gates by region
+# Clock gates and register groups by region
 # ============================================================================
 
-# Each clock gate is copied so that every copy drives at most six
-# registers of one tap's region, all within 40 um of the first. A gate
+# Every register and macro clock pin is reached through one group driver
+# of at most 48 pins of one tap's region, all within 50 um of the first:
+# a copy of its clock gate, or a buffer for pins without a gate. The tree
+# builder builds a tree below each driver, so a closed gate stops every
+# buffer behind it, and gated and ungated pins stand equally deep. A gate
 # whose registers span bands would otherwise take its tree around the
-# macro rows, and the tree builder balances a gate of the tap tree as one
-# of its sinks. The limits keep the clock slew of the single-strength gate
-# under 150 ps at the typical corner.
-set gate_group 6
-set gate_reach 40.0
-set gate_copies 0
-set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
-  list [[$inst getMaster] getName] $inst
-}] {sg13g2_slgcp*}]
-foreach entry $gates {
-  set gate [lindex $entry 1]
-  set output [[$gate findITerm GCLK] getNet]
+# macro rows. The gate's clock is found on its clock pin: a gate on a
+# clk_core tap goes to the tap of each region, and a gate on another clock
+# keeps that clock's net.
+set group_size  48
+set group_reach 50.0
+
+proc region_groups {iterms} {
+  global group_size group_reach
   set by_tap {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $gate} {
-      continue
-    }
+  foreach iterm $iterms {
     lassign [pin_location $iterm] x y
     dict lappend by_tap [nearest_tap $x $y] [list [expr {round($y / 20.0)}] $x $y $iterm]
   }
 
+  # Serpentine order through 20 um strips; each group grows from the
+  # first pin left.
   set groups {}
   dict for {tap members} $by_tap {
     set left {}
@@ -296,29 +294,64 @@ foreach entry $gates {
       set group {}
       set rest {}
       foreach item $ranked {
-        if {[llength $group] < $gate_group && [lindex $item 0] <= $gate_reach} {
+        if {[llength $group] < $group_size && [lindex $item 0] <= $group_reach} {
           lappend group [lindex $item 1]
         } else {
           lappend rest [lindex $item 1]
         }
       }
-      lappend groups $group
+      lappend groups [list $tap $group]
       set left $rest
       set left [lsort -real -index 1 $left]
       set left [lsort -integer -index 0 $left]
     }
   }
+  return $groups
+}
 
+proc place_driver {inst tap group} {
+  global dbu
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach member $group {
+    set x_sum [expr {$x_sum + abs([lindex $member 1])}]
+    set y_sum [expr {$y_sum + [lindex $member 2]}]
+  }
+  set x [expr {$x_sum / [llength $group]}]
+  set y [expr {$y_sum / [llength $group]}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc move_group {group net} {
+  foreach member $group {
+    set iterm [lindex $member 3]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Gates
+set tap_nets [lmap tap $taps { lindex $tap 0 }]
+set group_nets {}
+set gate_copies 0
+set other_clock_gates 0
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  list [[$inst getMaster] getName] $inst
+}] {sg13g2_slgcp*}]
+foreach entry $gates {
+  set gate [lindex $entry 1]
+  set output [[$gate findITerm GCLK] getNet]
+  if {[lsearch -exact $tap_nets [[$gate findITerm CLK] getNet]] < 0} {
+    lappend group_nets $output
+    incr other_clock_gates
+    continue
+  }
+
+  set loads [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
   set index 0
-  foreach group $groups {
-    set x_sum 0.0
-    set y_sum 0.0
-    foreach member $group {
-      set x_sum [expr {$x_sum + abs([lindex $member 1])}]
-      set y_sum [expr {$y_sum + [lindex $member 2]}]
-    }
-    set x [expr {$x_sum / [llength $group]}]
-    set y [expr {$y_sum / [llength $group]}]
+  foreach item [region_groups $loads] {
+    lassign $item tap group
     if {$index == 0} {
       set copy $gate
       set net $output
@@ -329,22 +362,45 @@ foreach entry $gates {
       }
       set net [odb::dbNet_create $block "[$output getName]_$index"]
       [$copy findITerm GCLK] connect $net
-      foreach member $group {
-        set iterm [lindex $member 3]
-        $iterm disconnect
-        $iterm connect $net
-      }
+      move_group $group $net
       incr gate_copies
     }
+    $net setSigType CLOCK
+    lappend group_nets $net
     set clock_pin [$copy findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect [nearest_tap $x $y]
-    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $copy setPlacementStatus PLACED
+    $clock_pin connect $tap
+    place_driver $copy $tap $group
     incr index
   }
 }
-puts "cts: [llength $gates] clock gates, $gate_copies copies added"
+puts "cts: [llength $gates] clock gates, $gate_copies copies added, $other_clock_gates on other clocks"
+
+# Ungated pins. The single-strength buffer stands in for the gate's delay.
+set group_master [$db findMaster sg13g2_buf_1]
+set plain_groups 0
+foreach tap_net $tap_nets {
+  set loads {}
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal] || [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  foreach item [region_groups $loads] {
+    lassign $item tap group
+    set driver [odb::dbInst_create $block $group_master clk_group_$plain_groups]
+    set net [odb::dbNet_create $block clk_group_${plain_groups}_net]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $tap
+    [$driver findITerm X] connect $net
+    move_group $group $net
+    place_driver $driver $tap $group
+    lappend group_nets $net
+    incr plain_groups
+  }
+}
+puts "cts: $plain_groups groups of ungated clock pins"
 
 # Legalise the trunk and the gates among the placed cells.
 detailed_placement
@@ -361,7 +417,8 @@ foreach inst $trunk_cells {
 insert_buffer -buffer_cell sg13g2_buf_8 -net clk_link \
   -buffer_name clk_link_port -net_name clk_link_port_net
 set link_net [[$link_mux findITerm X] getNet]
-set leaf_nets [concat [lmap tap $taps { [lindex $tap 0] getName }] [list [$link_net getName]]]
+set leaf_nets [concat [lmap tap $taps { [lindex $tap 0] getName }] [list [$link_net getName]] \
+  [lmap net $group_nets { $net getName }]]
 
 # Fanout is held to 8, the kit's limit, on the leaves as on every level.
 clock_tree_synthesis -clk_nets $leaf_nets \
@@ -372,6 +429,32 @@ clock_tree_synthesis -clk_nets $leaf_nets \
 
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# A driver whose pins are few and close drives them with no buffer of the
+# tree between, one level above the rest. It gets one buffer, so that every
+# pin stands one or two levels below its driver.
+set shallow 0
+foreach net $group_nets {
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+  set buffered 0
+  foreach iterm $loads {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered || ![llength $loads]} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+    -buffer_name clk_level_$shallow -net_name clk_level_${shallow}_net
+  incr shallow
+}
+puts "cts: $shallow drivers given one level of buffer"
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 
 # ============================================================================
@@ -426,6 +509,7 @@ proc tap_arrival {tap_net} {
 }
 
 set pads 0
+set pad_delay 0.105
 for {set round 0} {$round < 3} {incr round} {
   set_scene func_slow
   set latest 0.0
@@ -433,11 +517,16 @@ for {set round 0} {$round < 3} {incr round} {
     set arrival([lindex $tap 0]) [tap_arrival [lindex $tap 0]]
     set latest [expr {max($latest, $arrival([lindex $tap 0]))}]
   }
+  # The aim stays the latest tap of the first round, so that a round's
+  # overshoot does not raise it.
+  if {$round == 0} {
+    set target $latest
+  }
   set added 0
   foreach tap $taps {
     set net [lindex $tap 0]
-    set short [expr {$latest - $arrival($net)}]
-    set count [expr {int($short / 0.08)}]
+    set short [expr {$target - $arrival($net)}]
+    set count [expr {int($short / $pad_delay)}]
     if {$count < 1} {
       continue
     }
