@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # openroad -exit scripts/check_clock_tree.tcl, with CLOCK_DEF, CLOCK_SPEF
-# (slow corner) and, to apply an edit first, CLOCK_EDIT.
+# (slow corner), CLOCK_MODE (func, shift or bist; func if unset) and, to
+# apply an edit first, CLOCK_EDIT.
 
 set skew_limit      0.6
 set insertion_limit 3.0
@@ -46,7 +47,11 @@ if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
 }
 
 set ::clock_tree_built 1
-set ::env(MODE) func
+set mode func
+if {[info exists ::env(CLOCK_MODE)] && $::env(CLOCK_MODE) ne ""} {
+  set mode $::env(CLOCK_MODE)
+}
+set ::env(MODE) $mode
 read_sdc constraints/twfd.sdc
 
 # The tree is judged on its own delays, so the OCV derate of the SDC is
@@ -66,7 +71,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
-puts "check_clock_tree: $::env(CLOCK_DEF), slow corner, $parasitics"
+puts "check_clock_tree: $::env(CLOCK_DEF), $mode mode, slow corner, $parasitics"
 
 # ============================================================================
 # Arrivals per clock
@@ -162,9 +167,26 @@ judge [expr {$insertion <= $insertion_limit}] [format "clk_core insertion delay 
 judge [expr {$skew <= $skew_limit}] [format "clk_core skew %.3f ns (limit %.1f)" $skew $skew_limit]
 judge [string match "SPEF *" $parasitics] "parasitics: $parasitics"
 
-lassign [report_clock clk_link] count insertion skew missing
-puts [format "INFO  clk_link insertion delay %.3f ns, skew %.3f ns, %d sinks, port net drives %d pins" \
-  $insertion $skew $count [root_loads clk_link]]
+# In shift mode the link registers are on clk_core and no link clock exists.
+if {[llength [get_clocks -quiet clk_link]]} {
+  lassign [report_clock clk_link] count insertion skew missing
+  puts [format "INFO  clk_link insertion delay %.3f ns, skew %.3f ns, %d sinks, port net drives %d pins" \
+    $insertion $skew $count [root_loads clk_link]]
+}
+
+# Worst clock slew at the sinks and gates. The Liberty limits on every pin
+# are judged by the sign-off electrical check; this line shows the margin.
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK] \
+  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "lib_pin_name == CLK"]] {
+  set slew [get_property $pin slew_max_rise]
+  if {[string is double -strict $slew] && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "INFO  worst clock slew at a sink or gate %.3f ns at %s" $worst_slew $worst_pin]
 
 if {$failures} {
   puts "check_clock_tree: FAIL $failures checks"
