@@ -15,5 +15,8 @@ export PNR_HOOKS
 SIM   = poppy
 EQUIV = eqcheck
 
+# Verilator build of a check bench: the top, --Mdir, -o and the files follow
+VERILATE = poppy verilate --binary --timing --assert --timescale 1ns/1ps -j 4
+
 # Equivalence: tools/equiv.sh NETLIST STAGES RTL_LIST WORK [THREADS]
 EQUIV_CHECK = tools/equiv.sh
