@@ -39,7 +39,8 @@ endef
 
 .PHONY: synth floorplan scan grid place cts route eco final gds views report picture \
   check-floorplan check-level-bands check-layout early signoff ci equiv equiv-placed equiv-final \
-  check-utilization check-scan check-four-state check-bist-stuck check-clock-tree check-tm2 check-power FORCE
+  check-utilization check-scan check-four-state check-lockstep check-bist-stuck check-clock-tree check-tm2 check-power \
+  FORCE
 
 # ============================================================================
 # Synthesis
@@ -321,6 +322,35 @@ check-four-state: $(BUILD)/synth/twfd.v $(BUILD)/final/twfd.def
 	if tools/sim.sh twfd_four_state_tb $(CHECKS)/four_state/no_reset.f $(CHECKS)/four_state/no_reset.log \
 	  > /dev/null 2>&1; then echo "four-state check passed an unreset bist_done"; exit 1; fi
 	grep 'FOUR_STATE unknown bist_done' $(CHECKS)/four_state/no_reset.log
+
+# The release 1.1 level-1 line and configuration block run beside the new
+# ones on random input streams, one seed a run. The last runs must fail: a
+# history bit, a write data bit and a tap cycle's channel of the new copies
+# are forced.
+LOCKSTEP_SEEDS ?= 1 2 3 4 5 6
+LOCKSTEP       := $(CHECKS)/lockstep
+check-lockstep:
+	@mkdir -p $(LOCKSTEP)
+	$(VERILATE) --top-module twfd_lockstep_tb --Mdir $(LOCKSTEP)/obj -o lockstep $(RTL) tests/lockstep/*.sv \
+	  > $(LOCKSTEP)/build.log 2>&1 || (tail -20 $(LOCKSTEP)/build.log; exit 1)
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  $(LOCKSTEP)/obj/lockstep +seed=$$seed > $(LOCKSTEP)/seed_$$seed.log 2>&1; status=$$?; \
+	  grep -h '^LOCKSTEP' $(LOCKSTEP)/seed_$$seed.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^LOCKSTEP PASS' $(LOCKSTEP)/seed_$$seed.log; then exit 1; fi; \
+	done
+	awk '/^LOCKSTEP PASS/ {runs++; for (i = 5; i < NF; i += 2) total[$$i] += $$(i + 1)} END {printf \
+	  "check-lockstep: PASS %d seeds, %d tokens, %d resets, %d tap cycles differing after reset (in %d resets), %d config words (%d stalled)\n", \
+	  runs, total["tokens"], total["resets"], total["reset_differences"], total["in_resets"], total["config_words"], total["stalled"]}' \
+	  $(foreach seed,$(LOCKSTEP_SEEDS),$(LOCKSTEP)/seed_$(seed).log)
+	if $(LOCKSTEP)/obj/lockstep +seed=1 +steps=6000 +fault=history > $(LOCKSTEP)/fault_history.log 2>&1; \
+	  then echo "lockstep check passed a flipped history bit"; exit 1; fi
+	grep '^LOCKSTEP FAIL .* taps [1-9]' $(LOCKSTEP)/fault_history.log
+	if $(LOCKSTEP)/obj/lockstep +seed=1 +steps=6000 +fault=config > $(LOCKSTEP)/fault_config.log 2>&1; \
+	  then echo "lockstep check passed a write data bit held at zero"; exit 1; fi
+	grep '^LOCKSTEP FAIL .* config [1-9]' $(LOCKSTEP)/fault_config.log
+	if $(LOCKSTEP)/obj/lockstep +seed=1 +steps=6000 +fault=gate > $(LOCKSTEP)/fault_gate.log 2>&1; \
+	  then echo "lockstep check passed a shift through another channel's gate"; exit 1; fi
+	grep '^LOCKSTEP FAIL .* gates [1-9]' $(LOCKSTEP)/fault_gate.log
 
 # The memory test through the ports, with one data output bit of one macro
 # held, on the RTL and on the final routed netlist. Every run prints the

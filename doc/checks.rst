@@ -41,6 +41,9 @@ Level bands            Named cells of each filter level      none outside       
                        outside the band its macros face
 Views                  Timing model port arcs and hand-off   0.010 ns, and the    --
                        SDC slacks against the block          arrival spread
+Lockstep               Level-1 taps and configuration        equal, but for the   3.2, 4
+                       outputs against release 1.1 on        first 8 frames
+                       random input streams                  after a core reset
 =====================  ====================================  ===================  ===============
 
 3. Commands
@@ -68,6 +71,8 @@ Memory stuck bit       ``make check-bist-stuck`` (``tests/bist_stuck/twfd_bist_s
 Level bands            ``make check-level-bands`` (``scripts/check_floorplan.tcl`` with
                        ``CHECK_LEVELS``)
 Views                  ``make check-views`` (``scripts/views_*``)
+Lockstep               ``make check-lockstep`` (``tests/lockstep/twfd_lockstep_tb.sv``, seeds
+                       in ``LOCKSTEP_SEEDS``)
 =====================  =====================================================================
 
 4. Method
@@ -135,6 +140,35 @@ its leaf gates would mainly save. Each buffer's power in the share of its
 sinks that lie behind idle gates, with the idle gates, bounds that saving
 from above.
 
+4.6 Lockstep with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Level 1 and the configuration block were changed for power after release 1.1.
+The release 1.1 RTL of both is kept in ``tests/lockstep/`` under the names
+``twfd_level_one_rotating`` and ``twfd_config_release_1_1``, and the bench runs
+each beside its new version, fed by the RTL's input parser and reset through
+its reset synchroniser. Each seed makes 40,000 random steps of the input
+stream: in-order samples at the full rate, skipped and repeated channels, idle
+gaps, writes to thresholds, shadow coefficients, control registers and
+unmapped addresses (single, back to back, and behind waiting samples so that
+they stall), commits and other commands, and core resets of 100 ns or a little
+more at random cycles. A commit marks the next channel-0 token, as in the
+filter bank.
+
+The nine taps of both lines are compared in every tap cycle. They must be
+equal, except in the first 8 frames after a core reset, where the differences
+are counted and reported. The new line's taps must also equal a model of each
+channel's own last eight samples, which a reset does not clear (section 3.2),
+and the arithmetic outputs must be equal wherever the taps of their token
+were. Every output of both configuration blocks is compared in every cycle.
+Each channel gate of the new line must open at the edge that ends a tap cycle
+of its channel and at no other edge, so a dropped repeat opens none.
+
+The bench runs in Verilator, with a behavioural model of the kit's clock gate
+cell, whose own model takes its pins from specify checks that Verilator drops.
+It runs in two states, so every line starts from zero rather than unknown, and
+a core reset is asserted only in the high phase of the clock.
+
 5. Failing cases
 ----------------
 
@@ -158,6 +192,10 @@ Case                                 Expected failure
 ``level_cell_moved.tcl``             A level 5 register moved into band S2
 ``views_shifted_arc.py``             The fast model's ``s_in_valid`` setup arc 0.2 ns late
 ``+expect_macro=5`` (stuck-bit)      Macro 5 expected to fail while nothing is held
+``+fault=history`` (lockstep)        A bit of channel 5's history in the new line flipped
+                                     until its next token reads it
+``+fault=config`` (lockstep)         Bit 3 of the new block's register write data held at 0
+``+fault=gate`` (lockstep)           One channel-5 tap cycle shifting channel 6's history
 ===================================  ========================================================
 
 The TopMetal2 case is written by ``check_tm2_spacing.py --make-test`` and
