@@ -20,7 +20,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # after the sign-off command. The level-band and power-ratio checks run
 # after them, and a miss of theirs passes only while signoff/pending lists
 # it.
-SIGNOFF_CHECKS := check-floorplan check-utilization check-scan check-four-state check-bist-stuck \
+SIGNOFF_CHECKS := check-floorplan check-utilization check-scan check-four-state check-lockstep check-bist-stuck \
   check-clock-tree check-tm2 equiv-placed equiv-final
 
 # A stage runs again when the content of its inputs changes. Each stage has
@@ -447,6 +447,7 @@ PENDING = grep -q '^$(1)[[:space:]]' signoff/pending && echo "$(1): pending"
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) check-lockstep
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
