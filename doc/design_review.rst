@@ -89,8 +89,55 @@ No.  Failing case                                                        Severit
      would be lost                                                                  stage and the store never hold more than the 16 words allowed    queue and the event stream full
 20   A gate enabled by the load alone misses a synchronous clear, so     Medium    Each gate's enable covers every load and clear of its            All 12 bench runs, equivalence of the
      a cleared counter or mask keeps its value                                      registers                                                        synthesized and routed netlists
-21   A gate on a ``clk_link`` register moved onto a ``clk_core`` tap     High      The link FIFO written on ``clk_link`` and the link transmit      Sign-off crossings, run r09
-     runs the link storage on the wrong clock                                       register keep plain enables
+21   A gate on a ``clk_link`` register moved onto a ``clk_core`` tap     High      Release 1.1: plain enables on ``clk_link``. Release 1.2: the     Sign-off crossings, runs r09 and r12
+     runs the link storage on the wrong clock                                       tree script keeps each gate on the clock found on its pin
 22   A scan chain that ends on a ``clk_link`` register crosses into      Medium    Chain ends move off every register that ``clk_link`` can clock   Sign-off crossings (failed in r08, passed
      the ``clk_core`` timing of ``scan_out``                                                                                                         in r09) and the floorplan check
+===  ==================================================================  ========  ===============================================================  ==========================================
+
+5. Release 1.2 review
+---------------------
+
+The power changes of release 1.2 (per-channel level-1 taps, configuration
+data held at zero outside writes, gated link registers, and clock gates
+above their own trees) were read by one reviewer who had only the
+requirements and the plan of the change. Its cases are listed below.
+
+===  ==================================================================  ========  ===============================================================  ==========================================
+No.  Failing case                                                        Severity  Fix                                                              Covered by
+===  ==================================================================  ========  ===============================================================  ==========================================
+23   Savings that both workloads share leave the power ratio near        High      Both workloads are measured on one routed layout, and the miss   ``check-power`` and the run record r12
+     1.1, far from 1.4                                                              stays listed with its three attempts
+24   A skipped channel turns a rotating line by position, while          High      The parser fills a skipped channel and drops a repeat, so        ``check-lockstep``: release 1.1 and 1.2
+     per-channel taps follow the channel number                                     level 1 sees channels 0 to 15 in order                           lines side by side on random streams
+25   After a core reset in mid-frame the channel order restarts at 0,    High      Spec 3.2 states what the taps hold after a reset. The frames     ``check-lockstep`` counts the differing
+     so the first taps differ from those of the rotating line                       that use them are unsettled and give no event                    cycles, all inside 8 frames after reset
+26   A dropped repeat must not shift the channel's taps                  Medium    Each channel's gate is enabled by an accepted token only         ``check-lockstep`` counts one gate opening
+                                                                                                                                                     per token and none on a dropped repeat
+27   A channel that never arrives after reset keeps stale taps           Medium    A missing channel is filled with its previous sample, so every   ``check-lockstep`` and the four-state run
+                                                                                    channel takes a sample in every frame
+28   A 16-to-1 tap select in the tap cycle adds logic ahead of the       Medium    The taps are read into a register in the cycle before they are   Synthesized and routed setup, run r12
+     multipliers                                                                    used
+29   Configuration data forced to zero by a different strobe or cycle    Medium    The data is ANDed with the write strobe that enables the         ``check-lockstep`` compares every
+     than the load would load zero                                                  register group's gates, in the same cycle                        configuration register in every cycle
+30   Link gates need their enables before the earlier gate clock, and    Medium    The gates stay on the ``clk_link`` tree, and the link            Sign-off slack, electrical and crossings,
+     ``lnk_tx_data`` behind a gate changes its output timing                        registers are grouped like the core's                            and the clock tree check, run r12
+31   In shift the link registers are on ``clk_core`` through the mux     Medium    The clock tree check runs in func, shift and bist modes, with    ``check-clock-tree``, run r12
+     and count in the core's skew and insertion delay                               the link registers in the core's skew in shift
+32   A gate placed at its registers' centroid can fall on a macro or     Medium    Gates and group buffers are legalized with the other cells       Sign-off placement check, run r12
+     the keep-out
+33   A large group behind the single-strength gate has a slow clock      Medium    Groups hold at most 48 pins within 50 um, and the tree builder   Worst clock slew in ``check-clock-tree``
+     edge and a long insertion delay                                                buffers below each gate                                          and sign-off electrical, run r12
+34   Gated trees are deeper than ungated registers at the same tap,      High      Ungated pins get a group buffer of their own, and every driver   ``check-clock-tree`` (skew over every pin,
+     so the skew across a tap grows                                                 has one or two buffer levels below it                            not tap means), run r12
+35   Hold at the fast corner with the gate in the uncommon clock path    Medium    Hold repair after the tree and the scripted ECO                  Sign-off hold in every mode, run r12
+36   Scan shift opens every gate, so all trees toggle together           Low       Shift power lies below the virus, which opens every gate at      Scan shift simulation through every chain,
+                                                                                    160 MHz, against 50 MHz in shift                                 run r12
+37   Clock trees gathered near gates can raise local IR drop             Medium    None needed unless the drop rises                                Sign-off IR at the virus power, run r12
+38   The channel histories must shift in scan and load only their        Medium    Every gate takes ``scan_en`` as its test enable, and the chains  ``check-scan`` through all eight chains,
+     own channel in capture                                                         are stitched by location after the change                        run r12
+39   A gate far from its enable's source needs the enable before its     Medium    None needed while the clock gating checks pass                   Sign-off setup (clock gating checks) in
+     own, earlier clock                                                                                                                              every mode, run r12
+40   A gate copy for one or two registers costs more than it saves       Low       Accepted. Copies follow the tap regions, and a few hold one      Power by group in the run record r12
+                                                                                    register
 ===  ==================================================================  ========  ===============================================================  ==========================================

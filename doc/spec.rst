@@ -412,21 +412,37 @@ placement blockage and routing blockages on Metal1 to Metal4.
 
 ``clk_core`` enters on the west edge in band C. A buffered trunk runs east
 along band C to the centre channel, north and south in the channel and along
-the east area, and branches along each band. The tree builder builds only the
-leaf trees below the trunk. A tree built without the trunk would detour about
-4 mm around the macro rows, which is about 3.4 to 3.6 ns of insertion delay
-against the 3.0 ns allowed. The ``clk_link`` tree is local to the north-east.
-Core skew must stay within 0.6 ns and insertion delay within 3.0 ns, measured
-over every register and macro clock pin.
+the east area, and ends in 38 tap buffers, four in each band and 18 in the
+east area. A tree built without the trunk would detour about 4 mm around the
+macro rows, which is about 3.4 to 3.6 ns of insertion delay against the
+3.0 ns allowed. The taps stand four to nine buffers from the pin, so chains
+of small buffers ahead of the early taps bring every tap's mean register
+arrival to that of the latest.
+
+Each clock pin is reached through one group driver, which serves at most 48
+pins of one tap's region within 50 um. A gated group's driver is a copy of
+its clock gate, and an ungated group's driver is a single-strength buffer
+with about the gate's delay. The tree builder builds a buffered tree below
+every driver and the tap trees above them, and pins that a driver would
+reach without a buffer get one, so that every pin stands one or two buffer
+levels below its driver. A closed gate therefore stops every buffer behind
+it. The ``clk_link`` tree is local to the north-east and is built the same
+way below the test clock mux, whose ``clk_core`` input is taken from the
+north end of the east spine. Core skew must stay within 0.6 ns and
+insertion delay within 3.0 ns in every mode, measured over every register
+and macro clock pin. In shift mode the link registers are on ``clk_core``
+and count in both.
 
 Registers that load on an enable sit behind a clock gate, one gate for each
 word or for each group of at least eight registers with one enable: the
 filter bank's stages and coefficients, the detectors' histories, and the
 voting, directional, look-back, merge, status, link and BIST registers.
 The words of the link receive FIFO and the link transmit register are gated
-on ``clk_link``, and their gates must stay on the ``clk_link`` tree. In the
-sustained workload most of the detection side is idle, so its clock power
-stays low, while the virus opens every gate.
+on ``clk_link``, and the tree script keeps every gate on the clock that it
+finds on the gate's clock pin. In the sustained workload most of the
+detection side is idle, so its gates and the trees behind them stop, while
+the virus opens every gate. The filter bank's arithmetic registers load in
+every cycle in both workloads and have no gate.
 
 10. Power grid
 --------------

@@ -233,16 +233,16 @@ proc pin_location {iterm} {
   return [list [um $x] [um $y]]
 }
 
-# The test clock mux takes clk_core from the north end of the east spine,
-# ahead of the taps, so that in shift mode the link domain, which has its
-# own tree behind the mux, arrives with the core registers.
+# The test clock mux takes clk_core from the east spine one node short of
+# its north end, ahead of the taps, so that in shift mode the link domain,
+# which has its own tree behind the mux, arrives with the core registers.
 set link_mux [$block findInst u_link_clock_mux.u_cell]
 foreach iterm $old_sinks {
   if {[lsearch -exact $trunk_cells [$iterm getInst]] >= 0} {
     continue
   }
   if {[$iterm getInst] eq $link_mux} {
-    set tap $east_spine(5)
+    set tap $east_spine(4)
   } else {
     set tap [nearest_tap {*}[pin_location $iterm]]
   }
@@ -260,9 +260,9 @@ foreach iterm $old_sinks {
 # builder builds a tree below each driver, so a closed gate stops every
 # buffer behind it, and gated and ungated pins stand equally deep. A gate
 # whose registers span bands would otherwise take its tree around the
-# macro rows. The gate's clock is found on its clock pin: a gate on a
-# clk_core tap goes to the tap of each region, and a gate on another clock
-# keeps that clock's net.
+# macro rows. The gate's clock is found on its clock pin: a copy of a gate
+# on a clk_core tap goes to the tap of its region, and a copy of a gate on
+# another clock stays on that clock's net.
 set group_size  48
 set group_reach 50.0
 
@@ -342,10 +342,10 @@ set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
 foreach entry $gates {
   set gate [lindex $entry 1]
   set output [[$gate findITerm GCLK] getNet]
-  if {[lsearch -exact $tap_nets [[$gate findITerm CLK] getNet]] < 0} {
-    lappend group_nets $output
+  set clock_net [[$gate findITerm CLK] getNet]
+  set on_tap [expr {[lsearch -exact $tap_nets $clock_net] >= 0}]
+  if {!$on_tap} {
     incr other_clock_gates
-    continue
   }
 
   set loads [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
@@ -369,17 +369,18 @@ foreach entry $gates {
     lappend group_nets $net
     set clock_pin [$copy findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect $tap
+    $clock_pin connect [expr {$on_tap ? $tap : $clock_net}]
     place_driver $copy $tap $group
     incr index
   }
 }
 puts "cts: [llength $gates] clock gates, $gate_copies copies added, $other_clock_gates on other clocks"
 
-# Ungated pins. The single-strength buffer stands in for the gate's delay.
+# Ungated pins, on the taps and on the link clock behind the test clock
+# mux. The single-strength buffer stands in for the gate's delay.
 set group_master [$db findMaster sg13g2_buf_1]
 set plain_groups 0
-foreach tap_net $tap_nets {
+foreach tap_net [concat $tap_nets [list [[$link_mux findITerm X] getNet]]] {
   set loads {}
   foreach iterm [$tap_net getITerms] {
     if {[$iterm isOutputSignal] || [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
@@ -392,7 +393,7 @@ foreach tap_net $tap_nets {
     set driver [odb::dbInst_create $block $group_master clk_group_$plain_groups]
     set net [odb::dbNet_create $block clk_group_${plain_groups}_net]
     $net setSigType CLOCK
-    [$driver findITerm A] connect $tap
+    [$driver findITerm A] connect $tap_net
     [$driver findITerm X] connect $net
     move_group $group $net
     place_driver $driver $tap $group
@@ -431,26 +432,57 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# A driver whose pins are few and close drives them with no buffer of the
-# tree between, one level above the rest. It gets one buffer, so that every
-# pin stands one or two levels below its driver.
+# A driver whose pins are few and close drives some or all of them with no
+# buffer of the tree between, one level above the rest. Those pins get one
+# buffer, so that every pin stands one or two levels below its driver.
+set level_master [$db findMaster sg13g2_buf_4]
 set shallow 0
 foreach net $group_nets {
-  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
-  set buffered 0
-  foreach iterm $loads {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
+  set direct {}
+  foreach iterm [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend direct [list 0 {*}[pin_location $iterm] $iterm]
     }
   }
-  if {$buffered || ![llength $loads]} {
+  if {![llength $direct]} {
     continue
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
-    -buffer_name clk_level_$shallow -net_name clk_level_${shallow}_net
+  set buffer [odb::dbInst_create $block $level_master clk_level_$shallow]
+  set level_net [odb::dbNet_create $block clk_level_${shallow}_net]
+  $level_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $level_net
+  move_group $direct $level_net
+  place_driver $buffer {} $direct
   incr shallow
 }
 puts "cts: $shallow drivers given one level of buffer"
+
+# The link tree above its group drivers is built from small buffers on
+# the mux's weak output. In shift mode it runs on clk_core against the core
+# trees, so its buffers are raised to sg13g2_buf_8.
+set fast_master [$db findMaster sg13g2_buf_8]
+set raised 0
+set nets [list [[$link_mux findITerm X] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [string match clk_group_* [$inst getName]]
+          || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        $inst swapMaster $fast_master
+        incr raised
+      }
+      lappend next [[$inst findITerm X] getNet]
+    }
+  }
+  set nets $next
+}
+puts "cts: $raised link tree buffers raised to sg13g2_buf_8"
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
