@@ -422,8 +422,11 @@ set leaf_nets [concat [lmap tap $taps { [lindex $tap 0] getName }] [list [$link_
   [lmap net $group_nets { $net getName }]]
 
 # Fanout is held to 8, the kit's limit, on the leaves as on every level.
+# The tree cells stop at sg13g2_buf_8, since no group or tap tree needs a
+# stronger cell, and the sg13g2_buf_16 draws more internal power for the
+# same load.
 clock_tree_synthesis -clk_nets $leaf_nets \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   {*}[run_hook cts_options]
