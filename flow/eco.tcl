@@ -41,6 +41,40 @@ set enable_buffers [buffer_memory_enables]
 puts "eco: $port_buffers port buffers, $enable_buffers memory enable buffers added"
 
 # ============================================================================
+# Strength-1 drivers near their load limit
+# ============================================================================
+
+# The routed repair passed an sg13g2_inv_1 on 0.365 pF of wire, over the
+# cell's 0.3 pF limit, where sign-off read a slew of 2.592 ns against
+# 2.507 ns. A strength-1 inverter or buffer whose net, as extracted, carries
+# over 90% of that limit is raised to strength 4 and its nets routed again.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/eco_start.spef
+read_corner_spef $build_dir/eco_start.spef
+set_scene func_slow
+set raised_drivers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(inv|buf)_1$} [[$inst getMaster] getName] -> kind]} {
+    continue
+  }
+  set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+  set net [$output getNet]
+  if {$net eq "NULL" || [get_property [get_nets [$net getName]] capacitance] <= 0.27} {
+    continue
+  }
+  $inst swapMaster [$db findMaster sg13g2_${kind}_4]
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set touched [$iterm getNet]
+    if {$touched ne "NULL" && [$touched getSigType] eq "SIGNAL" && [$touched getWire] ne "NULL"} {
+      odb::dbWire_destroy [$touched getWire]
+    }
+  }
+  incr raised_drivers
+}
+puts "eco: $raised_drivers strength-1 drivers raised to strength 4"
+
+# ============================================================================
 # Legalisation and routing
 # ============================================================================
 
@@ -52,7 +86,7 @@ foreach inst $fixed {
 check_placement
 
 global_route -end_incremental
-if {$port_buffers + $enable_buffers > 0} {
+if {$port_buffers + $enable_buffers + $raised_drivers > 0} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
 
