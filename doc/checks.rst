@@ -28,7 +28,8 @@ Scan shift             Flush of each chain on the stitched   8 chains, all flops
 TopMetal2 spacing      Lines over 5 um wide running side by  5 um (TM2.bR)        10
                        side for over 50 um
 Clock tree             Skew and insertion delay of           0.6 ns, 3.0 ns       9
-                       ``clk_core`` at the slow corner
+                       ``clk_core`` at the slow corner, in
+                       func, shift and bist modes
 Utilization            Cells, taps and macros over the core  61 to 63%            8.1
                        at the first placement
 Power ratio            Virus against sustained workload      at least 1.4         10
@@ -60,8 +61,8 @@ Four-state outputs     ``tools/sim.sh twfd_four_state_tb LIST LOG``, with LIST h
 Scan shift             ``scripts/scan_shift.py NETLIST OUT_DIR``, on a netlist written by
                        ``scripts/write_netlist.tcl`` (``NETLIST_DEF``, ``NETLIST_OUT``)
 TopMetal2 spacing      ``$PYTHON_EXE scripts/check_tm2_spacing.py LAYOUT.gds|LAYOUT.def``
-Clock tree             ``openroad -exit scripts/check_clock_tree.tcl`` with ``CLOCK_DEF``
-                       and ``CLOCK_SPEF``
+Clock tree             ``openroad -exit scripts/check_clock_tree.tcl`` with ``CLOCK_DEF``,
+                       ``CLOCK_SPEF`` and ``CLOCK_MODE``
 Utilization            ``openroad -exit scripts/check_utilization.tcl`` with ``UTIL_DEF``
 Power ratio            ``scripts/power_ratio.py VIRUS_REPORT SUSTAINED_REPORT``
 IR and power report    ``make power-report POWER_RUN=RUN_FOLDER`` (``scripts/power_groups.py``,
@@ -115,13 +116,18 @@ as the margin.
 ~~~~~~~~~~~~~~
 
 The sinks of a clock are the clock pins of every register and the ``A_CLK``
-pin of every memory macro that the clock reaches alone in func mode. Skew is
+pin of every memory macro that the clock reaches alone in the mode's
+constraints. ``make check-clock-tree`` runs the check in func, shift and
+bist modes. In shift the link registers are clocked by ``clk_core`` through
+the test clock mux, so they count in its skew and insertion delay. Skew is
 the latest minus the earliest rising arrival from the ``clk_core`` port, and
 the insertion delay is the latest arrival. The OCV derate is set to 1.0,
 because it belongs to the path timing and not to the tree. The check fails
 when no SPEF is given, and when the ``clk_core`` port net still drives more
 than 32 pins, which means the tree is missing. ``clk_link`` is reported but
-not judged.
+not judged, and so is the worst clock slew at a register, macro or gate
+clock pin, since the Liberty slew limits of every pin are judged by the
+sign-off command's electrical check.
 
 4.5 Power ratio
 ~~~~~~~~~~~~~~~
@@ -135,10 +141,11 @@ final netlist with extracted parasitics at the same corner.
 clock network spent above clock gates that are idle, meaning that their
 output toggles at under a tenth of the clock rate
 (``scripts/clock_idle_power.py``). Buffers whose every sink lies behind an
-idle gate, with the idle gates themselves, are what gating the tree above
-its leaf gates would mainly save. Each buffer's power in the share of its
-sinks that lie behind idle gates, with the idle gates, bounds that saving
-from above.
+idle gate, with the idle gates themselves, are what gating the tree one
+level above the present gates would mainly save. Each buffer's power in the
+share of its sinks that lie behind idle gates, with the idle gates, bounds
+that saving from above. Up to release 1.1 the gates stood at the leaves of
+the tree, and the figures bounded the gating of the tree above them.
 
 4.6 Lockstep with release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -439,10 +439,10 @@ filter bank's stages and coefficients, the detectors' histories, and the
 voting, directional, look-back, merge, status, link and BIST registers.
 The words of the link receive FIFO and the link transmit register are gated
 on ``clk_link``, and the tree script keeps every gate on the clock that it
-finds on the gate's clock pin. In the sustained workload most of the
-detection side is idle, so its gates and the trees behind them stop, while
-the virus opens every gate. The filter bank's arithmetic registers load in
-every cycle in both workloads and have no gate.
+finds on the gate's clock pin. Most gates load a word or a history only
+on an event, a write or a frame, so they are closed in most cycles in both
+workloads, and the trees behind them stop. The filter bank's arithmetic
+registers load in every cycle and have no gate.
 
 10. Power grid
 --------------

@@ -1,0 +1,135 @@
+r12: clock gates above their own trees, and power recovery
+==========================================================
+
+1. Shared power of release 1.1
+------------------------------
+
+Both power runs of the r11 layout (``make check-power``) were summed by unit
+and group with ``scripts/power_units.py``. The table below gives the largest
+units. Combinational cells keep no unit name after synthesis and stand in
+the top row, and the clock tree row holds the trunk, pad and tree buffers.
+
+============================  =======  ========  =========  =======  ========  =====  =====
+Unit (r11)                    Cells    Virus     Sustained  Clock    Register  Comb.  Macro
+============================  =======  ========  =========  =======  ========  =====  =====
+Clock tree                    4,111    80.43     80.43      80.43    0         0      0
+Top (combinational)           226,664  61.88     51.29      1.46     0         49.83  0
+Level 1                       3,604    24.73     26.61      8.95     17.65     0      0
+Level 5                       1,365    25.60     25.55      0.09     9.79      0      15.67
+Level 3                       1,355    22.21     22.44      0.09     9.65      0      12.70
+Level 2                       1,350    22.00     22.32      0.08     9.54      0      12.70
+Level 6                       1,779    19.66     19.91      0.09     10.57     0      9.25
+Level 4                       1,787    18.34     18.43      0.09     10.61     0      7.74
+Time-stamp line               1,570    7.68      7.81       3.52     4.29      0      0
+Configuration                 3,437    10.75     5.66       2.00     3.66      0      0
+Receive link FIFO             544      2.96      2.76       0        2.76      0      0
+Total                         262,518  336.87    312.85     107.40   97.31     49.83  58.31
+============================  =======  ========  =========  =======  ========  =====  =====
+
+Power is in mW, and the group columns hold the sustained run. What each
+share needs was read from the RTL and the activity of the sustained run:
+
+- The level-1 delay line (1,792 flip-flops) drew 19.0 mW, more than in the
+  virus, because every stage of the rotating register loaded in every slot
+  whether or not its channel took a sample.
+- The threshold (1,536) and shadow coefficient (960) registers drew 5.4 mW
+  with every gate closed. Their D pins followed the parser's word bus, which
+  carries a sample word in every slot.
+- The receive FIFO's 512 storage flip-flops on ``clk_link`` had plain
+  enables and were clocked in every link cycle.
+- The time-stamp line loads once per slot, and each level's events need the
+  stamp of their own sample, so it was left as it is.
+- The filter arithmetic registers and the SRAM accesses are busy in every
+  slot of both workloads, since both run the filter bank at full rate.
+- The 5,360 gate copies drew 25.5 mW, of which the 3,773 idle ones 9.1 mW,
+  and the 957 buffers that fed only idle gates 19.5 mW.
+
+The estimates made from these figures before the change are listed below.
+
+===================================  ===============  ===========
+Change                               Sustained (mW)   Virus (mW)
+===================================  ===============  ===========
+Gates above their own trees          -29 to -43       about 0
+Level-1 taps per channel             about -14        about -13
+Configuration data held at zero      about -3         about -1
+Link FIFO and transmit gates         about -2         about -1
+===================================  ===============  ===========
+
+The clock estimate assumed that the virus opens its gates. The review of the
+change (``doc/design_review.rst`` section 5, case 23) warned that the
+savings largely fall in both workloads, and the measurements below bear it
+out.
+
+2. Changes
+----------
+
+RTL. The level-1 taps are kept per channel and shift only on that channel's
+token, read one cycle ahead into a register. The configuration data is ANDed
+with the write strobe. The receive FIFO words and ``lnk_tx_data`` are gated
+on ``clk_link``. The testbench, the mutants, coverage and equivalence pass on
+the changed RTL, and ``check-lockstep`` runs the release 1.1 level-1 line
+and configuration block beside the new ones.
+
+Clock tree. Every clock pin is reached through a group driver of at most 48
+pins of one tap region within 50 um: a copy of its gate, or a
+single-strength buffer for ungated pins. The tree builder builds a tree
+below every driver, so a closed gate stops the buffers behind it. The tree
+script finds each gate's clock on its pin, and the link gates stay on
+``clk_link``. The tap balance now aims at the first round's latest tap with
+a measured pad delay of 0.105 ns, where the old 0.08 ns step had overshot in
+every round and raised every tap, so the pads fell from 352 to about 170.
+
+3. Trials
+---------
+
+Each structure was judged at the tree stage and then routed, on the
+synthesized netlist of the RTL change. The first, one gate copy per tap
+region without a size limit, put the large gated trees up to 0.9 ns behind
+the ungated registers of the same tap (arrivals 2.53 to 3.64 ns at the tree
+stage, slow corner), since the tree builder does not balance them. Groups
+of at most 48 pins, group buffers for ungated pins and one buffer level
+where a driver had none gave 2.45 to 2.89 ns. The routed trials are listed
+below, with power from the command's power runs and the clock figures from
+the project's clock tree check.
+
+=====  =============================================  =========  =========  =====  =========  ==========  ===========
+Trial  Tree                                           Virus      Sustained  Ratio  Skew func  Skew shift  Insertion
+=====  =============================================  =========  =========  =====  =========  ==========  ===========
+r11    gate copies of 6 at the leaves                 336.9 mW   312.8 mW   1.077  0.323 ns   0.526 ns    2.867 ns
+a      groups of 48, link gates whole                 319.7 mW   286.1 mW   1.117  0.520 ns   0.968 ns    3.127 ns
+b      link gates in groups, link tree raised         322.0 mW   288.3 mW   1.117  0.499 ns   0.499 ns    2.711 ns
+c      tree cells up to sg13g2_buf_8                  312.7 mW   279.3 mW   1.120  0.467 ns   0.467 ns    2.674 ns
+=====  =============================================  =========  =========  =====  =========  ==========  ===========
+
+In trial a the link transmit data gate drove one tree that reached 400 um
+south, and in shift mode the link registers arrived 0.97 ns apart from the
+core's. Trial b splits link gates by region like the core's, takes the test
+clock mux's ``clk_core`` input one spine node earlier and raises the link
+tree's small buffers. In trial b the tree builder had put 957
+``sg13g2_buf_16`` below the group drivers, at 28 uW each, and trial c limits
+the tree to ``sg13g2_buf_8``.
+
+4. Where the sustained clock power goes
+---------------------------------------
+
+The clock power of trial c is split below by the part of the tree.
+
+====================================  =======  ==============  ==========
+Part                                  Cells    Sustained (mW)  Virus (mW)
+====================================  =======  ==============  ==========
+Trunk, taps and pads                  238      2.90            2.90
+Tap trees                             2,372    21.57           21.57
+Ungated group drivers                 995      3.87            3.87
+Trees behind ungated group drivers    2,499    38.89           38.89
+Gates, open                           459      4.54            4.88
+Trees behind open gates               979      7.36            8.21
+Gates, idle                           3,851    9.49            10.39
+Trees behind idle gates               5,412    0.40            1.80
+Total                                 16,807   89.03           92.53
+====================================  =======  ==============  ==========
+
+The trees behind idle gates now draw 0.4 mW. The gates are idle in both
+workloads, since the virus too loads most gated words only on events,
+writes and frames, so the virus is not raised by them. The ungated
+registers are the filter bank's arithmetic, which loads in every cycle of
+both workloads, and their trees with the tap trees draw 64 mW in both.
