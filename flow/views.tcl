@@ -29,29 +29,41 @@ foreach line [split [read $source_channel] \n] {
 close $source_channel
 close $model_channel
 
-# Every scene takes the corner's calibrated parasitics, the model scene
-# too. The SPEF is read again after the constraints, because a port load
-# set after the parasitics is timed wrongly until they are read again.
+# Every scene takes the corner's parasitics, the model scene too. The SPEF
+# is read again after the constraints, because a port load set after the
+# parasitics is timed wrongly until they are read again.
 proc read_view_spef {} {
   global build_dir design corner
   read_corner_spef $build_dir/final/$design.spef
   read_spef -corner model_$corner $build_dir/final/${design}_$corner.spef
 }
 
-foreach mode [concat $modes model] {
+# Each mode's scene is defined and given its parasitics just before its
+# constraints are read, as sign-off reads them, so that each port budget
+# takes its reference register at this corner. The budget helper looks at
+# every scene defined so far, and a budget read with the func or shift
+# scene present took, in bist, a register whose gate bist mode holds
+# closed, or a link register that clk_core reaches in shift only. Bist is
+# therefore read first and shift last.
+set ::clock_tree_built 1
+foreach mode [concat bist [lsearch -all -inline -not -exact $modes bist] model] {
+  if {$mode eq "shift"} {
+    continue
+  }
   set_mode $mode
   define_scene ${mode}_$corner -mode $mode -liberty $corner_libs($corner)
+  read_spef -corner ${mode}_$corner $build_dir/final/${design}_$corner.spef
+  set ::MODE [expr {$mode eq "model" ? "func" : $mode}]
+  read_sdc -mode $mode [expr {$mode eq "model" ? $model_sdc : $sdc_file}]
 }
-calibrate_rc
-read_view_spef
-
-# Constraints are read after the parasitics, as sign-off reads them, so
-# that each port budget takes its reference register at this corner.
-set ::clock_tree_built 1
-read_constraints
-set ::MODE func
-read_sdc -mode model $model_sdc
+set_mode shift
+define_scene shift_$corner -mode shift -liberty $corner_libs($corner)
+read_spef -corner shift_$corner $build_dir/final/${design}_$corner.spef
+set ::MODE shift
+read_sdc -mode shift $sdc_file
 unset ::MODE
+set_mode func
+calibrate_rc
 read_view_spef
 
 # ============================================================================
