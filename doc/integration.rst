@@ -6,7 +6,7 @@ Foredeck-TWFD integration notes
 
 ``twfd`` is a flat hard block of IHP SG13G2 with its own power grid up to
 TopMetal2. Its signals use Metal1 to Metal5 and its grid uses Metal5,
-TopMetal1 and TopMetal2. The outline is 2594.88 x 2086.56 um, sized from
+TopMetal1 and TopMetal2. The outline is 2597.28 x 2086.56 um, sized from
 the netlist at 62% starting utilization and 1.25:1, within the outline of
 2631.36 x 2113.02 um frozen at RTL freeze. The origin is the lower left corner of the outline, and every
 coordinate below is in that frame.
@@ -67,32 +67,32 @@ edge, and a bus gives the range of its bits.
 =================  =========  =====  ======  ====================
 Port               Direction  Edge   Layer   Location (um)
 =================  =========  =====  ======  ====================
-s_in_ready         output     west   Metal3  y 979.44
-s_in_valid         input      west   Metal3  y 984.48
-s_in_data[31:0]    input      west   Metal3  y 987.84 to 1093.68
+s_in_data[31:0]    input      west   Metal3  y 1007.16 to 1074.36
 clk_core           input      west   Metal3  y 1043.28
+s_in_ready         output     west   Metal3  y 1058.40
+s_in_valid         input      west   Metal3  y 1059.24
 rst_core_n         input      west   Metal3  y 1205.40
-lnk_rx_data[63:0]  input      north  Metal2  x 1754.88 to 2044.80
-rst_link_n         input      north  Metal2  x 1790.40
-clk_link           input      north  Metal2  x 1794.24
-lnk_rx_ready       output     north  Metal2  x 1824.00
-lnk_tx_data[63:0]  output     north  Metal2  x 1826.88 to 1994.88
-lnk_tx_valid       output     north  Metal2  x 1828.80
-lnk_rx_valid       input      north  Metal2  x 1831.68
-lnk_tx_ready       input      north  Metal2  x 1836.48
-evt_data[63:0]     output     east   Metal3  y 145.32 to 474.60
-evt_valid          output     east   Metal3  y 181.44
-evt_ready          input      east   Metal3  y 182.28
-trip[7:0]          output     east   Metal3  y 1687.56 to 1701.84
-bist_done          output     south  Metal2  x 1680.00
-bist_mode          input      south  Metal2  x 1680.96
-bist_start         input      south  Metal2  x 1681.92
-scan_in[7:0]       input      south  Metal2  x 1682.88 to 2574.72
-bist_fail          output     south  Metal2  x 1692.48
-scan_en            input      south  Metal2  x 1706.88
-test_mode          input      south  Metal2  x 1792.32
-ts_in[47:0]        input      south  Metal2  x 2017.92 to 2420.16
-scan_out[7:0]      output     south  Metal2  x 2027.52 to 2038.08
+rst_link_n         input      north  Metal2  x 1830.72
+clk_link           input      north  Metal2  x 1834.56
+lnk_tx_data[63:0]  output     north  Metal2  x 1843.20 to 1996.80
+lnk_tx_ready       input      north  Metal2  x 1864.32
+lnk_tx_valid       output     north  Metal2  x 1868.16
+lnk_rx_ready       output     north  Metal2  x 1874.88
+lnk_rx_valid       input      north  Metal2  x 1883.52
+lnk_rx_data[63:0]  input      north  Metal2  x 1913.28 to 2360.64
+evt_data[63:0]     output     east   Metal3  y 171.36 to 435.12
+evt_valid          output     east   Metal3  y 357.84
+evt_ready          input      east   Metal3  y 360.36
+trip[7:0]          output     east   Metal3  y 1137.36 to 1156.68
+bist_mode          input      south  Metal2  x 1680.00
+bist_start         input      south  Metal2  x 1680.96
+scan_en            input      south  Metal2  x 1681.92
+bist_done          output     south  Metal2  x 1682.88
+scan_in[7:0]       input      south  Metal2  x 1683.84 to 2576.64
+bist_fail          output     south  Metal2  x 1716.48
+test_mode          input      south  Metal2  x 1832.64
+scan_out[7:0]      output     south  Metal2  x 2104.32 to 2111.04
+ts_in[47:0]        input      south  Metal2  x 2122.56 to 2452.80
 =================  =========  =====  ======  ====================
 
 The LEF check of ``make views`` requires exactly one pin for each of the 314
@@ -109,23 +109,23 @@ all ten.
 =====  =====  ==============================  ==================
 Rail   Edge   x of the pin's west side (um)   y (um)
 =====  =====  ==============================  ==================
-VDD    North  422.57, 1287.44, 2152.32        2058.32 to 2068.32
-VSS    North  422.57, 1287.44, 2152.32        2073.32 to 2083.32
-VDD    South  638.72, 1936.16                 18.24 to 28.24
-VSS    South  638.72, 1936.16                 3.24 to 13.24
+VDD    North  422.965, 1288.64, 2154.315      2058.32 to 2068.32
+VSS    North  422.965, 1288.64, 2154.315      2073.32 to 2083.32
+VDD    South  639.32, 1937.96                 18.24 to 28.24
+VSS    South  639.32, 1937.96                 3.24 to 13.24
 =====  =====  ==============================  ==================
 
 The static IR drop from the chip's supply to the block's cells must stay
 within 2% of the supply per rail at 1.25 times the power of the virus
-workload, which drew 336.9 mW on the final layout (run r11). The block's own
+workload, which drew 312.7 mW on the final layout (run r12). The block's own
 share is its drop from its pins, as sign-off measures it at the virus
 workload's power, and is listed below with the first grid's for comparison.
 
 =====  ==========================  ==================  =======================
-Rail   Drop, first grid (r06)      Drop, final (r11)   Final, at 1.25 times
+Rail   Drop, first grid (r06)      Drop, final (r12)   Final, at 1.25 times
 =====  ==========================  ==================  =======================
-VDD    1.425% (323.2 mW virus)     1.134%, 13.61 mV    1.418%, 17.01 mV
-VSS    1.452% (323.2 mW virus)     1.147%, 13.76 mV    1.434%, 17.20 mV
+VDD    1.425% (323.2 mW virus)     1.062%, 12.75 mV    1.328%, 15.94 mV
+VSS    1.452% (323.2 mW virus)     1.087%, 13.04 mV    1.359%, 16.30 mV
 =====  ==========================  ==================  =======================
 
 The top level must keep its own drop to the block's pins within what the
@@ -172,16 +172,22 @@ spread of arrivals over every register and macro clock pin.
 ========  ======  ==========================  ============
 Clock     Corner  Insertion delay (ns)        Skew (ns)
 ========  ======  ==========================  ============
-clk_core  slow    2.731 mean, 2.867 latest    0.323
-clk_core  fast    1.176 mean                  not measured
-clk_link  slow    1.161 mean, 1.151 latest    0.024
-clk_link  fast    0.487 mean                  not measured
+clk_core  slow    2.507 mean, 2.674 latest    0.467
+clk_core  fast    1.053 mean                  not measured
+clk_link  slow    1.374 mean, 1.475 latest    0.233
+clk_link  fast    0.572 mean                  not measured
 ========  ======  ==========================  ============
 
-The mean arrivals are the sign-off command's (run r11, midway between its
+The mean arrivals are the sign-off command's (run r12, midway between its
 early and late arrivals with the 5% OCV derate), and the latest
 arrival and skew at the slow corner are the project's clock tree check on
-the final layout and its SPEF. The fast corner's skew was not measured.
+the final layout and its SPEF. The core figures hold in func, shift and
+bist modes; in shift the link registers are on ``clk_core`` and within
+them. The fast corner's skew was not measured.
+
+Every clock gate drives a tree of its own, so the clock power depends on
+the gates' activity: the block drew 312.7 mW in the virus and 279.3 mW
+in the sustained workload (run r12, typical corner, ``doc/power.rst``).
 
 The Liberty models carry the insertion delay as clock tree arcs, so the top
 level times them with propagated clocks.
@@ -247,17 +253,17 @@ placed database of the final run (``chains.txt``), are listed below.
 =====  ===========  ===========  ==========
 Chain  Scan input   Scan output  Flip-flops
 =====  ===========  ===========  ==========
-0      scan_in[0]   scan_out[0]  3054
-1      scan_in[1]   scan_out[1]  3054
-2      scan_in[2]   scan_out[2]  3054
-3      scan_in[3]   scan_out[3]  3054
-4      scan_in[4]   scan_out[4]  3053
-5      scan_in[5]   scan_out[5]  3053
-6      scan_in[6]   scan_out[6]  3053
-7      scan_in[7]   scan_out[7]  3053
+0      scan_in[0]   scan_out[0]  3068
+1      scan_in[1]   scan_out[1]  3068
+2      scan_in[2]   scan_out[2]  3068
+3      scan_in[3]   scan_out[3]  3068
+4      scan_in[4]   scan_out[4]  3067
+5      scan_in[5]   scan_out[5]  3067
+6      scan_in[6]   scan_out[6]  3067
+7      scan_in[7]   scan_out[7]  3067
 =====  ===========  ===========  ==========
 
-A full load takes 3054 shift cycles, 61.1 us at 50 MHz. Every chain shifts
+A full load takes 3068 shift cycles, 61.4 us at 50 MHz. Every chain shifts
 on the rising edge of ``clk_core`` and has no lock-up latch.
 
 10. Model against block
@@ -272,7 +278,7 @@ underated, so the top level must apply its own derates to them, as it does to
 its cells. A port may differ by at most 0.010 ns. The table below gives the
 worst slack of each group of ports on both sides, and the largest difference
 in the group. It is written by ``scripts/views_compare.py`` to
-``build/twfd/views/readback.rst`` and copied here from run r11. The
+``build/twfd/views/readback.rst`` and copied here from run r12. The
 slacks are those of zero budgets at the ports, so a negative hold slack at an
 input is the hold time, after the clock edge at the block's clock port, that
 the top level must give that input.
@@ -280,38 +286,38 @@ the top level must give that input.
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 Corner  Edge   Clock     Check                   Ports  Block (ns)  Model (ns)  Largest difference (ns)  At port
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
-slow    West   clk_core  clock to output, early  1      3.502       3.500       -0.001                   s_in_ready
-slow    West   clk_core  clock to output, late   1      2.066       2.067       +0.001                   s_in_ready
-slow    West   clk_core  hold                    33     -2.145      -2.145      +0.000                   s_in_data[4]
-slow    West   clk_core  setup                   33     5.875       5.871       -0.003                   s_in_valid
-slow    North  clk_link  clock to output, early  66     2.061       2.060       -0.002                   lnk_tx_data[38]
-slow    North  clk_link  clock to output, late   66     4.827       4.827       -0.001                   lnk_tx_data[14]
-slow    North  clk_link  hold                    66     -0.708      -0.708      +0.000                   lnk_rx_data[8]
-slow    North  clk_link  setup                   66     6.762       6.762       +0.000                   lnk_rx_data[62]
-slow    East   clk_core  clock to output, early  73     3.092       3.092       -0.001                   evt_data[37]
-slow    East   clk_core  clock to output, late   73     1.869       1.868       -0.002                   trip[2]
-slow    East   clk_core  hold                    1      -1.939      -1.939      -0.000                   evt_ready
-slow    East   clk_core  setup                   1      6.108       6.108       +0.000                   evt_ready
-slow    South  clk_core  clock to output, early  10     3.211       3.210       -0.005                   scan_out[4]
-slow    South  clk_core  clock to output, late   10     1.383       1.387       -0.004                   scan_out[5]
-slow    South  clk_core  hold                    57     -2.280      -2.280      -0.000                   ts_in[32]
-slow    South  clk_core  setup                   57     7.085       7.085       +0.000                   ts_in[23]
-fast    West   clk_core  clock to output, early  1      1.440       1.439       -0.001                   s_in_ready
-fast    West   clk_core  clock to output, late   1      4.387       4.387       -0.000                   s_in_ready
-fast    West   clk_core  hold                    33     -0.966      -0.966      +0.000                   s_in_data[2]
-fast    West   clk_core  setup                   33     6.134       6.132       -0.002                   s_in_valid
-fast    North  clk_link  clock to output, early  66     0.787       0.786       -0.001                   lnk_tx_valid
-fast    North  clk_link  clock to output, late   66     6.636       6.636       +0.001                   lnk_tx_valid
-fast    North  clk_link  hold                    66     -0.338      -0.338      +0.000                   lnk_rx_data[47]
-fast    North  clk_link  setup                   66     7.394       7.394       +0.000                   lnk_rx_data[32]
-fast    East   clk_core  clock to output, early  73     1.295       1.295       -0.001                   evt_data[37]
-fast    East   clk_core  clock to output, late   73     4.337       4.336       -0.001                   evt_data[2]
-fast    East   clk_core  hold                    1      -0.891      -0.891      -0.000                   evt_ready
-fast    East   clk_core  setup                   1      6.187       6.187       -0.000                   evt_ready
-fast    South  clk_core  clock to output, early  10     1.337       1.337       -0.001                   scan_out[4]
-fast    South  clk_core  clock to output, late   10     4.160       4.159       -0.002                   scan_out[4]
-fast    South  clk_core  hold                    57     -1.012      -1.012      +0.000                   ts_in[47]
-fast    South  clk_core  setup                   57     6.501       6.501       -0.000                   ts_in[11]
+slow    West   clk_core  clock to output, early  1      3.679       3.678       -0.001                   s_in_ready
+slow    West   clk_core  clock to output, late   1      1.795       1.795       -0.000                   s_in_ready
+slow    West   clk_core  hold                    33     -1.828      -1.828      -0.000                   s_in_data[6]
+slow    West   clk_core  setup                   33     6.026       6.024       -0.001                   s_in_valid
+slow    North  clk_link  clock to output, early  66     1.661       1.661       -0.002                   lnk_tx_data[12]
+slow    North  clk_link  clock to output, late   66     5.150       5.151       -0.002                   lnk_tx_data[29]
+slow    North  clk_link  hold                    66     -0.512      -0.512      +0.000                   lnk_rx_data[7]
+slow    North  clk_link  setup                   66     7.278       7.278       -0.000                   lnk_rx_data[26]
+slow    East   clk_core  clock to output, early  73     2.799       2.799       -0.001                   evt_data[49]
+slow    East   clk_core  clock to output, late   73     2.554       2.553       -0.002                   evt_data[29]
+slow    East   clk_core  hold                    1      -1.667      -1.667      -0.000                   evt_ready
+slow    East   clk_core  setup                   1      5.875       5.875       +0.000                   evt_ready
+slow    South  clk_core  clock to output, early  10     2.927       2.926       -0.004                   scan_out[1]
+slow    South  clk_core  clock to output, late   10     1.319       1.320       -0.004                   scan_out[4]
+slow    South  clk_core  hold                    57     -1.931      -1.931      +0.000                   ts_in[4]
+slow    South  clk_core  setup                   57     6.936       6.936       +0.000                   ts_in[42]
+fast    West   clk_core  clock to output, early  1      1.449       1.449       -0.001                   s_in_ready
+fast    West   clk_core  clock to output, late   1      4.353       4.352       -0.001                   s_in_ready
+fast    West   clk_core  hold                    33     -0.810      -0.810      +0.000                   s_in_data[5]
+fast    West   clk_core  setup                   33     6.111       6.109       -0.001                   s_in_valid
+fast    North  clk_link  clock to output, early  66     0.662       0.662       -0.001                   lnk_tx_data[39]
+fast    North  clk_link  clock to output, late   66     6.710       6.710       +0.001                   lnk_tx_data[37]
+fast    North  clk_link  hold                    66     -0.251      -0.251      -0.000                   lnk_rx_data[7]
+fast    North  clk_link  setup                   66     7.604       7.604       -0.000                   lnk_tx_ready
+fast    East   clk_core  clock to output, early  73     1.155       1.155       -0.001                   evt_data[49]
+fast    East   clk_core  clock to output, late   73     4.601       4.600       -0.001                   trip[1]
+fast    East   clk_core  hold                    1      -0.748      -0.748      +0.000                   evt_ready
+fast    East   clk_core  setup                   1      6.048       6.048       +0.000                   evt_ready
+fast    South  clk_core  clock to output, early  10     1.193       1.192       -0.001                   scan_out[7]
+fast    South  clk_core  clock to output, late   10     4.193       4.193       +0.001                   scan_out[7]
+fast    South  clk_core  hold                    57     -0.850      -0.850      -0.000                   ts_in[34]
+fast    South  clk_core  setup                   57     6.453       6.453       +0.000                   scan_in[2]
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 
 The same check reads each hand-off SDC on the hand-off netlist and SPEF in a
@@ -323,36 +329,36 @@ carry. The hand-off SDC may therefore be pessimistic by up to that credit,
 which is at most the spread between the early and the late clock arrival at
 the reference register, and never optimistic by more than 0.002 ns. The
 measured differences are listed below with the largest such spread. The
-largest difference on run r11, 0.039 ns of hold at the ports in func at the
-slow corner, is within its credit of 0.275 ns.
+largest difference on run r12, 0.124 ns of hold at the ports in shift at
+the slow corner, is within its credit of 0.253 ns.
 
 ======  =====  =====  =====  ================  =================  ===============  ===================
 Corner  Mode   Check  Paths  Project SDC (ns)  Hand-off SDC (ns)  Difference (ns)  Largest credit (ns)
 ======  =====  =====  =====  ================  =================  ===============  ===================
-slow    func   setup  all    0.250             0.250              +0.000           0.275
-slow    func   setup  ports  0.453             0.453              -0.000           0.275
-slow    func   hold   all    0.285             0.263              -0.022           0.275
-slow    func   hold   ports  0.301             0.263              -0.039           0.275
-slow    shift  setup  all    11.099            11.099             -0.000           0.275
-slow    shift  setup  ports  11.099            11.099             -0.000           0.275
-slow    shift  hold   all    0.280             0.268              -0.012           0.275
-slow    shift  hold   ports  0.297             0.268              -0.029           0.275
-slow    bist   setup  all    0.250             0.250              +0.000           0.275
-slow    bist   setup  ports  0.458             0.458              -0.000           0.275
-slow    bist   hold   all    0.285             0.268              -0.016           0.275
-slow    bist   hold   ports  0.297             0.268              -0.029           0.275
-fast    func   setup  all    2.155             2.155              +0.000           0.118
-fast    func   setup  ports  2.155             2.155              +0.000           0.118
-fast    func   hold   all    0.098             0.075              -0.022           0.118
-fast    func   hold   ports  0.098             0.075              -0.023           0.118
-fast    shift  setup  all    14.132            14.132             +0.000           0.118
-fast    shift  setup  ports  14.132            14.132             +0.000           0.118
-fast    shift  hold   all    0.090             0.077              -0.012           0.118
-fast    shift  hold   ports  0.096             0.077              -0.019           0.118
-fast    bist   setup  all    2.157             2.157              +0.000           0.118
-fast    bist   setup  ports  2.157             2.157              +0.000           0.118
-fast    bist   hold   all    0.096             0.077              -0.019           0.118
-fast    bist   hold   ports  0.096             0.077              -0.019           0.118
+slow    func   setup  all    0.165             0.165              +0.000           0.253
+slow    func   setup  ports  0.454             0.454              +0.000           0.253
+slow    func   hold   all    0.253             0.205              -0.048           0.253
+slow    func   hold   ports  0.253             0.205              -0.048           0.253
+slow    shift  setup  all    10.377            10.377             -0.000           0.253
+slow    shift  setup  ports  10.377            10.377             -0.000           0.253
+slow    shift  hold   all    0.261             0.170              -0.090           0.253
+slow    shift  hold   ports  0.294             0.170              -0.124           0.253
+slow    bist   setup  all    0.165             0.165              +0.000           0.253
+slow    bist   setup  ports  0.454             0.454              -0.000           0.253
+slow    bist   hold   all    0.253             0.205              -0.048           0.253
+slow    bist   hold   ports  0.253             0.205              -0.048           0.253
+fast    func   setup  all    2.096             2.076              -0.020           0.106
+fast    func   setup  ports  2.096             2.076              -0.020           0.106
+fast    func   hold   all    0.067             0.065              -0.002           0.106
+fast    func   hold   ports  0.094             0.065              -0.029           0.106
+fast    shift  setup  all    13.977            13.977             +0.000           0.106
+fast    shift  setup  ports  13.977            13.977             +0.000           0.106
+fast    shift  hold   all    0.067             0.064              -0.003           0.106
+fast    shift  hold   ports  0.084             0.064              -0.020           0.106
+fast    bist   setup  all    2.096             2.076              -0.020           0.106
+fast    bist   setup  ports  2.096             2.076              -0.020           0.106
+fast    bist   hold   all    0.067             0.065              -0.002           0.106
+fast    bist   hold   ports  0.094             0.065              -0.029           0.106
 ======  =====  =====  =====  ================  =================  ===============  ===================
 
 The check must fail once: a copy of the fast model with the setup arc of

@@ -19,10 +19,11 @@ five pins. The static drop on each rail must stay within 1.6% of the supply
 at the virus workload's power (19.2 mV at 1.20 V), which is the 2% limit at
 1.25 times that power.
 
-The final figures come from run r11 (commit 6f26fb5): the virus from its
+The final figures come from run r12 (commit 9213d5a): the virus from its
 whole sign-off run, the sustained workload from a power run of the command
-on the same layout (``make check-power``). The first grid's figures come from
-run r06 (commit 05445c1), with the virus of that time.
+on the same layout (``make check-power``). The figures of release 1.1 come
+from run r11 (commit 6f26fb5), and the first grid's from run r06 (commit
+05445c1), with the virus of that time.
 
 2. Workloads
 ------------
@@ -55,42 +56,46 @@ instances, and every other cell is combinational, tie, fill and antenna
 cells included. The groups add up to the run's total within 0.5%, and equal
 the sign-off report's own group figures.
 
-The cell power of each workload on the final layout (r11) is given below.
+The cell power of each workload on the final layouts of release 1.1 (r11)
+and release 1.2 (r12) is given below in mW.
 
-=============  ===========  ===============  ===========  ===========
-Group          Instances    Sustained (mW)   Virus (mW)   Ratio
-=============  ===========  ===============  ===========  ===========
-Clock          9,825        107.40           108.76       1.01
-Register       24,428       97.31            110.18       1.13
-Combinational  228,249      49.83            60.42        1.21
-Macro          16           58.31            57.52        0.99
-Total          262,518      312.85           336.87       1.077
-=============  ===========  ===============  ===========  ===========
+=============  ==============  ==============  ==============  ==============
+Group          Sustained r11   Sustained r12   Virus r11       Virus r12
+=============  ==============  ==============  ==============  ==============
+Clock          107.40          89.03            108.76          92.53
+Register       97.31           83.42            110.18          102.21
+Combinational  49.83           48.49            60.42           60.41
+Macro          58.31           58.33            57.52           57.54
+Total          312.85          279.27            336.87          312.68
+Ratio          1.077           1.120
+=============  ==============  ==============  ==============  ==============
 
-The virus draws 1.077 times the sustained power, against the 1.4
-required. The sustained workload runs the filter bank at full rate, as the
-specification's sustained case requires, so the clock network, the
-registers and the SRAM accesses of every sample are nearly the same in both
-runs. They make up 84% of the sustained power, and the data-dependent rest
-would have to grow by about 125 mW for 1.4, while the virus's whole
-combinational power is 60 mW. The clock gates on the event-driven units
-(voting, directional unit, look-back, merge, status, link and BIST) keep
-their registers still in the sustained run, which raised the ratio from
-0.997 (run r05, before the gates and the new workloads) to 1.080 (r09).
+Release 1.2 made three RTL changes and rebuilt the clock tree for power,
+from the power of each unit in both r11 runs (``runs/r12_clock_gating.rst``).
+The level-1 taps are kept per channel and shift only on that channel's
+sample, where every stage of a rotating register moved in every slot
+(19.0 to 3.5 mW sustained). The threshold and coefficient registers see
+their data only on a write, where their inputs followed the sample stream
+(5.4 to 1.8 mW). The link receive FIFO is gated on ``clk_link`` (2.8 to
+0.5 mW). Every clock gate now drives a tree of its own, so a closed gate
+stops its buffers, and the tree builder's cells stop at ``sg13g2_buf_8``.
 
-The gates sit at the leaves of the tree, each copy driving at most six
-registers, so the buffers above an idle gate still toggle. In the sustained
-run 3,773 of the 5,360 gates are idle (output below a tenth of the clock
-rate). The buffers whose every sink lies behind an idle gate draw 19.5 mW
-and the idle gates 9.1 mW, so gating the tree above its leaf gates would
-save about 28.7 mW. Counting each buffer's share of idle sinks as well, it
-saves at most 43.3 mW (``make check-power``, ``scripts/clock_idle_power.py``),
-which leaves the ratio at 1.25 at best. That change was therefore not made,
-and the miss stays open in ``signoff/pending``.
+The virus still draws only 1.120 times the sustained power, against the
+1.4 required. Most gated registers load on events, writes or frames, and
+are idle in the virus too, so gating lowered both workloads. The filter
+bank runs at full rate in both, as the specification's sustained case
+requires: its SRAM accesses, its arithmetic registers, which load in every
+cycle, and their clock trees are the same in both runs. The virus draws
+33.4 mW more than the sustained workload. For 1.4 the sustained power
+would have to be at most 2.5 times that, about 84 mW, below the SRAM
+accesses (58 mW) and the ungated clock trees with the tap trees (about
+64 mW) together. Three attempts have missed the target: the
+specification's workloads (0.997 in r05 to 1.080 in r09), clock gates on
+the event-driven units (1.077 in r11), and the changes of release 1.2
+(1.120 in r12).
 
-The virus's power splits into 250.4 mW internal, 86.4 mW switching and
-38.9 uW leakage (r11). Internal power of the registers and of the clock tree
-makes up about half of the total.
+The virus's power splits into 229.6 mW internal, 83.0 mW switching and
+42.9 uW leakage (r12).
 
 4. Static IR drop
 -----------------
@@ -102,8 +107,10 @@ The drop of a supply rail is taken from the 1.20 V supply down, and that of
 the ground rail from 0 V up, at the Metal1 pins of the cells and at the
 macro supply pins. The worst drop of each rail is given below for the first
 grid (r06: 4 um TopMetal1 straps every 75.6 um, virus of that time,
-323.2 mW) and for the final grid (r11: 6 um TopMetal1 straps in VDD and VSS
-pairs every 77.06 um, 336.9 mW). The drop file holds whole microvolts, so a
+323.2 mW), for the final grid of release 1.1 (r11: 6 um TopMetal1 straps
+in VDD and VSS pairs every 77.06 um, 336.9 mW) and for that of release 1.2
+(r12: the same straps every 77.46 um, 312.7 mW). The drop file holds whole
+microvolts, so a
 few pins tie at the worst value, and the table names a cell among them that
 draws current.
 
@@ -112,8 +119,10 @@ Rail  Grid    Drop (mV)  Drop (%)  Location (um)     Instance and pin
 ====  ======  =========  ========  ================  ==========================================
 VDD   First   17.10      1.425     935.5, 1040.0     ``clkbuf_leaf_49_clk_trunk_C_2_net`` VDD
 VSS   First   17.42      1.452     47.9, 1172.1      ``u_filter.u_level_one.g_stage[7].taps_held[65]$_DFF_P_`` VSS
-VDD   Final   13.61      1.134     878.4, 956.7      ``_159498_`` VDD
-VSS   Final   13.76      1.147     806.5, 937.1      ``u_filter.u_level_one.u_arith.result[10]$_DFF_P_`` VSS
+VDD   r11     13.61      1.134     878.4, 956.7      ``_159498_`` VDD
+VSS   r11     13.76      1.147     806.5, 937.1      ``u_filter.u_level_one.u_arith.result[10]$_DFF_P_`` VSS
+VDD   r12     12.75      1.062     1270.0, 986.7     ``fanout45973`` VDD
+VSS   r12     13.04      1.087     1200.4, 922.6     ``_118297_`` VSS
 ====  ======  =========  ========  ================  ==========================================
 
 On the first grid the worst VDD drop stood at a clock buffer beside the
@@ -121,13 +130,15 @@ keep-out's west edge, where the cut rails end, and the drop peaked across
 the middle of the die, farthest from the north and south pins. The final
 grid widens the TopMetal1 straps from 4 to 6 um and puts a pair 8.5 um
 outside each side of the keep-out, which took the worst drop down by about
-a fifth at a virus power 4% higher. The worst points of the final grid lie
-in band C west of the keep-out, where the level-1 datapath draws most.
+a fifth at a virus power 4% higher. The worst points of release 1.1 lie
+in band C west of the keep-out, where the level-1 datapath drew most. In
+release 1.2 the level-1 line draws less, the virus power is 7% lower, and
+the worst points lie in band C east of the keep-out.
 
 4.2 Macro supply pins
 ~~~~~~~~~~~~~~~~~~~~~
 
-The worst drop at each macro supply pin on the final grid (r11) is given
+The worst drop at each macro supply pin on the final grid (r12) is given
 below in mV. Names are shortened to the level and RAM instance, so
 ``g_level[2].u_ram_a`` is ``u_filter.g_level[2].u_level.g_ram.u_ram_a`` and
 ``u_lookback.u_ram_a`` is ``u_detection.u_lookback.u_ram_a``. On the first
@@ -136,22 +147,22 @@ grid (r06) the same pins saw 5.3 to 16.6 mV.
 ====================================  ==========  ==========  ==========
 Macro                                 VDD!        VDDARRAY!   VSS!
 ====================================  ==========  ==========  ==========
-u_lookback.u_ram_a                    10.62       10.33       10.83
-u_lookback.u_ram_b                    10.93       10.69       11.17
-g_level[2].u_ram_a                    12.78       13.03       13.05
-g_level[2].u_ram_b                    12.69       12.94       12.95
-g_level[3].u_ram_a                    9.79        9.90        10.05
-g_level[3].u_ram_b                    9.71        9.81        9.96
-g_level[4].u_ram_a0                   5.41        4.81        5.24
-g_level[4].u_ram_a1                   8.79        9.66        9.38
-g_level[4].u_ram_b0                   5.21        4.55        5.06
-g_level[4].u_ram_b1                   8.67        9.57        9.27
-g_level[5].u_ram_a                    12.46       12.62       12.79
-g_level[5].u_ram_b                    12.53       12.64       12.83
-g_level[6].u_ram_a0                   9.47        9.84        10.05
-g_level[6].u_ram_a1                   7.01        6.34        6.84
-g_level[6].u_ram_b0                   10.00       10.29       10.55
-g_level[6].u_ram_b1                   8.26        7.85        8.38
+u_lookback.u_ram_a                    9.94        9.69        10.29
+u_lookback.u_ram_b                    10.31       10.09       10.67
+g_level[2].u_ram_a                    11.63       11.87       11.99
+g_level[2].u_ram_b                    11.74       11.98       12.12
+g_level[3].u_ram_a                    9.04        9.15        9.35
+g_level[3].u_ram_b                    8.96        9.06        9.29
+g_level[4].u_ram_a0                   5.01        4.46        4.90
+g_level[4].u_ram_a1                   8.11        8.91        8.72
+g_level[4].u_ram_b0                   4.80        4.18        4.74
+g_level[4].u_ram_b1                   7.99        8.82        8.64
+g_level[5].u_ram_a                    11.53       11.61       11.93
+g_level[5].u_ram_b                    11.77       11.85       12.18
+g_level[6].u_ram_a0                   8.93        9.26        9.61
+g_level[6].u_ram_a1                   6.68        6.05        6.67
+g_level[6].u_ram_b0                   9.47        9.73        10.11
+g_level[6].u_ram_b1                   7.86        7.47        8.10
 ====================================  ==========  ==========  ==========
 
 4.3 Drop maps
@@ -181,6 +192,16 @@ and a ring marks the worst pin.
    :width: 100%
 
    VSS drop on the final grid, r11 (commit 6f26fb5)
+
+.. figure:: ../runs/r12_VDD_drop.png
+   :width: 100%
+
+   VDD drop on the final grid, r12 (commit 9213d5a)
+
+.. figure:: ../runs/r12_VSS_drop.png
+   :width: 100%
+
+   VSS drop on the final grid, r12 (commit 9213d5a)
 
 5. Limits of the analysis
 -------------------------

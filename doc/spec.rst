@@ -340,11 +340,12 @@ RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78   8      0.745
 
 At RTL freeze, 2.121 mm2 of cells and 1.149 mm2 of macros set an outline
 of 2569.92 x 2052.54 um of core, which stands as the upper bound of the die
-area. The clock gates added after freeze took the netlist down to 2.033 mm2
-of cells, so the core is derived again from the netlist at the same
-utilization and ratio: 3.182 mm2 at 62% needs 5.133 mm2, which is
-2533.44 x 2026.08 um. A supply ring margin of 30.72 um in x and 30.24 um in
-y gives a die of 2594.88 x 2086.56 um (5.414 mm2).
+area. The changes after freeze, the clock gates of release 1.0 and the
+power changes of release 1.2, took the netlist to 2.036 mm2 of cells, so
+the core is derived again from the netlist at the same utilization and
+ratio: 3.185 mm2 at 62% needs 5.138 mm2, which is 2535.84 x 2026.08 um. A
+supply ring margin of 30.72 um in x and 30.24 um in y gives a die of
+2597.28 x 2086.56 um (5.419 mm2).
 
 8.2 Macro rows and bands
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,7 +364,7 @@ rule (NW.b1) needs 1.8 um of PWell between the NWells of two macros. Each
 macro also draws the NWell of its bit array up to its edge away from the
 pins, so a cell row that starts within 2.2 um of that edge is cut back
 beside the macro. This takes one row piece, above row 5. The rows from north
-to south are given below (y in the core of 2533.44 x 2026.08 um).
+to south are given below (y in the core of 2535.84 x 2026.08 um).
 
 ================  ===========  =======================================  ===========
 y (um)            Row or band  Contents                                 Orientation
@@ -457,7 +458,7 @@ side of it, so the rails cut by the keep-out are fed at their ends. The gap
 to the keep-out is chosen between 1 and 12 um to keep every pair farthest
 from the macros' east and west edges, where the macro grid's TopVia1 cuts
 would meet the core grid's. On the final floorplan this gives a pitch of
-77.06 um, 8.5 um outside the keep-out and 23.2 um from the nearest macro
+77.46 um, 9.1 um outside the keep-out and 23.1 um from the nearest macro
 edge. Metal5 straps cross each macro's Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) and are drawn over the macros only, so the
 datapath keeps every Metal5 track in the core, past the keep-out too.

@@ -11,8 +11,8 @@ router's marker count, and after a slash the kit deck's count at sign-off.
 Threads is the count every layout stage of the run used; from r06 on it is
 pinned at 8 in the Makefile. A record of each run follows in its own file,
 and the cell area of each run is given there. The figures of r06 and r07
-are the flow's own, on its extracted wires; those of r05 and r08 to r11
-are sign-off's.
+and of r12a to r12c are the flow's own, on its extracted wires; those of
+r05, r08 to r11, r12d and r12 are sign-off's.
 
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
 Run     Commit      Threads  Stage        WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC             Record
@@ -28,4 +28,9 @@ r08     39e6339     8        sign-off     +0.347       0.000      +0.085       0
 r09     36ce8ec     8        sign-off     +0.156       0.000      +0.066       0         0 / 520 NW.b1   ``r09_release.rst``
 r10     e87fd91     8        sign-off     +0.170       0.000      +0.081       0         0 / 520 NW.b1   ``r10_outline.rst``
 r11     6f26fb5     8        sign-off     +0.311       0.000      +0.089       0         0 / 0           ``r11_signoff_pass.rst``
+r12a    9698a5d     8        routed+ECO   +0.351       0.000      +0.078       0         0               ``r12_clock_gating.rst``
+r12b    4af9a57     8        routed+ECO   +0.178       0.000      +0.077       0         0               ``r12_clock_gating.rst``
+r12c    e34049b     8        routed+ECO   +0.165       0.000      +0.067       0         0               ``r12_clock_gating.rst``
+r12d    e34049b     8        sign-off     +0.245       0.000      +0.065       0         0 / 0           ``r12_clock_gating.rst``
+r12     9213d5a     8        sign-off     +0.245       0.000      +0.065       0         0 / 0           ``r12_clock_gating.rst``
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================

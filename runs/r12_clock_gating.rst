@@ -77,7 +77,7 @@ below every driver, so a closed gate stops the buffers behind it. The tree
 script finds each gate's clock on its pin, and the link gates stay on
 ``clk_link``. The tap balance now aims at the first round's latest tap with
 a measured pad delay of 0.105 ns, where the old 0.08 ns step had overshot in
-every round and raised every tap, so the pads fell from 352 to about 170.
+every round and raised every tap, so the pads fell from 352 to 184.
 
 3. Trials
 ---------
@@ -133,3 +133,77 @@ workloads, since the virus too loads most gated words only on events,
 writes and frames, so the virus is not raised by them. The ungated
 registers are the filter bank's arithmetic, which loads in every cycle of
 both workloads, and their trees with the tap trees draw 64 mW in both.
+
+5. Sign-off
+-----------
+
+The first whole ``make signoff`` run of the change (r12d, commit e34049b)
+gave SIGNOFF FAIL on electrical alone: ``rebuffer3815``, an
+``sg13g2_inv_1``, drove 0.365 pF of wire to loads 1 mm apart, over the
+cell's 0.3 pF limit, and sign-off read 2.592 ns of slew at five pins
+against 2.507 ns. The routed repair had reported no pin at a limit, and
+its own timer read 0.137 ns there on the same parasitics, so the ECO stage
+now raises any strength-1 inverter or buffer whose extracted net carries
+over 0.27 pF to strength 4 and routes its nets again. It raised that one
+cell (``runs/excerpts/r12_first_signoff.txt``).
+
+Commit 9213d5a was then checked out clean beside the folder of r12d, whose
+stages up to the routed layout were built from commit e34049b with the same
+inputs. ``make signoff`` rebuilt the ECO, final and GDS stages, ran the whole
+sign-off command with ``--record`` and the project's own checks
+(``runs/excerpts/r12_signoff.txt``). The verdict is SIGNOFF PASS: 29 checks
+pass, and frozen, rebuilt, levels, faults and record have nothing to judge.
+
+==================================  ====================  ====================
+Figure                              r11                   r12
+==================================  ====================  ====================
+Setup slack, slow corner            +0.311 ns             +0.245 ns
+Hold slack, fast corner             +0.089 ns             +0.065 ns
+Electrical, crossings               28/28, 11/11          28/28, 11/11
+Core skew, own check                0.323 ns (func)       0.467 ns (every mode)
+Core insertion delay, own check     2.867 ns              2.674 ns
+Clock skew, sign-off's              0.506 ns              0.452 ns
+Clock latency, slow (mean)          2.731 ns              2.509 ns
+Clock buffers, gates                4,465, 5,360          12,497, 4,310
+Tap pads                            352                   184
+Placed cells                        147,341               154,956
+Cell area                           2.859 mm2             2.975 mm2
+Wire length                         8.76 m                9.16 m
+Power, virus workload               336.9 mW              312.7 mW
+Power, sustained workload           312.8 mW              279.3 mW
+Ratio                               1.077                 1.120
+IR drop VDD, VSS                    1.134%, 1.147%        1.062%, 1.087%
+Mutants, coverage                   28/30, 17/20, 98.6%   28/30, 17/20, 98.6%
+==================================  ====================  ====================
+
+The own checks pass but for the power ratio: floorplan, utilization
+(62.00%), scan shift through eight chains of 3,067 and 3,068 flops,
+four-state, lockstep, memory test with a held bit, clock tree in func,
+shift and bist, TopMetal2 spacing (5.00 um), equivalence of the placed and
+routed netlists (30 s each) and level bands. The views were built from the
+same database and read back (``make views check-views``).
+
+6. What limits the ratio
+------------------------
+
+The virus draws 33.4 mW more than the sustained workload. A ratio of 1.4
+needs the sustained power at most 2.5 times that difference, about 84
+mW. The sustained run's SRAM accesses draw 58.33 mW and its combinational
+logic 48.49 mW, and the clock trees of the ungated arithmetic registers with
+the tap trees draw 64 mW, all at the full rate that both workloads
+run the filter bank at. The ratio is therefore held by the specification's
+sustained case and not by a part of the block that idles in it. This is
+the third attempt at the target, and it stays in ``signoff/pending`` with
+the figure of r12.
+
+7. Not checked
+--------------
+
+The trials a to c were judged by the flow's timing and the command's power
+runs only. The clock tree check does not judge the slew limits, which the
+sign-off electrical check covers, and the fast corner's skew was not
+measured. The lockstep check drives a core reset only in the high half of
+a clock cycle and runs two-state, with a behavioural model of the clock
+gate. A further saving, one gate copy for the idle branches of each tap
+region, was bounded on the sustained run of trial c (idle gates 9.5 mW)
+but not built.
