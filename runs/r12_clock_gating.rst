@@ -181,7 +181,9 @@ The own checks pass but for the power ratio: floorplan, utilization
 four-state, lockstep, memory test with a held bit, clock tree in func,
 shift and bist, TopMetal2 spacing (5.00 um), equivalence of the placed and
 routed netlists (30 s each) and level bands. The views were built from the
-same database and read back (``make views check-views``).
+same database and read back (``make views check-views``). A clean clone of
+commit 10db913 then passed the CI command (``.ci/run``) in 36 minutes, with
+a final DEF identical to that of r12 (same SHA-256).
 
 6. What limits the ratio
 ------------------------
