@@ -168,6 +168,6 @@ Full transmit FIFO                           The decision is not sent and counte
 Status counter changes while its word waits  The word carries the value at the time it is sent.
 Read-out request during a read-out           Ignored.
 Arm during a read-out                        Applied when the read-out ends.
-Core reset in mid-transfer                   The transfer is lost. Every port of the core domain is idle until the reset ends.
+Core reset in mid-transfer                   The transfer is lost. Every port of the core domain is idle until the reset ends. The delay lines keep their contents, so details of the first frames after the reset can be computed from a channel's samples taken before it. Those frames are unsettled and give no event, but their details can reach ``evt_data`` in a look-back record.
 Link reset in mid-transfer                   Link ports go idle, both FIFOs drain, and the core domain goes on.
 ===========================================  ===============================================================
