@@ -8,13 +8,6 @@ proc hook_settings {} {
   set_signoff_parts -noise_cures 0
 }
 
-# The tree builder spends skew on timing unless a bound is given. It runs
-# without timing, since with six scenes loaded a timed build took many
-# times as long.
-proc hook_cts_options {} {
-  return {-max_skew 0.15 -no_timing}
-}
-
 # Mode pins are held by case analysis in every mode, and repair leaves
 # such ports unbuffered unless asked (RSZ-9702). bist_mode alone drives the
 # BIST enable of all 16 SRAMs.
@@ -44,4 +37,11 @@ proc hook_router_markers {report} {
 # Opens, dead ends and loops in the routed metal
 proc hook_wiring_faults {} {
   return [check_wiring]
+}
+
+# Rings and markers that reroutes leave, mended where the metal shows any
+proc hook_mend_wiring {} {
+  if {[check_wiring] > 0} {
+    finish_route
+  }
 }
