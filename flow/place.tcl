@@ -220,7 +220,26 @@ level_bands
 # Global placement
 # ============================================================================
 
-global_placement -timing_driven -density 0.70
+# Synthesis buffers go before placement: repair buffers the nets again
+# for the fanout limit and for slew and load on placed wires. Buffers at
+# ports stay, for the scan outputs' ties are taken out with theirs below.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+      && ![llength [[[$inst findITerm X] getNet] getBTerms]]} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+puts "place: [llength $synthesis_buffers] synthesis buffers removed"
+if {[llength $synthesis_buffers]} {
+  remove_buffers {*}$synthesis_buffers
+}
+
+# Timing-driven placement weights nets by slack but keeps none of the
+# repairs that it runs while cells are still spreading. Kept, they put
+# 18,319 single-strength buffers and inverters on wires as estimated at an
+# overflow of 0.32 in run r12; repair below buffers the settled wires.
+global_placement -timing_driven -density 0.70 -keep_resize_below_overflow 0
 release_level_bands
 
 # ============================================================================
