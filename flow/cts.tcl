@@ -92,9 +92,15 @@ foreach name $band_names {
 # Trunk
 # ============================================================================
 
-# Trunk cells are placed by hand and kept from later sizing. The channel
-# blockages stop at the bands, so the channel nodes stand in band rows.
+# Every tap stands six stages from the pin, so that the taps differ only by
+# their wires and loads. The hubs stand in band C about midway between the
+# westmost and eastmost taps, so that the west bands, reached through the
+# centre channel, and the east area have wire paths of similar length. The
+# channel blockages stop at the bands, so the channel nodes stand in band
+# rows. Trunk cells are placed by hand and kept from the repairs; the ECO
+# stage sizes the taps for balance on extracted wires.
 set trunk_master [$db findMaster sg13g2_buf_16]
+set node_master  [$db findMaster sg13g2_buf_8]
 set tap_master   [$db findMaster sg13g2_buf_8]
 set trunk_cells {}
 
@@ -114,72 +120,93 @@ proc trunk_buffer {name master x y input} {
 set port_net [[$block findBTerm clk_core] getNet]
 set old_sinks [$port_net getITerms]
 set pin_y [um [lindex [[$block findBTerm clk_core] getFirstPinLocation] 2]]
-
 set y_c $band_y(C)
-set root  [trunk_buffer root  $trunk_master [expr {$core_x0 + 10}] $pin_y $port_net]
-set west  [trunk_buffer west  $trunk_master $column_a_x $y_c $root]
-set hub   [trunk_buffer hub   $trunk_master $channel_x  $y_c $west]
 
-# Channel north and south
-set north_1 [trunk_buffer north_1 $trunk_master $channel_x $band_y(N1) $hub]
-set north_2 [trunk_buffer north_2 $trunk_master $channel_x $band_y(N2) $north_1]
-set south_1 [trunk_buffer south_1 $trunk_master $channel_x $band_y(S1) $hub]
-set south_2 [trunk_buffer south_2 $trunk_master $channel_x $band_y(S2) $south_1]
-set channel_node(C)  $hub
-set channel_node(N1) $north_1
-set channel_node(N2) $north_2
-set channel_node(S1) $south_1
-set channel_node(S2) $south_2
-
-# East along band C, clear of the keep-out, then north and south in the
-# east area
-set keepout_east [expr {[llength $keepout] ? [lindex $keepout 2] + 20.0 : $column_b_x}]
-set east_c [trunk_buffer east_c $trunk_master [expr {max($column_b_x, $keepout_east)}] $y_c $hub]
-set east_hub [trunk_buffer east_hub $trunk_master $east_x $y_c $east_c]
-
+# Tap positions: four along each band, two over each macro column, and
+# three across each of six east rows. In band C the column B taps stand
+# east of the keep-out.
+set keepout_east [expr {[llength $keepout] ? [lindex $keepout 2] : $column_b_west}]
+foreach name $band_names {
+  set quarter [expr {($column_a_east - $core_x0) / 4}]
+  set tap_x($name) [list [expr {$core_x0 + $quarter}] [expr {$core_x0 + 3 * $quarter}] \
+    [expr {$column_b_west + $quarter}] [expr {$column_b_west + 3 * $quarter}]]
+  set half_x($name) [list $column_a_x $column_b_x]
+  if {$name eq "C" && [llength $keepout]} {
+    set east_room [expr {$column_b_east - $keepout_east}]
+    lset tap_x($name) 2 [expr {$keepout_east + $east_room / 4}]
+    lset tap_x($name) 3 [expr {$keepout_east + 3 * $east_room / 4}]
+    lset half_x($name) 1 [expr {$keepout_east + $east_room / 2}]
+  }
+}
 set east_rows 6
 set east_pitch [expr {($core_y1 - $core_y0) / $east_rows}]
 set east_row_y {}
 for {set row 0} {$row < $east_rows} {incr row} {
   lappend east_row_y [expr {$core_y0 + ($row + 0.5) * $east_pitch}]
 }
-set east_spine(2) [trunk_buffer east_2 $trunk_master $east_x [lindex $east_row_y 2] $east_hub]
-set east_spine(3) [trunk_buffer east_3 $trunk_master $east_x [lindex $east_row_y 3] $east_hub]
-set east_spine(1) [trunk_buffer east_1 $trunk_master $east_x [lindex $east_row_y 1] $east_spine(2)]
-set east_spine(4) [trunk_buffer east_4 $trunk_master $east_x [lindex $east_row_y 4] $east_spine(3)]
-set east_spine(0) [trunk_buffer east_0 $trunk_master $east_x [lindex $east_row_y 0] $east_spine(1)]
-set east_spine(5) [trunk_buffer east_5 $trunk_master $east_x [lindex $east_row_y 5] $east_spine(4)]
+set east_tap_x {}
+for {set column 0} {$column < 3} {incr column} {
+  lappend east_tap_x [expr {$east_x0 + ($column + 0.5) * $east_width / 3}]
+}
 
-# ============================================================================
-# Taps
-# ============================================================================
+# Stages 1 and 2: root at the pin, and two hubs side by side in band C,
+# one for the channel and one for the east area. A single hub carried
+# 0.32 pF of wire, over the kit's 0.3 pF limit.
+set hub_x [expr {([lindex $tap_x(C) 0] + [lindex $east_tap_x end]) / 2}]
+set hub_x [expr {max($hub_x, $keepout_east + 20.0)}]
+set root [trunk_buffer root $trunk_master [expr {$core_x0 + 10}] $pin_y $port_net]
+set hub_west [trunk_buffer hub_west $trunk_master $hub_x $y_c $root]
+set hub_east [trunk_buffer hub_east $trunk_master $hub_x $y_c $root]
 
-# Four taps along each band, two over each macro column, and three across
-# each east row. In band C the column B taps stand east of the keep-out.
+# Stages 3 and 4: channel nodes north, centre and south, one per band, and
+# the east nodes of the north and south halves of the east area
+set north   [trunk_buffer north   $trunk_master $channel_x $band_y(N1) $hub_west]
+set centre  [trunk_buffer centre  $trunk_master $channel_x $y_c        $hub_west]
+set south   [trunk_buffer south   $trunk_master $channel_x $band_y(S1) $hub_west]
+set east_upper [trunk_buffer east_upper $trunk_master $east_x $y_c $hub_east]
+set east_lower [trunk_buffer east_lower $trunk_master $east_x $y_c $hub_east]
+set band_node(N1) [trunk_buffer band_N1 $trunk_master $channel_x $band_y(N1) $north]
+set band_node(N2) [trunk_buffer band_N2 $trunk_master $channel_x $band_y(N2) $north]
+set band_node(C)  [trunk_buffer band_C  $trunk_master $channel_x $y_c        $centre]
+set band_node(S1) [trunk_buffer band_S1 $trunk_master $channel_x $band_y(S1) $south]
+set band_node(S2) [trunk_buffer band_S2 $trunk_master $channel_x $band_y(S2) $south]
+set east_north_y [expr {([lindex $east_row_y 3] + [lindex $east_row_y 5]) / 2}]
+set east_south_y [expr {([lindex $east_row_y 0] + [lindex $east_row_y 2]) / 2}]
+set east_half(north) [trunk_buffer east_north $trunk_master $east_x $east_north_y $east_upper]
+set east_half(south) [trunk_buffer east_south $trunk_master $east_x $east_south_y $east_lower]
+
+# Stage 5: band halves over each macro column, and east rows
+foreach name $band_names {
+  foreach side {west east} x $half_x($name) {
+    set band_half($name,$side) [trunk_buffer ${name}_$side $node_master $x $band_y($name) $band_node($name)]
+  }
+}
+for {set row 0} {$row < $east_rows} {incr row} {
+  set half [expr {$row < 3 ? "south" : "north"}]
+  set east_row($row) [trunk_buffer east_row_$row $node_master $east_x [lindex $east_row_y $row] $east_half($half)]
+}
+
+# Stage 6: taps
 set taps {}
 foreach name $band_names {
-  set quarter [expr {($column_a_east - $core_x0) / 4}]
-  set xs [list [expr {$core_x0 + $quarter}] [expr {$core_x0 + 3 * $quarter}] \
-    [expr {$column_b_west + $quarter}] [expr {$column_b_west + 3 * $quarter}]]
-  if {$name eq "C" && [llength $keepout]} {
-    lset xs 2 [expr {[lindex $keepout 2] + 30.0}]
-    lset xs 3 [expr {([lindex $keepout 2] + $column_b_east) / 2 + 60.0}]
-  }
   set index 0
-  foreach x $xs {
-    set net [trunk_buffer ${name}_$index $tap_master $x $band_y($name) $channel_node($name)]
+  foreach x $tap_x($name) {
+    set side [expr {$index < 2 ? "west" : "east"}]
+    set net [trunk_buffer ${name}_$index $tap_master $x $band_y($name) $band_half($name,$side)]
     lappend taps [list $net band $name $x $band_y($name)]
     incr index
   }
 }
 for {set row 0} {$row < $east_rows} {incr row} {
-  for {set column 0} {$column < 3} {incr column} {
-    set x [expr {$east_x0 + ($column + 0.5) * $east_width / 3}]
+  set column 0
+  foreach x $east_tap_x {
     set y [lindex $east_row_y $row]
-    set net [trunk_buffer east_${row}_$column $tap_master $x $y $east_spine($row)]
+    set net [trunk_buffer east_${row}_$column $tap_master $x $y $east_row($row)]
     lappend taps [list $net east {} $x $y]
+    incr column
   }
 }
+puts [format "cts: hub at x %.1f, %d trunk cells, %d taps" $hub_x [llength $trunk_cells] [llength $taps]]
 
 # ============================================================================
 # Sinks onto taps
@@ -233,16 +260,17 @@ proc pin_location {iterm} {
   return [list [um $x] [um $y]]
 }
 
-# The test clock mux takes clk_core from the east spine one node short of
-# its north end, ahead of the taps, so that in shift mode the link domain,
-# which has its own tree behind the mux, arrives with the core registers.
+# The test clock mux takes clk_core from the upper east node, at stage 3, and a buffer beside it stands as the link domain's tap. The mux
+# is slower than a buffer and the link registers are spread along the north
+# edge, so in shift mode the link domain, with its own tree behind the mux,
+# arrives with the core registers only from there.
 set link_mux [$block findInst u_link_clock_mux.u_cell]
 foreach iterm $old_sinks {
   if {[lsearch -exact $trunk_cells [$iterm getInst]] >= 0} {
     continue
   }
   if {[$iterm getInst] eq $link_mux} {
-    set tap $east_spine(4)
+    set tap $east_upper
   } else {
     set tap [nearest_tap {*}[pin_location $iterm]]
   }
@@ -250,21 +278,29 @@ foreach iterm $old_sinks {
   $iterm connect $tap
 }
 
+set mux_net [[$link_mux findITerm X] getNet]
+set mux_loads [lsearch -all -inline -not -exact [$mux_net getITerms] [$link_mux findITerm X]]
+lassign [$link_mux getLocation] mux_x mux_y
+set link_tap [trunk_buffer link $trunk_master [um $mux_x] [um $mux_y] $mux_net]
+foreach iterm $mux_loads {
+  $iterm disconnect
+  $iterm connect $link_tap
+}
+
 # ============================================================================
-# Clock gates and register groups by region
+# Leaf drivers
 # ============================================================================
 
-# Every register and macro clock pin is reached through one group driver
-# of at most 48 pins of one tap's region, all within 50 um of the first:
-# a copy of its clock gate, or a buffer for pins without a gate. The tree
-# builder builds a tree below each driver, so a closed gate stops every
-# buffer behind it, and gated and ungated pins stand equally deep. A gate
-# whose registers span bands would otherwise take its tree around the
-# macro rows. The gate's clock is found on its clock pin: a copy of a gate
-# on a clk_core tap goes to the tap of its region, and a copy of a gate on
-# another clock stays on that clock's net.
-set group_size  48
-set group_reach 50.0
+# Every register and macro clock pin is driven by a leaf driver of at most
+# eight pins, the kit's fanout limit, all within 80 um of the first: a copy
+# of its clock gate, or a buffer for pins without a gate. A closed gate so
+# stops every pin behind it, and every pin stands one cell below the tree
+# that the tree builder makes above the leaf drivers. A gate's pins are
+# grouped by tap region, so that no copy takes its pins round a macro row.
+# A copy of a gate on a clk_core tap goes to the tap of its region, and a
+# copy of a gate on another clock stays on that clock's net.
+set group_size  8
+set group_reach 80.0
 
 proc region_groups {iterms} {
   global group_size group_reach
@@ -274,8 +310,8 @@ proc region_groups {iterms} {
     dict lappend by_tap [nearest_tap $x $y] [list [expr {round($y / 20.0)}] $x $y $iterm]
   }
 
-  # Serpentine order through 20 um strips; each group grows from the
-  # first pin left.
+  # Serpentine order through 20 um strips; each group takes the pins
+  # nearest to the first pin left.
   set groups {}
   dict for {tap members} $by_tap {
     set left {}
@@ -309,7 +345,7 @@ proc region_groups {iterms} {
   return $groups
 }
 
-proc place_driver {inst tap group} {
+proc place_driver {inst group} {
   global dbu
   set x_sum 0.0
   set y_sum 0.0
@@ -333,7 +369,8 @@ proc move_group {group net} {
 
 # Gates
 set tap_nets [lmap tap $taps { lindex $tap 0 }]
-set group_nets {}
+set leaf_drivers {}
+set is_leaf_driver {}
 set gate_copies 0
 set other_clock_gates 0
 set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
@@ -366,268 +403,162 @@ foreach entry $gates {
       incr gate_copies
     }
     $net setSigType CLOCK
-    lappend group_nets $net
+    lappend leaf_drivers $copy
+    dict set is_leaf_driver $copy 1
     set clock_pin [$copy findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect [expr {$on_tap ? $tap : $clock_net}]
-    place_driver $copy $tap $group
+    place_driver $copy $group
     incr index
   }
 }
 puts "cts: [llength $gates] clock gates, $gate_copies copies added, $other_clock_gates on other clocks"
 
-# Ungated pins, on the taps and on the link clock behind the test clock
-# mux. The single-strength buffer stands in for the gate's delay.
-set group_master [$db findMaster sg13g2_buf_1]
-set plain_groups 0
-foreach tap_net [concat $tap_nets [list [[$link_mux findITerm X] getNet]]] {
+# Ungated pins, on the taps and on the link tap. The leaf buffer is of the
+# gate's strength, so gated and ungated pins see like delays.
+set leaf_master [$db findMaster sg13g2_buf_1]
+set leaf_buffers 0
+foreach tap_net [concat $tap_nets [list $link_tap]] {
   set loads {}
   foreach iterm [$tap_net getITerms] {
-    if {[$iterm isOutputSignal] || [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal] || [dict exists $is_leaf_driver [$iterm getInst]]} {
       continue
     }
     lappend loads $iterm
   }
   foreach item [region_groups $loads] {
     lassign $item tap group
-    set driver [odb::dbInst_create $block $group_master clk_group_$plain_groups]
-    set net [odb::dbNet_create $block clk_group_${plain_groups}_net]
+    set driver [odb::dbInst_create $block $leaf_master clk_leaf_$leaf_buffers]
+    set net [odb::dbNet_create $block clk_leaf_${leaf_buffers}_net]
     $net setSigType CLOCK
     [$driver findITerm A] connect $tap_net
     [$driver findITerm X] connect $net
     move_group $group $net
-    place_driver $driver $tap $group
-    lappend group_nets $net
-    incr plain_groups
+    place_driver $driver $group
+    lappend leaf_drivers $driver
+    dict set is_leaf_driver $driver 1
+    incr leaf_buffers
   }
 }
-puts "cts: $plain_groups groups of ungated clock pins"
+puts "cts: $leaf_buffers leaf buffers for ungated pins, [llength $leaf_drivers] leaf drivers"
 
-# Legalise the trunk and the gates among the placed cells.
+# Legalise the trunk and the leaf drivers among the placed cells.
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
 
 # ============================================================================
-# Leaf trees
+# Trees above the leaf drivers
 # ============================================================================
 
-# The link clock enters through the test clock mux, whose output carries
-# the link domain.
+# Two levels of buffers stand between each tap and its leaf drivers, the
+# link domain's tap included, so a tap serves up to 512 leaf drivers at the
+# fanout limit. Every level splits its drivers into
+# compact groups of near equal size by cutting the longer side of their
+# bounding box in turn, so every pin stands equally deep below the clock
+# pin and no level is added that the fanout limit does not need.
+proc bisect {items parts} {
+  if {$parts <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $items]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {[llength $items] * $first_parts / $parts}]
+  concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+    [bisect [lrange $sorted $cut end] [expr {$parts - $first_parts}]]
+}
+
+# Item: x, y and the input pin of a cell that the new buffer is to drive.
+# The buffer is the smallest of the level's sizes whose load limit, in fF,
+# covers the pins and the wire across their bounding box.
+set input_ff {sg13g2_slgcp_1 4.6 sg13g2_buf_1 2.1 sg13g2_buf_2 2.5 sg13g2_buf_4 3.5 sg13g2_buf_8 8.0 sg13g2_buf_16 15.9}
+set wire_ff_per_um 0.2
+set size_loads {sg13g2_buf_4 60.0 sg13g2_buf_8 150.0 sg13g2_buf_16 1e9}
+
+proc tree_buffer {masters items source} {
+  global block db dbu tree_buffers input_ff wire_ff_per_um size_loads
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set load [expr {$wire_ff_per_um * 1.2 * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  foreach item $items {
+    set load [expr {$load + [dict get $input_ff [[[[lindex $item 2] getInst] getMaster] getName]]}]
+  }
+  set master [lindex $masters end]
+  foreach name $masters {
+    if {$load <= [dict get $size_loads $name]} {
+      set master $name
+      break
+    }
+  }
+
+  set name clk_tree_[llength $tree_buffers]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $source
+  [$inst findITerm X] connect $net
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $items]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $items]}]
+  foreach item $items {
+    set pin [lindex $item 2]
+    $pin disconnect
+    $pin connect $net
+  }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend tree_buffers $inst
+  return [list $x $y [$inst findITerm A]]
+}
+
+proc build_tree {net} {
+  global group_size
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [list {*}[pin_location $iterm] $iterm]
+    }
+  }
+  set per_upper [expr {$group_size * $group_size}]
+  if {[llength $items] > $per_upper * $group_size} {
+    error "cts: [$net getName] has [llength $items] leaf drivers, over [expr {$per_upper * $group_size}]"
+  }
+  foreach upper_group [bisect $items [expr {([llength $items] + $per_upper - 1) / $per_upper}]] {
+    set lower_items {}
+    foreach group [bisect $upper_group [expr {([llength $upper_group] + $group_size - 1) / $group_size}]] {
+      if {[llength $group] > $group_size} {
+        error "cts: a group of [llength $group] leaf drivers below [$net getName]"
+      }
+      lappend lower_items [tree_buffer {sg13g2_buf_4 sg13g2_buf_8} $group $net]
+    }
+    tree_buffer {sg13g2_buf_8 sg13g2_buf_16} $lower_items $net
+  }
+}
+
 insert_buffer -buffer_cell sg13g2_buf_8 -net clk_link \
   -buffer_name clk_link_port -net_name clk_link_port_net
-set link_net [[$link_mux findITerm X] getNet]
-set leaf_nets [concat [lmap tap $taps { [lindex $tap 0] getName }] [list [$link_net getName]] \
-  [lmap net $group_nets { $net getName }]]
+set tree_buffers {}
+foreach net [concat $tap_nets [list $link_tap]] {
+  build_tree $net
+}
+puts "cts: [llength $tree_buffers] tree buffers in two levels"
 
-# Fanout is held to 8, the kit's limit, on the leaves as on every level.
-# The tree cells stop at sg13g2_buf_8, since no group or tap tree needs a
-# stronger cell, and the sg13g2_buf_16 draws more internal power for the
-# same load.
-clock_tree_synthesis -clk_nets $leaf_nets \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  {*}[run_hook cts_options]
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
 
+# The tree stands as built; the tree builder only marks it and makes the
+# clocks propagated.
+clock_tree_synthesis -keep_tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-
-# A driver whose pins are few and close drives some or all of them with no
-# buffer of the tree between, one level above the rest. Those pins get one
-# buffer, so that every pin stands one or two levels below its driver.
-set level_master [$db findMaster sg13g2_buf_4]
-set shallow 0
-foreach net $group_nets {
-  set direct {}
-  foreach iterm [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      lappend direct [list 0 {*}[pin_location $iterm] $iterm]
-    }
-  }
-  if {![llength $direct]} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $level_master clk_level_$shallow]
-  set level_net [odb::dbNet_create $block clk_level_${shallow}_net]
-  $level_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $level_net
-  move_group $direct $level_net
-  place_driver $buffer {} $direct
-  incr shallow
-}
-puts "cts: $shallow drivers given one level of buffer"
-
-# The link tree above its group drivers is built from small buffers on
-# the mux's weak output. In shift mode it runs on clk_core against the core
-# trees, so its buffers are raised to sg13g2_buf_8.
-set fast_master [$db findMaster sg13g2_buf_8]
-set raised 0
-set nets [list [[$link_mux findITerm X] getNet]]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [string match clk_group_* [$inst getName]]
-          || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        continue
-      }
-      if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
-        $inst swapMaster $fast_master
-        incr raised
-      }
-      lappend next [[$inst findITerm X] getNet]
-    }
-  }
-  set nets $next
-}
-puts "cts: $raised link tree buffers raised to sg13g2_buf_8"
-detailed_placement
-foreach inst $trunk_cells {
-  $inst setPlacementStatus FIRM
-}
-estimate_parasitics -placement
-
-# ============================================================================
-# Tap balance
-# ============================================================================
-
-# The taps sit four to nine buffers from the pin. Buffers ahead of each
-# early tap bring its mean register arrival, at the slow corner, up to that
-# of the latest tap.
-set pad_master [$db findMaster sg13g2_buf_2]
-proc tap_arrival {tap_net} {
-  set sum 0.0
-  set count 0
-  set nets [list $tap_net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      set sinks 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match sg13g2_slgcp* $master]} {
-          lappend next [[[$iterm getInst] findITerm GCLK] getNet]
-        } elseif {[string match sg13g2_buf_* $master]} {
-          lappend next [[[$iterm getInst] findITerm X] getNet]
-        } else {
-          set sinks 1
-        }
-      }
-      if {!$sinks} {
-        continue
-      }
-      foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ni {CLK A_CLK A_BIST_CLK}} {
-          continue
-        }
-        if {[string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-          continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
-          set sum [expr {$sum + $arrival}]
-          incr count
-        }
-      }
-    }
-    set nets $next
-  }
-  expr {$count ? $sum / $count : 0.0}
-}
-
-set pads 0
-set pad_delay 0.105
-for {set round 0} {$round < 3} {incr round} {
-  set_scene func_slow
-  set latest 0.0
-  foreach tap $taps {
-    set arrival([lindex $tap 0]) [tap_arrival [lindex $tap 0]]
-    set latest [expr {max($latest, $arrival([lindex $tap 0]))}]
-  }
-  # The aim stays the latest tap of the first round, so that a round's
-  # overshoot does not raise it.
-  if {$round == 0} {
-    set target $latest
-  }
-  set added 0
-  foreach tap $taps {
-    set net [lindex $tap 0]
-    set short [expr {$target - $arrival($net)}]
-    set count [expr {int($short / $pad_delay)}]
-    if {$count < 1} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    set buffer [$driver getInst]
-    set input [$buffer findITerm A]
-    set source [$input getNet]
-    lassign [$buffer getLocation] x y
-    for {set step 0} {$step < $count} {incr step} {
-      set pad [odb::dbInst_create $block $pad_master clk_pad_${pads}]
-      set pad_net [odb::dbNet_create $block clk_pad_${pads}_net]
-      [$pad findITerm A] connect $source
-      [$pad findITerm X] connect $pad_net
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
-      lappend trunk_cells $pad
-      set source $pad_net
-      incr pads
-    }
-    $input disconnect
-    $input connect $source
-    incr added $count
-  }
-  set earliest [tcl::mathfunc::min {*}[lmap tap $taps { set arrival([lindex $tap 0]) }]]
-  puts [format "cts: round %d, taps from %.3f to %.3f ns, %d buffers added" $round $earliest $latest $added]
-  if {$added == 0} {
-    break
-  }
-  detailed_placement
-  foreach inst $trunk_cells {
-    $inst setPlacementStatus FIRM
-  }
-  estimate_parasitics -placement
-}
-# A tap whose tree starts with more than eight branches gets a twin on the
-# same input, which takes half of them, to keep the kit's fanout limit.
-set twins 0
-foreach tap $taps {
-  set net [lindex $tap 0]
-  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set buffer [[$net getFirstOutput] getInst]
-  set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_twin"]
-  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
-  [$twin findITerm X] connect $twin_net
-  $twin setLocation {*}[$buffer getLocation]
-  $twin setPlacementStatus PLACED
-  foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  lappend trunk_cells $twin
-  incr twins
-}
-if {$twins} {
-  detailed_placement
-  foreach inst $trunk_cells {
-    $inst setPlacementStatus FIRM
-  }
-  estimate_parasitics -placement
-}
-puts "cts: $twins taps split for fanout"
 
 # Later repairs must keep the trunk as it is.
 set_dont_touch [lmap inst $trunk_cells { $inst getName }]
@@ -640,12 +571,12 @@ report_clock_latency -digits 3
 
 # Setup reads about 1.5 ns worse on the first global routes than on the
 # placement estimate, and repair there stops short where each step costs
-# much area. The tree's repair keeps 0.3 ns in hand for that.
+# much area. The tree's repair keeps 0.3 ns in hand for that. Hold is left
+# to the repairs on global routes and on extracted wires, which see the
+# wire delay of each data path: repaired here on the estimate, with 0.1 ns
+# in hand, it took 2,501 cells in run r12.
 repair_design {*}[run_hook repair_design_options]
 repair_timing -setup -setup_margin 0.3
-# Hold into the SRAM inputs needs 0.1 ns in hand, where smaller margins
-# were used up by routing.
-repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 
