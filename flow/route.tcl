@@ -59,7 +59,7 @@ report_stage global_route
 global_route -start_incremental
 repair_design {*}[run_hook repair_design_options]
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
 
@@ -96,8 +96,8 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 # row and run round it through the channel, which only extraction prices
 # right. Repair extracts at the slow corner's capacitance, where setup is
 # judged, so the fast corner's hold reads a little late here and is checked
-# again on corner parasitics in the final step. The hold margin stays at
-# 0.1 ns for the SRAM inputs.
-run_hook routed_repair [slow_rules $build_dir/rcx_slow.rules] 0.1
+# again on corner parasitics in the final step. Hold is repaired to 50 ps,
+# half the margin of run r12, whose sign-off hold slack was 65 ps.
+run_hook routed_repair [slow_rules $build_dir/rcx_slow.rules] 0.05
 
 save_stage routed
