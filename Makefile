@@ -395,15 +395,16 @@ check-tm2: $(TM2_LAYOUT)
 	test "$$(grep -c '^  TM2.bR' $(CHECKS)/tm2_case.log)" -eq 2 || (cat $(CHECKS)/tm2_case.log; exit 1)
 	grep '^  TM2.bR' $(CHECKS)/tm2_case.log
 
-# Each mode in turn. The last run must fail: one macro clock is behind four
-# delay cells.
+# Each mode in turn at both corners, with limits at the slow one. The last
+# run must fail: one macro clock is behind four delay cells.
 check-clock-tree: $(CLOCK_DEF)
 	@mkdir -p $(CHECKS)
-	status=0; for mode in func shift bist; do \
-	  CLOCK_MODE=$$mode CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) -no_splash -exit \
-	    scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$$mode.log 2>&1 || status=1; \
-	  grep -v '^\[' $(CHECKS)/clock_tree_$$mode.log; done; exit $$status
-	if CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_EDIT=tests/cases/clock_tree_slow_leaf.tcl \
+	status=0; for corner in slow fast; do for mode in func shift bist; do \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF:.spef=_$$corner.spef) \
+	    $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$${mode}_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -v '^\[' $(CHECKS)/clock_tree_$${mode}_$$corner.log; done; done; exit $$status
+	if CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF:.spef=_slow.spef) CLOCK_EDIT=tests/cases/clock_tree_slow_leaf.tcl \
 	  $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_slow_leaf.log 2>&1; \
 	  then echo "clock tree check passed a slow macro clock"; exit 1; fi
 	grep '^FAIL  clk_core' $(CHECKS)/clock_slow_leaf.log

@@ -1,10 +1,12 @@
 # ============================================================================
-# check_clock_tree.tcl  Clock skew and insertion delay at the slow corner
+# check_clock_tree.tcl  Clock skew and insertion delay per mode and corner
 # ============================================================================
 #
 # openroad -exit scripts/check_clock_tree.tcl, with CLOCK_DEF, CLOCK_SPEF
-# (slow corner), CLOCK_MODE (func, shift or bist; func if unset) and, to
-# apply an edit first, CLOCK_EDIT.
+# (of the corner), CLOCK_MODE (func, shift or bist; func if unset),
+# CLOCK_CORNER (slow or fast; slow if unset) and, to apply an edit first,
+# CLOCK_EDIT. The limits are judged at the slow corner; the fast corner's
+# figures are reported only.
 
 set skew_limit      0.6
 set insertion_limit 3.0
@@ -29,17 +31,30 @@ foreach name {CLOCK_DEF FLOW_HOME PDK_ROOT} {
 }
 
 # ============================================================================
-# Design and slow corner
+# Design and corner
 # ============================================================================
+
+set corner slow
+if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
+  set corner $::env(CLOCK_CORNER)
+}
+set cell_corner(slow)  slow_1p08V_125C
+set cell_corner(fast)  fast_1p32V_m40C
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(fast) fast_1p32V_m55C
+if {![info exists cell_corner($corner)]} {
+  puts "FAIL  check_clock_tree: unknown corner $corner"
+  exit 1
+}
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
 foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
   read_lef $sram_kit/lef/$master.lef
-  read_liberty $sram_kit/lib/${master}_slow_1p08V_125C.lib
+  read_liberty $sram_kit/lib/${master}_$macro_corner($corner).lib
 }
 read_def $::env(CLOCK_DEF)
 if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
@@ -71,7 +86,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
-puts "check_clock_tree: $::env(CLOCK_DEF), $mode mode, slow corner, $parasitics"
+puts "check_clock_tree: $::env(CLOCK_DEF), $mode mode, $corner corner, $parasitics"
 
 # ============================================================================
 # Arrivals per clock
@@ -163,8 +178,12 @@ judge [expr {$loads <= $root_fanout}] [format "clk_core tree: port net drives %d
 judge [expr {$count > 0}] "clk_core sinks: $count"
 judge [expr {[llength $missing] == 0}] "clk_core arrivals: [llength $missing] sinks without one [lrange $missing 0 2]"
 judge [expr {[llength $mixed(clk_core)] == 0}] "clk_core alone: [llength $mixed(clk_core)] sinks see another clock too [lrange $mixed(clk_core) 0 2]"
-judge [expr {$insertion <= $insertion_limit}] [format "clk_core insertion delay %.3f ns (limit %.1f)" $insertion $insertion_limit]
-judge [expr {$skew <= $skew_limit}] [format "clk_core skew %.3f ns (limit %.1f)" $skew $skew_limit]
+if {$corner eq "slow"} {
+  judge [expr {$insertion <= $insertion_limit}] [format "clk_core insertion delay %.3f ns (limit %.1f)" $insertion $insertion_limit]
+  judge [expr {$skew <= $skew_limit}] [format "clk_core skew %.3f ns (limit %.1f)" $skew $skew_limit]
+} else {
+  puts [format "INFO  clk_core insertion delay %.3f ns, skew %.3f ns at the %s corner" $insertion $skew $corner]
+}
 judge [string match "SPEF *" $parasitics] "parasitics: $parasitics"
 
 # In shift mode the link registers are on clk_core and no link clock exists.
