@@ -98,6 +98,6 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 # judged, so the fast corner's hold reads a little late here and is checked
 # again on corner parasitics in the final step. Hold is repaired to 50 ps,
 # half the margin of run r12, whose sign-off hold slack was 65 ps.
-run_hook routed_repair [slow_rules $build_dir/rcx_slow.rules] 0.05
+run_hook routed_repair [corner_rules $build_dir/rcx_slow.rules slow] 0.05
 
 save_stage routed

@@ -126,9 +126,10 @@ proc calibrate_rc {} {
   }
 }
 
-# Extraction rules with capacitance scaled for the slow corner, where setup
-# is judged. Coupling and fringe columns are scaled, resistance is not.
-proc slow_rules {path} {
+# Extraction rules with capacitance scaled for a corner: the slow one,
+# where setup is judged, or the fast one for hold. Coupling and fringe
+# columns are scaled, resistance is not.
+proc corner_rules {path corner} {
   global rc_rules cap_scale
   set input [open $rc_rules]
   set output [open $path w]
@@ -138,8 +139,8 @@ proc slow_rules {path} {
       set scaled [expr {$kind ne "RESOVER"}]
     } elseif {$scaled && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
       lassign $line distance coupling fringe resistance
-      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $cap_scale(slow)}] \
-        [expr {$fringe * $cap_scale(slow)}] $resistance]
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $cap_scale($corner)}] \
+        [expr {$fringe * $cap_scale($corner)}] $resistance]
     }
     puts $output $line
   }
