@@ -39,9 +39,64 @@ proc hook_wiring_faults {} {
   return [check_wiring]
 }
 
-# Rings and markers that reroutes leave, mended where the metal shows any
+# Rings and markers that reroutes leave. The router's mending leaves a ring
+# where a net reaches its driver's pin twice (one in a trial run), and
+# routes it so again, so that driver takes the next size of its cell, whose
+# pin has another shape, and the net is routed anew.
 proc hook_mend_wiring {} {
-  if {[check_wiring] > 0} {
-    finish_route
+  if {[check_wiring] == 0} {
+    return
   }
+  finish_route
+  sta::redirect_string_begin
+  set faults [check_wiring -verbose]
+  set text [sta::redirect_string_end]
+  if {$faults == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set nets {}
+  foreach {line kind name} [regexp -all -inline -line {^(\w+) (\S+) } $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(sg13g2_\w+_)(\d+)$} [[[$driver getInst] getMaster] getName] -> family size]} {
+      set larger [$db findMaster $family[expr {$size * 2}]]
+      if {$larger ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
+        [$driver getInst] swapMaster $larger
+        [$driver getInst] setPlacementStatus PLACED
+        foreach iterm [[$driver getInst] getITerms] {
+          set touched [$iterm getNet]
+          if {$touched ne "NULL" && [$touched getSigType] eq "SIGNAL" && [$touched getWire] ne "NULL"} {
+            odb::dbWire_destroy [$touched getWire]
+          }
+        }
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_wiring
 }
