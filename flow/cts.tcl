@@ -288,22 +288,28 @@ foreach iterm $mux_loads {
 }
 
 # ============================================================================
-# Leaf drivers
+# Leaf buffers and group drivers
 # ============================================================================
 
-# Every register and macro clock pin is driven by a leaf driver of at most
-# eight pins, the kit's fanout limit, all within 80 um of the first: a copy
-# of its clock gate, or a buffer for pins without a gate. A closed gate so
-# stops every pin behind it, and every pin stands one cell below the tree
-# that the tree builder makes above the leaf drivers. A gate's pins are
-# grouped by tap region, so that no copy takes its pins round a macro row.
-# A copy of a gate on a clk_core tap goes to the tap of its region, and a
-# copy of a gate on another clock stays on that clock's net.
-set group_size  8
-set group_reach 80.0
+# Every register and macro clock pin is driven by a leaf buffer of at most
+# eight pins, the kit's fanout limit, all within 80 um of the first. The
+# leaf buffer keeps the pins' clock edge within the sign-off bar of 150 ps
+# at the typical corner, which a clock gate (sg13g2_slgcp_1, the kit's only
+# one with a test enable) meets only up to about 35 fF. Leaf buffers of one
+# gate's pins are driven by a copy of the gate, up to four within 60 um of
+# the first, which keeps the gate's own edge and delay near those of a
+# single leaf, so a closed gate stops every cell behind it. Leaf buffers of
+# ungated pins are driven alike by a buffer of the gate's strength, so both
+# kinds of pin stand equally deep. Pins are grouped by tap region, so no
+# group takes its wires round a macro row. A copy of a gate on a clk_core
+# tap goes to the tap of its region, and a copy of a gate on another clock
+# stays on that clock's net.
+set group_size 8
+set leaf_reach 80.0
+set copy_size  4
+set copy_reach 60.0
 
-proc region_groups {iterms} {
-  global group_size group_reach
+proc region_groups {iterms reach {size 8}} {
   set by_tap {}
   foreach iterm $iterms {
     lassign [pin_location $iterm] x y
@@ -330,7 +336,7 @@ proc region_groups {iterms} {
       set group {}
       set rest {}
       foreach item $ranked {
-        if {[llength $group] < $group_size && [lindex $item 0] <= $group_reach} {
+        if {[llength $group] < $size && [lindex $item 0] <= $reach} {
           lappend group [lindex $item 1]
         } else {
           lappend rest [lindex $item 1]
@@ -367,10 +373,32 @@ proc move_group {group net} {
   }
 }
 
+# A leaf buffer is an sg13g2_buf_2 up to an estimated 35 fF of pins and
+# wire, an sg13g2_buf_4 up to 90 fF and an sg13g2_buf_8 above, which keeps
+# its edge under 120 ps at the typical corner and its delay even.
+set leaf_buffers {}
+proc leaf_buffer {group} {
+  global block db leaf_buffers
+  set xs [lmap member $group { expr {abs([lindex $member 1])} }]
+  set ys [lmap member $group { lindex $member 2 }]
+  set load [expr {3.0 * [llength $group] + 0.24 * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set master [expr {$load <= 35.0 ? "sg13g2_buf_2" : ($load <= 90.0 ? "sg13g2_buf_4" : "sg13g2_buf_8")}]
+  set name clk_leaf_[llength $leaf_buffers]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  move_group $group $net
+  place_driver $inst $group
+  lappend leaf_buffers $inst
+  return [$inst findITerm A]
+}
+
 # Gates
 set tap_nets [lmap tap $taps { lindex $tap 0 }]
-set leaf_drivers {}
-set is_leaf_driver {}
+set group_drivers {}
+set is_group_driver {}
 set gate_copies 0
 set other_clock_gates 0
 set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
@@ -386,8 +414,9 @@ foreach entry $gates {
   }
 
   set loads [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
+  set leaves [lmap item [region_groups $loads $leaf_reach] { leaf_buffer [lindex $item 1] }]
   set index 0
-  foreach item [region_groups $loads] {
+  foreach item [region_groups $leaves $copy_reach $copy_size] {
     lassign $item tap group
     if {$index == 0} {
       set copy $gate
@@ -399,12 +428,12 @@ foreach entry $gates {
       }
       set net [odb::dbNet_create $block "[$output getName]_$index"]
       [$copy findITerm GCLK] connect $net
-      move_group $group $net
       incr gate_copies
     }
+    move_group $group $net
     $net setSigType CLOCK
-    lappend leaf_drivers $copy
-    dict set is_leaf_driver $copy 1
+    lappend group_drivers $copy
+    dict set is_group_driver $copy 1
     set clock_pin [$copy findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect [expr {$on_tap ? $tap : $clock_net}]
@@ -414,35 +443,37 @@ foreach entry $gates {
 }
 puts "cts: [llength $gates] clock gates, $gate_copies copies added, $other_clock_gates on other clocks"
 
-# Ungated pins, on the taps and on the link tap. The leaf buffer is of the
-# gate's strength, so gated and ungated pins see like delays.
-set leaf_master [$db findMaster sg13g2_buf_1]
-set leaf_buffers 0
+# Ungated pins, on the taps and on the link tap, behind a buffer of the
+# gate's strength
+set group_master [$db findMaster sg13g2_buf_1]
+set plain_groups 0
 foreach tap_net [concat $tap_nets [list $link_tap]] {
   set loads {}
   foreach iterm [$tap_net getITerms] {
-    if {[$iterm isOutputSignal] || [dict exists $is_leaf_driver [$iterm getInst]]} {
+    if {[$iterm isOutputSignal] || [dict exists $is_group_driver [$iterm getInst]]} {
       continue
     }
     lappend loads $iterm
   }
-  foreach item [region_groups $loads] {
+  set leaves [lmap item [region_groups $loads $leaf_reach] { leaf_buffer [lindex $item 1] }]
+  foreach item [region_groups $leaves $copy_reach $copy_size] {
     lassign $item tap group
-    set driver [odb::dbInst_create $block $leaf_master clk_leaf_$leaf_buffers]
-    set net [odb::dbNet_create $block clk_leaf_${leaf_buffers}_net]
+    set driver [odb::dbInst_create $block $group_master clk_group_$plain_groups]
+    set net [odb::dbNet_create $block clk_group_${plain_groups}_net]
     $net setSigType CLOCK
     [$driver findITerm A] connect $tap_net
     [$driver findITerm X] connect $net
     move_group $group $net
     place_driver $driver $group
-    lappend leaf_drivers $driver
-    dict set is_leaf_driver $driver 1
-    incr leaf_buffers
+    lappend group_drivers $driver
+    dict set is_group_driver $driver 1
+    incr plain_groups
   }
 }
-puts "cts: $leaf_buffers leaf buffers for ungated pins, [llength $leaf_drivers] leaf drivers"
+puts "cts: [llength $leaf_buffers] leaf buffers, $plain_groups group buffers for ungated pins, [llength $group_drivers] group drivers"
 
-# Legalise the trunk and the leaf drivers among the placed cells.
+# Legalise the trunk, the group drivers and the leaf buffers among the
+# placed cells.
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
@@ -452,12 +483,12 @@ foreach inst $trunk_cells {
 # Trees above the leaf drivers
 # ============================================================================
 
-# Two levels of buffers stand between each tap and its leaf drivers, the
-# link domain's tap included, so a tap serves up to 512 leaf drivers at the
-# fanout limit. Every level splits its drivers into
-# compact groups of near equal size by cutting the longer side of their
-# bounding box in turn, so every pin stands equally deep below the clock
-# pin and no level is added that the fanout limit does not need.
+# Between each tap and its group drivers stand as many levels of buffers
+# as the fullest tap needs at the fanout limit, one for up to 64 group
+# drivers and two for up to 512, and every tap gets that many, so every pin
+# stands equally deep below the clock pin. Every level splits its drivers
+# into compact groups of near equal size by cutting the longer side of
+# their bounding box in turn.
 proc bisect {items parts} {
   if {$parts <= 1} {
     return [list $items]
@@ -516,37 +547,48 @@ proc tree_buffer {masters items source} {
   return [list $x $y [$inst findITerm A]]
 }
 
-proc build_tree {net} {
-  global group_size
+proc tree_items {net} {
   set items {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend items [list {*}[pin_location $iterm] $iterm]
     }
   }
-  set per_upper [expr {$group_size * $group_size}]
-  if {[llength $items] > $per_upper * $group_size} {
-    error "cts: [$net getName] has [llength $items] leaf drivers, over [expr {$per_upper * $group_size}]"
+  return $items
+}
+
+proc build_level {net items upper} {
+  global group_size
+  set lower_items {}
+  foreach group [bisect $items [expr {([llength $items] + $group_size - 1) / $group_size}]] {
+    lappend lower_items [tree_buffer {sg13g2_buf_4 sg13g2_buf_8} $group $net]
   }
-  foreach upper_group [bisect $items [expr {([llength $items] + $per_upper - 1) / $per_upper}]] {
-    set lower_items {}
-    foreach group [bisect $upper_group [expr {([llength $upper_group] + $group_size - 1) / $group_size}]] {
-      if {[llength $group] > $group_size} {
-        error "cts: a group of [llength $group] leaf drivers below [$net getName]"
-      }
-      lappend lower_items [tree_buffer {sg13g2_buf_4 sg13g2_buf_8} $group $net]
-    }
+  if {$upper} {
     tree_buffer {sg13g2_buf_8 sg13g2_buf_16} $lower_items $net
   }
 }
 
 insert_buffer -buffer_cell sg13g2_buf_8 -net clk_link \
   -buffer_name clk_link_port -net_name clk_link_port_net
-set tree_buffers {}
-foreach net [concat $tap_nets [list $link_tap]] {
-  build_tree $net
+set tree_nets [concat $tap_nets [list $link_tap]]
+set fullest [tcl::mathfunc::max {*}[lmap net $tree_nets { llength [tree_items $net] }]]
+set tree_levels [expr {$fullest <= $group_size * $group_size ? 1 : 2}]
+if {$fullest > $group_size ** 3} {
+  error "cts: a tap has $fullest group drivers, over [expr {$group_size ** 3}]"
 }
-puts "cts: [llength $tree_buffers] tree buffers in two levels"
+set tree_buffers {}
+foreach net $tree_nets {
+  set items [tree_items $net]
+  if {$tree_levels == 1} {
+    build_level $net $items 0
+  } else {
+    set per_upper [expr {$group_size * $group_size}]
+    foreach upper_group [bisect $items [expr {([llength $items] + $per_upper - 1) / $per_upper}]] {
+      build_level $net $upper_group 1
+    }
+  }
+}
+puts "cts: [llength $tree_buffers] tree buffers in $tree_levels levels, fullest tap $fullest group drivers"
 
 detailed_placement
 foreach inst $trunk_cells {

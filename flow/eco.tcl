@@ -364,9 +364,10 @@ run_hook routed_repair [corner_rules $build_dir/rcx_slow.rules slow] 0.05 0.05 -
 # setup only reads better, and repairs hold to 50 ps.
 run_hook routed_repair [corner_rules $build_dir/rcx_fast.rules fast] 0.05
 
-# Rerouting after the removals above left two rings of Metal1 wire in run
-# r13c; they are opened here.
+# Rerouting after the removals above left rings of Metal1 wire in runs r13c
+# and r13i; they are mended here.
 run_hook mend_wiring
+connect_supplies
 
 # ============================================================================
 # Extracted timing

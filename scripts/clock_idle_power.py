@@ -16,7 +16,7 @@ import re
 import sys
 from collections import defaultdict
 
-CLOCK_PREFIXES = ("clkbuf", "clk_trunk", "clk_tree", "clk_leaf", "clkload", "clk_link_port",
+CLOCK_PREFIXES = ("clkbuf", "clk_trunk", "clk_tree", "clk_group", "clk_leaf", "clkload", "clk_link_port",
                   "u_link_clock_mux")
 IDLE_SHARE = 0.1
 

@@ -14,7 +14,7 @@ from collections import deque
 GROUPS = ("clock", "register", "combinational", "macro")
 TOLERANCE = 0.005
 CLOCK_CELLS = re.compile(r"^sg13g2_s?lgcp")
-CLOCK_NAMES = re.compile(r"^(clkbuf|clkinv|clkload|cts_|clk_tree_|clk_leaf_|clk_link_port)|clk_trunk|clock_mux")
+CLOCK_NAMES = re.compile(r"^(clkbuf|clkinv|clkload|cts_|clk_tree_|clk_group_|clk_leaf_|clk_link_port)|clk_trunk|clock_mux")
 SEQUENTIAL_CELLS = re.compile(r"^sg13g2_(s?df|dl[hl])")
 MACRO_CELLS = re.compile(r"^RM_IHPSG13_")
 
