@@ -118,16 +118,20 @@ as the margin.
 The sinks of a clock are the clock pins of every register and the ``A_CLK``
 pin of every memory macro that the clock reaches alone in the mode's
 constraints. ``make check-clock-tree`` runs the check in func, shift and
-bist modes. In shift the link registers are clocked by ``clk_core`` through
-the test clock mux, so they count in its skew and insertion delay. Skew is
-the latest minus the earliest rising arrival from the ``clk_core`` port, and
-the insertion delay is the latest arrival. The OCV derate is set to 1.0,
+bist modes at the slow and the fast corner, each on the final SPEF scaled
+for its corner. The limits are judged at the slow corner, and the fast
+corner's skew and insertion delay are reported. In shift the link
+registers are clocked by ``clk_core`` through the test clock mux, so they
+count in its skew and insertion delay. Skew is the latest minus the
+earliest rising arrival from the ``clk_core`` port, and the insertion delay
+is the latest arrival. The OCV derate is set to 1.0,
 because it belongs to the path timing and not to the tree. The check fails
 when no SPEF is given, and when the ``clk_core`` port net still drives more
 than 32 pins, which means the tree is missing. ``clk_link`` is reported but
 not judged, and so is the worst clock slew at a register, macro or gate
 clock pin, since the Liberty slew limits of every pin are judged by the
-sign-off command's electrical check.
+sign-off command's electrical check, and the slew at register clock pins
+at the typical corner by its clocks check.
 
 4.5 Power ratio
 ~~~~~~~~~~~~~~~

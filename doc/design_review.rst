@@ -141,3 +141,40 @@ No.  Failing case                                                        Severit
 40   A gate copy for one or two registers costs more than it saves       Low       Accepted. Copies follow the tap regions, and a few hold one      Power by group in the run record r12
                                                                                     register
 ===  ==================================================================  ========  ===============================================================  ==========================================
+
+6. Release 1.3 review
+---------------------
+
+The clock tree of release 1.3 (a trunk of six equal stages, gate copies and
+buffers driving up to eight pins each, and two levels of buffers between
+each tap and those drivers) was read by one reviewer who had only the
+requirements and the plan with the changed tree. Its cases are listed
+below. The fix of case 43 put a leaf buffer below every gate copy, and the
+plan's clock tree section describes the tree as built.
+
+===  ==================================================================  ========  ===============================================================  ==========================================
+No.  Failing case                                                        Severity  Fix                                                              Covered by
+===  ==================================================================  ========  ===============================================================  ==========================================
+41   The test clock mux is fed from stage 3, so a link register is       Medium    The plan now says so. The mux stays at stage 3, where in shift   ``check-clock-tree`` in shift mode, skew
+     eight cells from the pin against nine, and the mux replaces three              mode the link registers arrive within the core registers'        over every pin, run r13
+     buffers                                                                        spread, and the link tap is balanced in shift mode
+42   Scan capture times the link and core registers against one clock,   Medium    None needed: the shift mode leaves ``scan_en`` free, so          Sign-off setup and hold in shift mode at
+     and no listed mode seems to time it                                            capture paths are timed in it for setup and hold                 both corners, run r13
+43   Sizing by the kit's load limit alone would allow slow edges, and    Medium    Confirmed by the sign-off clocks check on run r13g: 10,959       Sign-off clocks check (clock-pin slew at
+     a gate copy with eight spread pins is slow                                     register clock pins over its 150 ps bar at the typical corner.   the typical corner), run r13
+                                                                                    Every pin group now has a leaf buffer sized by load, and gate
+                                                                                    copies drive leaf buffers, up to four within 60 um
+44   One hub drives about 2.4 mm of trunk wire, over the 0.3 pF limit    Medium    Confirmed in run r13c (0.320 pF). Two hubs stand side by side,   Sign-off electrical, run r13
+                                                                                    one for the channel and one for the east area
+45   Tree groups in band C can straddle the keep-out and detour round    Low       Band C's column B taps stand east of the keep-out, and leaf      ``check-clock-tree`` skew, run r13
+     it                                                                             groups reach 80 um, so none straddles it. A tree group that
+                                                                                    does shows in the measured skew
+46   The channel kept free of cells must hold the trunk's channel nodes  Low       The channel is blocked only beside the macro rows, and the       Sign-off placement check, run r13
+                                                                                    nodes stand where it crosses the bands (plan section 8.2)
+47   Gate copies arrive earlier than their registers, which shortens     Low       None needed while the clock gating checks pass                   Sign-off setup (clock gating checks) in
+     the enable paths                                                                                                                                every mode, run r13
+48   Two fixed levels below each tap are more than the fanout limit      Low       The plan now says that the depth is kept the same under every    Clock cells by depth in the run record r13
+     needs for small taps                                                           tap for balance
+49   Balancing by cell size at the slow corner leaves coarse steps and   Low       Taps are balanced on extracted wires with 25 ps of tolerance,    Fast-corner figures of ``check-clock-tree``
+     may differ at the fast corner                                                  and the fast corner's skew is reported                           and sign-off hold, run r13
+===  ==================================================================  ========  ===============================================================  ==========================================

@@ -354,8 +354,9 @@ The macros stand in two columns, A at the west core edge (x 0 to 784.5 um)
 and B from x 844.8 to 1629.3 um, with the A and B halves of each word side by
 side. The macros block Metal1 to Metal4, and Metal5 runs east to west, so no
 signal crosses a macro row from north to south. A 60 um channel between the
-columns is kept free of cells through every row, for the clock trunk and for
-every north-south signal of the west field. Each macro row faces the band of
+columns is kept free of cells beside every macro row, for the clock trunk and
+for every north-south signal of the west field. The trunk's channel nodes
+stand in it where it crosses the bands. Each macro row faces the band of
 logic that it serves with its pin edge. Macro rows are exactly the macro's
 height, and band edges are snapped to the 3.78 um cell-row grid. Where two
 rows stack (rows 2 and 3, rows 6 and 7), the upper one stands at least 2 um
@@ -411,28 +412,72 @@ placement blockage and routing blockages on Metal1 to Metal4.
 9. Clock tree
 -------------
 
-``clk_core`` enters on the west edge in band C. A buffered trunk runs east
-along band C to the centre channel, north and south in the channel and along
-the east area, and ends in 38 tap buffers, four in each band and 18 in the
-east area. A tree built without the trunk would detour about 4 mm around the
-macro rows, which is about 3.4 to 3.6 ns of insertion delay against the
-3.0 ns allowed. The taps stand four to nine buffers from the pin, so chains
-of small buffers ahead of the early taps bring every tap's mean register
-arrival to that of the latest.
+``clk_core`` enters on the west edge in band C. A trunk of placed buffers
+carries it to 38 taps, four in each band and 18 in the east area, and every
+tap stands six buffers from the pin. A tree built without the trunk would
+detour about 4 mm around the macro rows, which is about 3.4 to 3.6 ns of
+insertion delay against the 3.0 ns allowed. The trunk stages are listed
+below.
 
-Each clock pin is reached through one group driver, which serves at most 48
-pins of one tap's region within 50 um. A gated group's driver is a copy of
-its clock gate, and an ungated group's driver is a single-strength buffer
-with about the gate's delay. The tree builder builds a buffered tree below
-every driver and the tap trees above them, and pins that a driver would
-reach without a buffer get one, so that every pin stands one or two buffer
-levels below its driver. A closed gate therefore stops every buffer behind
-it. The ``clk_link`` tree is local to the north-east and is built the same
-way below the test clock mux, whose ``clk_core`` input is taken from the
-north end of the east spine. Core skew must stay within 0.6 ns and
-insertion delay within 3.0 ns in every mode, measured over every register
-and macro clock pin. In shift mode the link registers are on ``clk_core``
-and count in both.
+=====  ======================================================  ===========
+Stage  Buffers                                                 Cell
+=====  ======================================================  ===========
+1      Root beside the pin                                     buf_16
+2      Two hubs side by side in band C, for the channel and    buf_16
+       for the east area
+3      Channel nodes north, centre and south, and the upper    buf_16
+       and lower east nodes
+4      One channel node per band, and the north and south      buf_16
+       halves of the east area
+5      Two band halves per band, over the macro columns, and   buf_8
+       six east rows
+6      Taps: two per band half and three per east row          buf_8
+=====  ======================================================  ===========
+
+The hubs stand about midway between the westmost and eastmost taps, so the
+west bands, reached through the centre channel, and the east area have
+trunk wires of similar length. A single hub would carry about 0.32 pF of
+wire, over the kit's 0.3 pF limit. The taps still differ by their wires and
+loads, which only extraction prices right, so the taps are balanced on the
+routed layout: a tap whose mean register arrival at the slow corner is over
+25 ps from the median of the taps, or a stage 5 node whose taps are all off
+the same way, is given the next buffer size. No chain of pad buffers is
+needed.
+
+Every register and macro clock pin is driven by a leaf buffer of at most
+eight pins, the kit's fanout limit, within 80 um of the first pin of its
+group and within one tap's region. The sign-off bar on clock edges, 150 ps
+at every register clock pin at the typical corner, is met by the leaf
+buffer, an ``sg13g2_buf_2`` up to an estimated 35 fF of pins and wire, an
+``sg13g2_buf_4`` up to 90 fF and an ``sg13g2_buf_8`` above. A clock gate
+(``sg13g2_slgcp_1``, the kit's only gate with a test enable) meets the bar
+only up to about 35 fF, so it drives leaf buffers and not pins. The leaf
+buffers of one gate's pins are driven by copies of the gate, each serving
+up to four leaf buffers within 60 um, which keeps a copy's delay near that
+of a lightly loaded gate. A closed gate therefore stops every cell behind
+it. The leaf buffers of ungated pins are driven alike by
+``sg13g2_buf_1`` group buffers, which have the gate's strength, so gated
+and ungated pins stand equally deep.
+
+Between each tap and its group drivers stand as many levels of buffers as
+the fullest tap needs at the fanout limit, one for up to 64 group drivers
+and two for up to 512, and every tap gets that many for balance. Each
+level splits its drivers into compact groups of near equal size by
+cutting the longer side of their bounding box in turn. A lower-level
+buffer is an ``sg13g2_buf_4`` up to an estimated 60 fF of pins and wire
+and an ``sg13g2_buf_8`` above, and an upper-level buffer an
+``sg13g2_buf_8`` up to 150 fF and an ``sg13g2_buf_16`` above. Every core
+clock pin is thus ten cells from the pin with two levels.
+
+The test clock mux takes ``clk_core`` from the upper east node at stage 3,
+and a buffer beside it is the link domain's tap, with its own levels
+and group drivers below. A link register is thus one cell nearer the pin,
+the mux among its cells, than a core register, because the mux is
+slower than a buffer and the link registers are spread along the north
+edge. The link tap is balanced against the core taps in shift mode. Core
+skew must stay within 0.6 ns and insertion delay within 3.0 ns in every
+mode, measured over every register and macro clock pin at the slow corner.
+In shift mode the link registers are on ``clk_core`` and count in both.
 
 Registers that load on an enable sit behind a clock gate, one gate for each
 word or for each group of at least eight registers with one enable: the
@@ -442,7 +487,7 @@ The words of the link receive FIFO and the link transmit register are gated
 on ``clk_link``, and the tree script keeps every gate on the clock that it
 finds on the gate's clock pin. Most gates load a word or a history only
 on an event, a write or a frame, so they are closed in most cycles in both
-workloads, and the trees behind them stop. The filter bank's arithmetic
+workloads, and the pins behind them stop. The filter bank's arithmetic
 registers load in every cycle and have no gate.
 
 10. Power grid
