@@ -117,15 +117,15 @@ VSS    South  639.32, 1937.96                 3.24 to 13.24
 
 The static IR drop from the chip's supply to the block's cells must stay
 within 2% of the supply per rail at 1.25 times the power of the virus
-workload, which drew 312.7 mW on the final layout (run r12). The block's own
+workload, which drew 262.3 mW on the final layout (run r13). The block's own
 share is its drop from its pins, as sign-off measures it at the virus
 workload's power, and is listed below with the first grid's for comparison.
 
 =====  ==========================  ==================  =======================
-Rail   Drop, first grid (r06)      Drop, final (r12)   Final, at 1.25 times
+Rail   Drop, first grid (r06)      Drop, final (r13)   Final, at 1.25 times
 =====  ==========================  ==================  =======================
-VDD    1.425% (323.2 mW virus)     1.062%, 12.75 mV    1.328%, 15.94 mV
-VSS    1.452% (323.2 mW virus)     1.087%, 13.04 mV    1.359%, 16.30 mV
+VDD    1.425% (323.2 mW virus)     0.926%, 11.12 mV    1.158%, 13.90 mV
+VSS    1.452% (323.2 mW virus)     0.947%, 11.37 mV    1.184%, 14.21 mV
 =====  ==========================  ==================  =======================
 
 The top level must keep its own drop to the block's pins within what the
@@ -172,22 +172,25 @@ spread of arrivals over every register and macro clock pin.
 ========  ======  ==========================  ============
 Clock     Corner  Insertion delay (ns)        Skew (ns)
 ========  ======  ==========================  ============
-clk_core  slow    2.507 mean, 2.674 latest    0.467
-clk_core  fast    1.053 mean                  not measured
-clk_link  slow    1.374 mean, 1.475 latest    0.233
-clk_link  fast    0.572 mean                  not measured
+clk_core  slow    1.973 mean, 2.195 latest    0.420
+clk_core  fast    0.914 mean, 1.010 latest    0.179
+clk_link  slow    1.299 mean, 1.476 latest    0.290
+clk_link  fast    0.535 mean, 0.599 latest    0.110
 ========  ======  ==========================  ============
 
-The mean arrivals are the sign-off command's (run r12, midway between its
-early and late arrivals with the 5% OCV derate), and the latest
-arrival and skew at the slow corner are the project's clock tree check on
-the final layout and its SPEF. The core figures hold in func, shift and
-bist modes; in shift the link registers are on ``clk_core`` and within
-them. The fast corner's skew was not measured.
+The mean arrivals are the sign-off command's (run r13, midway between its
+early and late arrivals with the 5% OCV derate), and the latest arrivals
+and skews are the project's clock tree check on the final layout and its
+corner SPEF. The core figures are the worst of func, shift and bist
+modes; in shift the link registers are on ``clk_core`` and within them.
+The slew at every register clock pin is at most 84 ps at the typical
+corner.
 
-Every clock gate drives a tree of its own, so the clock power depends on
-the gates' activity: the block drew 312.7 mW in the virus and 279.3 mW
-in the sustained workload (run r12, typical corner, ``doc/power.rst``).
+Every clock gate copy drives leaf buffers of its own, so the clock power
+depends on the gates' activity: the clock network drew 44.1 mW of the
+262.3 mW of the virus and 42.5 mW of the 230.8 mW of the sustained
+workload (run r13, typical corner, ``doc/power.rst``). The block holds
+2,704,276 um2 of cells in 138,487 placed cells, fill left out.
 
 The Liberty models carry the insertion delay as clock tree arcs, so the top
 level times them with propagated clocks.

@@ -11,8 +11,11 @@ router's marker count, and after a slash the kit deck's count at sign-off.
 Threads is the count every layout stage of the run used; from r06 on it is
 pinned at 8 in the Makefile. A record of each run follows in its own file,
 and the cell area of each run is given there. The figures of r06 and r07
-and of r12a to r12c are the flow's own, on its extracted wires; those of
-r05, r08 to r11, r12d and r12 are sign-off's.
+and of r12a to r12c and r13c to r13i are the flow's own, on its extracted
+wires, and those of r13a and r13b the placement estimate's; those of r05,
+r08 to r11, r12d, r12 and r13 are sign-off's. The trial runs of r13 were
+built from working copies of the scripts ahead of the commits that
+followed them (``r13_area_and_clock.rst`` section 3).
 
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
 Run     Commit      Threads  Stage        WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC             Record
@@ -33,4 +36,14 @@ r12b    4af9a57     8        routed+ECO   +0.178       0.000      +0.077       0
 r12c    e34049b     8        routed+ECO   +0.165       0.000      +0.067       0         0               ``r12_clock_gating.rst``
 r12d    e34049b     8        sign-off     +0.245       0.000      +0.065       0         0 / 0           ``r12_clock_gating.rst``
 r12     9213d5a     8        sign-off     +0.245       0.000      +0.065       0         0 / 0           ``r12_clock_gating.rst``
+r13a    trial       8        placement    +0.479       0.000      --           --        --              ``r13_area_and_clock.rst``
+r13b    trial       8        placement    +0.448       0.000      --           --        --              ``r13_area_and_clock.rst``
+r13c    trial       8        routed+ECO   +0.093       0.000      +0.048       0         0               ``r13_area_and_clock.rst``
+r13d    trial       8        routed+ECO   +0.081       0.000      +0.043       0         0               ``r13_area_and_clock.rst``
+r13e    trial       8        routed+ECO   +0.083       0.000      +0.026       0         0               ``r13_area_and_clock.rst``
+r13f    trial       8        routed+ECO   +0.104       0.000      -0.000       0         0               ``r13_area_and_clock.rst``
+r13g    trial       8        routed+ECO   +0.104       0.000      +0.046       0         0               ``r13_area_and_clock.rst``
+r13h    trial       8        routed+ECO   +0.076       0.000      +0.052       0         0               ``r13_area_and_clock.rst``
+r13i    trial       8        routed+ECO   +0.093       0.000      +0.052       0         0               ``r13_area_and_clock.rst``
+r13     b9ca474     8        sign-off     +0.134       0.000      +0.045       0         0 / 0           ``r13_area_and_clock.rst``
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
