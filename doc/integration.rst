@@ -281,7 +281,7 @@ underated, so the top level must apply its own derates to them, as it does to
 its cells. A port may differ by at most 0.010 ns. The table below gives the
 worst slack of each group of ports on both sides, and the largest difference
 in the group. It is written by ``scripts/views_compare.py`` to
-``build/twfd/views/readback.rst`` and copied here from run r12. The
+``build/twfd/views/readback.rst`` and copied here from run r13. The
 slacks are those of zero budgets at the ports, so a negative hold slack at an
 input is the hold time, after the clock edge at the block's clock port, that
 the top level must give that input.
@@ -289,38 +289,38 @@ the top level must give that input.
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 Corner  Edge   Clock     Check                   Ports  Block (ns)  Model (ns)  Largest difference (ns)  At port
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
-slow    West   clk_core  clock to output, early  1      3.679       3.678       -0.001                   s_in_ready
-slow    West   clk_core  clock to output, late   1      1.795       1.795       -0.000                   s_in_ready
-slow    West   clk_core  hold                    33     -1.828      -1.828      -0.000                   s_in_data[6]
-slow    West   clk_core  setup                   33     6.026       6.024       -0.001                   s_in_valid
-slow    North  clk_link  clock to output, early  66     1.661       1.661       -0.002                   lnk_tx_data[12]
-slow    North  clk_link  clock to output, late   66     5.150       5.151       -0.002                   lnk_tx_data[29]
-slow    North  clk_link  hold                    66     -0.512      -0.512      +0.000                   lnk_rx_data[7]
-slow    North  clk_link  setup                   66     7.278       7.278       -0.000                   lnk_rx_data[26]
-slow    East   clk_core  clock to output, early  73     2.799       2.799       -0.001                   evt_data[49]
-slow    East   clk_core  clock to output, late   73     2.554       2.553       -0.002                   evt_data[29]
-slow    East   clk_core  hold                    1      -1.667      -1.667      -0.000                   evt_ready
-slow    East   clk_core  setup                   1      5.875       5.875       +0.000                   evt_ready
-slow    South  clk_core  clock to output, early  10     2.927       2.926       -0.004                   scan_out[1]
-slow    South  clk_core  clock to output, late   10     1.319       1.320       -0.004                   scan_out[4]
-slow    South  clk_core  hold                    57     -1.931      -1.931      +0.000                   ts_in[4]
-slow    South  clk_core  setup                   57     6.936       6.936       +0.000                   ts_in[42]
-fast    West   clk_core  clock to output, early  1      1.449       1.449       -0.001                   s_in_ready
-fast    West   clk_core  clock to output, late   1      4.353       4.352       -0.001                   s_in_ready
-fast    West   clk_core  hold                    33     -0.810      -0.810      +0.000                   s_in_data[5]
-fast    West   clk_core  setup                   33     6.111       6.109       -0.001                   s_in_valid
-fast    North  clk_link  clock to output, early  66     0.662       0.662       -0.001                   lnk_tx_data[39]
-fast    North  clk_link  clock to output, late   66     6.710       6.710       +0.001                   lnk_tx_data[37]
-fast    North  clk_link  hold                    66     -0.251      -0.251      -0.000                   lnk_rx_data[7]
-fast    North  clk_link  setup                   66     7.604       7.604       -0.000                   lnk_tx_ready
-fast    East   clk_core  clock to output, early  73     1.155       1.155       -0.001                   evt_data[49]
-fast    East   clk_core  clock to output, late   73     4.601       4.600       -0.001                   trip[1]
-fast    East   clk_core  hold                    1      -0.748      -0.748      +0.000                   evt_ready
-fast    East   clk_core  setup                   1      6.048       6.048       +0.000                   evt_ready
-fast    South  clk_core  clock to output, early  10     1.193       1.192       -0.001                   scan_out[7]
-fast    South  clk_core  clock to output, late   10     4.193       4.193       +0.001                   scan_out[7]
-fast    South  clk_core  hold                    57     -0.850      -0.850      -0.000                   ts_in[34]
-fast    South  clk_core  setup                   57     6.453       6.453       +0.000                   scan_in[2]
+slow    West   clk_core  clock to output, early  1      2.884       2.884       -0.000                   s_in_ready
+slow    West   clk_core  clock to output, late   1      2.668       2.667       -0.001                   s_in_ready
+slow    West   clk_core  hold                    33     -1.479      -1.479      +0.000                   s_in_data[26]
+slow    West   clk_core  setup                   33     5.616       5.615       -0.001                   s_in_valid
+slow    North  clk_link  clock to output, early  66     1.600       1.600       -0.001                   lnk_tx_data[9]
+slow    North  clk_link  clock to output, late   66     5.051       5.050       -0.002                   lnk_tx_data[27]
+slow    North  clk_link  hold                    66     -0.769      -0.769      +0.000                   lnk_rx_data[7]
+slow    North  clk_link  setup                   66     7.568       7.568       +0.000                   lnk_rx_data[23]
+slow    East   clk_core  clock to output, early  73     2.373       2.372       -0.001                   evt_data[20]
+slow    East   clk_core  clock to output, late   73     3.171       3.170       -0.002                   trip[1]
+slow    East   clk_core  hold                    1      -1.288      -1.288      -0.000                   evt_ready
+slow    East   clk_core  setup                   1      5.162       5.162       +0.000                   evt_ready
+slow    South  clk_core  clock to output, early  10     2.410       2.410       -0.001                   bist_done
+slow    South  clk_core  clock to output, late   10     1.907       1.904       -0.004                   scan_out[1]
+slow    South  clk_core  hold                    57     -1.607      -1.607      -0.000                   ts_in[8]
+slow    South  clk_core  setup                   57     6.253       6.253       +0.000                   ts_in[7]
+fast    West   clk_core  clock to output, early  1      1.232       1.232       -0.000                   s_in_ready
+fast    West   clk_core  clock to output, late   1      4.584       4.583       -0.001                   s_in_ready
+fast    West   clk_core  hold                    33     -0.741      -0.741      -0.000                   s_in_data[7]
+fast    West   clk_core  setup                   33     5.998       5.997       -0.001                   s_in_valid
+fast    North  clk_link  clock to output, early  66     0.628       0.628       -0.001                   lnk_tx_data[9]
+fast    North  clk_link  clock to output, late   66     6.684       6.685       +0.001                   lnk_tx_data[9]
+fast    North  clk_link  hold                    66     -0.336      -0.336      -0.000                   lnk_rx_data[5]
+fast    North  clk_link  setup                   66     7.696       7.696       +0.000                   lnk_rx_data[55]
+fast    East   clk_core  clock to output, early  73     1.029       1.028       -0.001                   trip[1]
+fast    East   clk_core  clock to output, late   73     4.775       4.774       -0.001                   evt_valid
+fast    East   clk_core  hold                    1      -0.660      -0.660      +0.000                   evt_ready
+fast    East   clk_core  setup                   1      5.827       5.827       -0.000                   evt_ready
+fast    South  clk_core  clock to output, early  10     1.048       1.047       -0.001                   scan_out[3]
+fast    South  clk_core  clock to output, late   10     4.329       4.330       -0.001                   scan_out[1]
+fast    South  clk_core  hold                    57     -0.790      -0.790      +0.000                   ts_in[30]
+fast    South  clk_core  setup                   57     6.241       6.241       +0.000                   ts_in[9]
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 
 The same check reads each hand-off SDC on the hand-off netlist and SPEF in a
@@ -332,36 +332,36 @@ carry. The hand-off SDC may therefore be pessimistic by up to that credit,
 which is at most the spread between the early and the late clock arrival at
 the reference register, and never optimistic by more than 0.002 ns. The
 measured differences are listed below with the largest such spread. The
-largest difference on run r12, 0.124 ns of hold at the ports in shift at
-the slow corner, is within its credit of 0.253 ns.
+largest difference on run r13, 0.006 ns of hold at the ports in shift at
+the slow corner, is within its credit of 0.198 ns.
 
 ======  =====  =====  =====  ================  =================  ===============  ===================
 Corner  Mode   Check  Paths  Project SDC (ns)  Hand-off SDC (ns)  Difference (ns)  Largest credit (ns)
 ======  =====  =====  =====  ================  =================  ===============  ===================
-slow    func   setup  all    0.165             0.165              +0.000           0.253
-slow    func   setup  ports  0.454             0.454              +0.000           0.253
-slow    func   hold   all    0.253             0.205              -0.048           0.253
-slow    func   hold   ports  0.253             0.205              -0.048           0.253
-slow    shift  setup  all    10.377            10.377             -0.000           0.253
-slow    shift  setup  ports  10.377            10.377             -0.000           0.253
-slow    shift  hold   all    0.261             0.170              -0.090           0.253
-slow    shift  hold   ports  0.294             0.170              -0.124           0.253
-slow    bist   setup  all    0.165             0.165              +0.000           0.253
-slow    bist   setup  ports  0.454             0.454              -0.000           0.253
-slow    bist   hold   all    0.253             0.205              -0.048           0.253
-slow    bist   hold   ports  0.253             0.205              -0.048           0.253
-fast    func   setup  all    2.096             2.076              -0.020           0.106
-fast    func   setup  ports  2.096             2.076              -0.020           0.106
-fast    func   hold   all    0.067             0.065              -0.002           0.106
-fast    func   hold   ports  0.094             0.065              -0.029           0.106
-fast    shift  setup  all    13.977            13.977             +0.000           0.106
-fast    shift  setup  ports  13.977            13.977             +0.000           0.106
-fast    shift  hold   all    0.067             0.064              -0.003           0.106
-fast    shift  hold   ports  0.084             0.064              -0.020           0.106
-fast    bist   setup  all    2.096             2.076              -0.020           0.106
-fast    bist   setup  ports  2.096             2.076              -0.020           0.106
-fast    bist   hold   all    0.067             0.065              -0.002           0.106
-fast    bist   hold   ports  0.094             0.065              -0.029           0.106
+slow    func   setup  all    0.093             0.093              +0.000           0.198
+slow    func   setup  ports  0.307             0.307              +0.000           0.198
+slow    func   hold   all    0.115             0.115              +0.000           0.198
+slow    func   hold   ports  0.241             0.241              +0.000           0.198
+slow    shift  setup  all    11.542            11.542             +0.000           0.198
+slow    shift  setup  ports  11.542            11.542             +0.000           0.198
+slow    shift  hold   all    0.115             0.115              +0.000           0.198
+slow    shift  hold   ports  0.242             0.236              -0.006           0.198
+slow    bist   setup  all    0.093             0.093              +0.000           0.198
+slow    bist   setup  ports  0.307             0.307              +0.000           0.198
+slow    bist   hold   all    0.115             0.115              +0.000           0.198
+slow    bist   hold   ports  0.241             0.241              +0.000           0.198
+fast    func   setup  all    2.071             2.071              -0.000           0.092
+fast    func   setup  ports  2.071             2.071              -0.000           0.092
+fast    func   hold   all    0.052             0.052              +0.000           0.092
+fast    func   hold   ports  0.068             0.068              -0.000           0.092
+fast    shift  setup  all    14.346            14.346             -0.000           0.092
+fast    shift  setup  ports  14.346            14.346             -0.000           0.092
+fast    shift  hold   all    0.052             0.052              +0.000           0.092
+fast    shift  hold   ports  0.069             0.069              -0.000           0.092
+fast    bist   setup  all    2.071             2.071              -0.000           0.092
+fast    bist   setup  ports  2.071             2.071              -0.000           0.092
+fast    bist   hold   all    0.052             0.052              +0.000           0.092
+fast    bist   hold   ports  0.068             0.068              +0.000           0.092
 ======  =====  =====  =====  ================  =================  ===============  ===================
 
 The check must fail once: a copy of the fast model with the setup arc of
