@@ -260,10 +260,11 @@ proc pin_location {iterm} {
   return [list [um $x] [um $y]]
 }
 
-# The test clock mux takes clk_core from the upper east node, at stage 3, and a buffer beside it stands as the link domain's tap. The mux
-# is slower than a buffer and the link registers are spread along the north
-# edge, so in shift mode the link domain, with its own tree behind the mux,
-# arrives with the core registers only from there.
+# The test clock mux takes clk_core from the upper east node, at stage 3,
+# and a buffer beside it stands as the link domain's tap. The mux is slower
+# than a buffer and the link registers are spread along the north edge, so
+# in shift mode the link domain, with its own tree behind the mux, arrives
+# with the core registers only from there.
 set link_mux [$block findInst u_link_clock_mux.u_cell]
 foreach iterm $old_sinks {
   if {[lsearch -exact $trunk_cells [$iterm getInst]] >= 0} {
@@ -480,7 +481,7 @@ foreach inst $trunk_cells {
 }
 
 # ============================================================================
-# Trees above the leaf drivers
+# Trees above the group drivers
 # ============================================================================
 
 # Between each tap and its group drivers stand as many levels of buffers
@@ -611,9 +612,10 @@ report_clock_latency -digits 3
 # Timing repair
 # ============================================================================
 
-# Setup reads about 1.5 ns worse on the first global routes than on the
-# placement estimate, and repair there stops short where each step costs
-# much area. The tree's repair keeps 0.3 ns in hand for that. Hold is left
+# Setup read 0.36 to 0.41 ns worse on the first global routes than on the
+# placement estimate in the runs of release 1.3, and repair there stops
+# short where each step costs much area. The tree's repair keeps 0.3 ns in
+# hand for that. Hold is left
 # to the repairs on global routes and on extracted wires, which see the
 # wire delay of each data path: repaired here on the estimate, with 0.1 ns
 # in hand, it took 2,501 cells in run r12.
