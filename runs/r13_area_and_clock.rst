@@ -36,9 +36,9 @@ The clock network was walked from the ports with
 copies), the link port buffer and the test clock mux. Its cells at each
 depth from the pin are given below.
 
-=====  =======  =====  =====  =====  =======  =====
+=====  =======  =====  =====  =======  =====
 Depth  Buffers  Gates  Depth  Buffers  Gates
-=====  =======  =====  =====  =====  =======  =====
+=====  =======  =====  =====  =======  =====
 1      2        0      11     143      0
 2      1        0      12     542      0
 3      2        0      13     684      1,147
@@ -49,7 +49,7 @@ Depth  Buffers  Gates  Depth  Buffers  Gates
 8      58       184    18     1,366    0
 9      265      0      19     412      0
 10     148      0
-=====  =======  =====  =====  =====  =======  =====
+=====  =======  =====  =====  =======  =====
 
 The network had 7,949 leaf drivers with 3.09 sinks each, and only 137 of
 them drove eight. Of the 4,310 gates, 3,989 had eight sinks or fewer below
@@ -221,7 +221,6 @@ Fast-corner skew (ns)           not measured     0.179
 Clock-pin slew, typical (ps)    not recorded     84
 IR drop VDD / VSS (%)           1.062 / 1.087    0.926 / 0.947
 Virus power (mW)                312.68           262.27
-==============================  ===============  ===============
 Sustained workload power (mW)   279.27           230.85
 Power ratio                     1.120            1.136
 ==============================  ===============  ===============
