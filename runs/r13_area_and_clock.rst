@@ -286,7 +286,9 @@ Project's own checks                      pass        pass       but for the pow
                                                                  level bands, both listed
 ========================================  ==========  =========  ================================
 
-The two cell counts were met by the tree of r13g (133,845 and 5,225),
+The two missed counts are listed in ``signoff/pending`` (``placed_cells``
+and ``clock_cells``), beside ``power_ratio`` and ``level_bands``. The two
+cell counts were met by the tree of r13g (133,845 and 5,225),
 which failed the sign-off clocks check on 10,959 register clock pins. The
 attempts that followed put a leaf buffer below every gate copy (r13h),
 which met the slew bar but spread the skew to 0.759 ns, and then kept the
