@@ -108,6 +108,8 @@ proc level_bands {} {
     dict set bands $level [list $y0 $y1]
     dict lappend sides $level $side
   }
+  set ::level_spans $bands
+  set ::level_band_x1 $band_x1
 
   # Named cells, then the cones that end on them: every cell from which an
   # input of a level's cell is reached through logic alone. A cell reached
@@ -410,6 +412,68 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# ============================================================================
+# Named level cells back into their bands
+# ============================================================================
+
+# Repair and legalisation run after the bands are released, and in run r13
+# they left one level-2 and three level-3 registers beside the macro rows,
+# up to 30 um outside their band. A named cell whose centre lies outside
+# its band, or more than 40 um east of the macro column, is moved to the
+# nearest place inside it, a row or more in from the band's edge, and
+# legalised again. Cells along the column's east edge stay where they are.
+set ::level_east_reach [expr {40 * $dbu}]
+proc level_cells_outside {} {
+  set block [ord::get_db_block]
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]
+        || ![regexp {^u_filter\.g_level\\?\[(\d+)\\?\]\.} [$inst getName] -> level]
+        || ![dict exists $::level_spans $level]} {
+      continue
+    }
+    lassign [dict get $::level_spans $level] y0 y1
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $y0 || $y > $y1 || [$box xMin] > $::level_band_x1 + $::level_east_reach} {
+      lappend outside $inst $level
+    }
+  }
+  return $outside
+}
+
+proc return_level_cells {depth} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_y0 [[$block getCoreArea] yMin]
+  set outside [level_cells_outside]
+  foreach {inst level} $outside {
+    lassign [dict get $::level_spans $level] y0 y1
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set low  [expr {$y0 + $depth * $row_height}]
+    set high [expr {$y1 - $depth * $row_height - [$master getHeight]}]
+    set y [expr {min(max($y, $low), $high)}]
+    set y [expr {$core_y0 + (($y - $core_y0 + $row_height - 1) / $row_height) * $row_height}]
+    set x [expr {min($x, $::level_band_x1 + $::level_east_reach - [$master getWidth])}]
+    puts [format "place: level %d cell %s moved into its band" $level [$inst getName]]
+    $inst setLocation $x $y
+  }
+  return [expr {[llength $outside] / 2}]
+}
+
+# Legalisation can push a moved cell out again where the band's edge is
+# full; such a cell is moved deeper into the band in the next round.
+foreach depth {1 4 10 20} {
+  set moved [return_level_cells $depth]
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  set left [expr {[llength [level_cells_outside]] / 2}]
+  puts "place: $moved named level cells moved $depth rows into their bands, $left outside after legalisation"
+}
 check_placement
 
 save_stage placed
