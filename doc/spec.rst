@@ -444,20 +444,30 @@ routed layout: a tap whose mean register arrival at the slow corner is over
 the same way, is given the next buffer size. No chain of pad buffers is
 needed.
 
-Every register and macro clock pin is driven by a leaf buffer of at most
-eight pins, the kit's fanout limit, within 80 um of the first pin of its
+Register and macro clock pins are grouped for leaf buffers of at most
+eight pins, the kit's fanout limit, within 80 um of the first pin of a
 group and within one tap's region. The sign-off bar on clock edges, 150 ps
 at every register clock pin at the typical corner, is met by the leaf
 buffer, an ``sg13g2_buf_2`` up to an estimated 35 fF of pins and wire, an
-``sg13g2_buf_4`` up to 90 fF and an ``sg13g2_buf_8`` above. A clock gate
-(``sg13g2_slgcp_1``, the kit's only gate with a test enable) meets the bar
-only up to about 35 fF, so it drives leaf buffers and not pins. The leaf
-buffers of one gate's pins are driven by copies of the gate, each serving
-up to four leaf buffers within 60 um, which keeps a copy's delay near that
-of a lightly loaded gate. A closed gate therefore stops every cell behind
-it. The leaf buffers of ungated pins are driven alike by
-``sg13g2_buf_1`` group buffers, which have the gate's strength, so gated
-and ungated pins stand equally deep.
+``sg13g2_buf_4`` up to 90 fF and an ``sg13g2_buf_8`` above. A clock gate (``sg13g2_slgcp_1``, the kit's only gate with a test enable)
+meets the bar only up to about 35 fF. The leaf buffers of one gate's pins
+are driven by copies of the gate, each serving up to four leaf buffers
+within 60 um, which keeps a copy's delay near that of a lightly loaded
+gate. A closed gate therefore stops every cell behind it. The leaf buffers
+of ungated pins are driven alike by ``sg13g2_buf_1`` group buffers, which
+have the gate's strength, so gated and ungated pins stand equally deep.
+
+Where a copy's or group buffer's leaf buffers hold eight pins or fewer in
+all, within an estimated 32 fF of pins and wire, the leaf buffers are left
+out and the copy or group buffer drives the pins itself. A trial layout at
+30 fF had its worst edge at 124 ps at the typical corner, so 32 fF keeps
+about 15 ps of the bar in hand. The bar is judged at the typical corner
+only, and the constraints set no clock slew limit of their own. At the
+slow corner the edges of directly driven pins reach about 0.22 ns, within
+the Liberty limit of 2.5 ns, and the registers' timing uses them as they
+are. Those pins stand one cell nearer the pin and are clocked about 100 to
+170 ps earlier at the slow corner than pins behind a leaf buffer, which
+the core skew below includes (0.566 ns in the trial at 30 fF).
 
 Between each tap and its group drivers stand as many levels of buffers as
 the fullest tap needs at the fanout limit, one for up to 64 group drivers
@@ -467,7 +477,8 @@ cutting the longer side of their bounding box in turn. A lower-level
 buffer is an ``sg13g2_buf_4`` up to an estimated 60 fF of pins and wire
 and an ``sg13g2_buf_8`` above, and an upper-level buffer an
 ``sg13g2_buf_8`` up to 150 fF and an ``sg13g2_buf_16`` above. Every core
-clock pin is thus ten cells from the pin with two levels.
+clock pin is thus ten cells from the pin with two levels, or nine where its
+group driver drives it.
 
 The test clock mux takes ``clk_core`` from the upper east node at stage 3,
 and a buffer beside it is the link domain's tap, with its own levels
