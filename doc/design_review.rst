@@ -178,3 +178,40 @@ No.  Failing case                                                        Severit
 49   Balancing by cell size at the slow corner leaves coarse steps and   Low       Taps are balanced on extracted wires with 25 ps of tolerance,    Fast-corner figures of ``check-clock-tree``
      may differ at the fast corner                                                  and the fast corner's skew is reported                           and sign-off hold, run r13
 ===  ==================================================================  ========  ===============================================================  ==========================================
+
+7. Release 1.3 leaf-level review
+--------------------------------
+
+The leaf level of the clock tree changed after the review of section 6:
+gate copies and group buffers whose leaf buffers hold eight pins or fewer
+within an estimated 32 fF drive the pins themselves. The changed plan, with
+a proposed second change (``sg13g2_buf_8`` leaves above 50 fF in place of
+90 fF), was read by one reviewer who had no part in it and had only the
+requirements, the plan and the project's rules on style and tools. Its
+reading of the plan was cut short by the output limit of its one read, so
+it saw sections 8.2 to 11 of the plan and the requirements, and not
+sections 1 to 8.1 (among them the clocks, modes and scan). Its cases are
+listed below. The second change was withdrawn before the signed-off run
+on case 51.
+
+===  ==================================================================  ========  ===============================================================  ==========================================
+No.  Failing case                                                        Severity  Fix                                                              Covered by
+===  ==================================================================  ========  ===============================================================  ==========================================
+50   A gate copy driving pins gives edges of 0.16 to 0.22 ns at the      Medium    None needed: the sign-off bar of 150 ps is judged at the         Sign-off clocks check (typical corner) and
+     slow corner, over 150 ps                                                      typical corner, and the constraints set no clock slew limit.     electrical check (Liberty limits at every
+                                                                                   The plan now says so and gives the slow corner's edge            corner), run r15
+51   A copy's load has no limit in fF, and ``sg13g2_buf_8`` leaves       Medium    The ``sg13g2_buf_8`` change was withdrawn: leaves stay           ``check-clock-tree`` skew and sign-off
+     above 50 fF add 4.5 fF each, so a copy of four such leaves slows              ``sg13g2_buf_4`` up to 90 fF, as in release 1.3's first run      clocks check, run r15
+     to 0.33 ns and its lighter leaves arrive later
+52   A threshold of 32 fF leaves about 11 ps of the 150 ps bar by the    Medium    Kept: the routed trial at 30 fF (r15a) measured 124 ps at        Sign-off clocks check, run r15 (131 ps)
+     table, with no room for a slow input edge or longer wires                     worst, so 32 fF gives about 132 ps; the run is judged by the
+                                                                                   sign-off clocks check
+53   The skew budget is not worked out: a directly driven pin can set    Medium    The plan now gives the earlier arrival of directly driven        ``check-clock-tree`` in every mode, run
+     the earliest arrival 160 to 170 ps earlier, leaving 20 ps or less             pins, and r15 measured 0.529 ns. Balancing taps on their         r15 (0.529 ns)
+     of the 0.6 ns                                                                 earliest pins, or putting a leaf buffer back where a directly
+                                                                                   driven pin is earliest, was not built
+54   The plan's figures for the leaf delay range and the earlier         Low       The leaf delay range went with the withdrawn change, and the     Plan section 9
+     arrival are stated too narrowly                                               plan gives the measured skew in place of a derived range
+55   The clock cell count is not shown to meet 7,000: the drivers        Low       Counted on the layout of r15: 6,893 cells, with 1,397 drivers    ``scripts/clock_network.tcl`` on run r15
+     within 30 fF remove only 1,266 of 1,298 needed                                driving their pins at 32 fF
+===  ==================================================================  ========  ===============================================================  ==========================================

@@ -117,15 +117,15 @@ VSS    South  639.32, 1937.96                 3.24 to 13.24
 
 The static IR drop from the chip's supply to the block's cells must stay
 within 2% of the supply per rail at 1.25 times the power of the virus
-workload, which drew 262.3 mW on the final layout (run r13). The block's own
+workload, which drew 260.4 mW on the final layout (run r15). The block's own
 share is its drop from its pins, as sign-off measures it at the virus
 workload's power, and is listed below with the first grid's for comparison.
 
 =====  ==========================  ==================  =======================
-Rail   Drop, first grid (r06)      Drop, final (r13)   Final, at 1.25 times
+Rail   Drop, first grid (r06)      Drop, final (r15)   Final, at 1.25 times
 =====  ==========================  ==================  =======================
-VDD    1.425% (323.2 mW virus)     0.926%, 11.12 mV    1.158%, 13.90 mV
-VSS    1.452% (323.2 mW virus)     0.947%, 11.37 mV    1.184%, 14.21 mV
+VDD    1.425% (323.2 mW virus)     0.924%, 11.08 mV    1.155%, 13.85 mV
+VSS    1.452% (323.2 mW virus)     0.938%, 11.26 mV    1.173%, 14.08 mV
 =====  ==========================  ==================  =======================
 
 The top level must keep its own drop to the block's pins within what the
@@ -172,25 +172,27 @@ spread of arrivals over every register and macro clock pin.
 ========  ======  ==========================  ============
 Clock     Corner  Insertion delay (ns)        Skew (ns)
 ========  ======  ==========================  ============
-clk_core  slow    1.973 mean, 2.195 latest    0.420
-clk_core  fast    0.914 mean, 1.010 latest    0.179
-clk_link  slow    1.299 mean, 1.476 latest    0.290
-clk_link  fast    0.535 mean, 0.599 latest    0.110
+clk_core  slow    1.878 mean, 2.102 latest    0.529
+clk_core  fast    0.847 mean, 0.942 latest    0.223
+clk_link  slow    1.273 mean, 1.429 latest    0.332
+clk_link  fast    0.529 mean, 0.589 latest    0.134
 ========  ======  ==========================  ============
 
-The mean arrivals are the sign-off command's (run r13, midway between its
+The mean arrivals are the sign-off command's (run r15, midway between its
 early and late arrivals with the 5% OCV derate), and the latest arrivals
 and skews are the project's clock tree check on the final layout and its
 corner SPEF. The core figures are the worst of func, shift and bist
 modes; in shift the link registers are on ``clk_core`` and within them.
-The slew at every register clock pin is at most 84 ps at the typical
-corner.
+The slew at every register clock pin is at most 131 ps at the typical
+corner and 0.214 ns at the slow corner. Pins whose gate copy or group
+buffer drives them without a leaf buffer arrive 100 to 170 ps earlier at
+the slow corner than the others, within the skew above.
 
-Every clock gate copy drives leaf buffers of its own, so the clock power
-depends on the gates' activity: the clock network drew 44.1 mW of the
-262.3 mW of the virus and 42.5 mW of the 230.8 mW of the sustained
-workload (run r13, typical corner, ``doc/power.rst``). The block holds
-2,704,276 um2 of cells in 138,487 placed cells, fill left out.
+Every clock gate copy drives leaf buffers or pins of its own, so the clock
+power depends on the gates' activity: the clock network drew 43.2 mW of
+the 260.4 mW of the virus and 41.8 mW of the 229.4 mW of the sustained
+workload (run r15, typical corner, ``doc/power.rst``). The block holds
+2,664,045 um2 of cells in 134,432 placed cells, fill left out.
 
 The Liberty models carry the insertion delay as clock tree arcs, so the top
 level times them with propagated clocks.
@@ -281,7 +283,7 @@ underated, so the top level must apply its own derates to them, as it does to
 its cells. A port may differ by at most 0.010 ns. The table below gives the
 worst slack of each group of ports on both sides, and the largest difference
 in the group. It is written by ``scripts/views_compare.py`` to
-``build/twfd/views/readback.rst`` and copied here from run r13. The
+``build/twfd/views/readback.rst`` and copied here from run r15. The
 slacks are those of zero budgets at the ports, so a negative hold slack at an
 input is the hold time, after the clock edge at the block's clock port, that
 the top level must give that input.
@@ -289,38 +291,38 @@ the top level must give that input.
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 Corner  Edge   Clock     Check                   Ports  Block (ns)  Model (ns)  Largest difference (ns)  At port
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
-slow    West   clk_core  clock to output, early  1      2.884       2.884       -0.000                   s_in_ready
-slow    West   clk_core  clock to output, late   1      2.668       2.667       -0.001                   s_in_ready
-slow    West   clk_core  hold                    33     -1.479      -1.479      +0.000                   s_in_data[26]
-slow    West   clk_core  setup                   33     5.616       5.615       -0.001                   s_in_valid
-slow    North  clk_link  clock to output, early  66     1.600       1.600       -0.001                   lnk_tx_data[9]
-slow    North  clk_link  clock to output, late   66     5.051       5.050       -0.002                   lnk_tx_data[27]
-slow    North  clk_link  hold                    66     -0.769      -0.769      +0.000                   lnk_rx_data[7]
-slow    North  clk_link  setup                   66     7.568       7.568       +0.000                   lnk_rx_data[23]
-slow    East   clk_core  clock to output, early  73     2.373       2.372       -0.001                   evt_data[20]
-slow    East   clk_core  clock to output, late   73     3.171       3.170       -0.002                   trip[1]
-slow    East   clk_core  hold                    1      -1.288      -1.288      -0.000                   evt_ready
-slow    East   clk_core  setup                   1      5.162       5.162       +0.000                   evt_ready
-slow    South  clk_core  clock to output, early  10     2.410       2.410       -0.001                   bist_done
-slow    South  clk_core  clock to output, late   10     1.907       1.904       -0.004                   scan_out[1]
-slow    South  clk_core  hold                    57     -1.607      -1.607      -0.000                   ts_in[8]
-slow    South  clk_core  setup                   57     6.253       6.253       +0.000                   ts_in[7]
-fast    West   clk_core  clock to output, early  1      1.232       1.232       -0.000                   s_in_ready
-fast    West   clk_core  clock to output, late   1      4.584       4.583       -0.001                   s_in_ready
-fast    West   clk_core  hold                    33     -0.741      -0.741      -0.000                   s_in_data[7]
-fast    West   clk_core  setup                   33     5.998       5.997       -0.001                   s_in_valid
-fast    North  clk_link  clock to output, early  66     0.628       0.628       -0.001                   lnk_tx_data[9]
-fast    North  clk_link  clock to output, late   66     6.684       6.685       +0.001                   lnk_tx_data[9]
-fast    North  clk_link  hold                    66     -0.336      -0.336      -0.000                   lnk_rx_data[5]
-fast    North  clk_link  setup                   66     7.696       7.696       +0.000                   lnk_rx_data[55]
-fast    East   clk_core  clock to output, early  73     1.029       1.028       -0.001                   trip[1]
-fast    East   clk_core  clock to output, late   73     4.775       4.774       -0.001                   evt_valid
-fast    East   clk_core  hold                    1      -0.660      -0.660      +0.000                   evt_ready
-fast    East   clk_core  setup                   1      5.827       5.827       -0.000                   evt_ready
-fast    South  clk_core  clock to output, early  10     1.048       1.047       -0.001                   scan_out[3]
-fast    South  clk_core  clock to output, late   10     4.329       4.330       -0.001                   scan_out[1]
-fast    South  clk_core  hold                    57     -0.790      -0.790      +0.000                   ts_in[30]
-fast    South  clk_core  setup                   57     6.241       6.241       +0.000                   ts_in[9]
+slow    West   clk_core  clock to output, early  1      2.727       2.726       -0.000                   s_in_ready
+slow    West   clk_core  clock to output, late   1      2.850       2.849       -0.001                   s_in_ready
+slow    West   clk_core  hold                    33     -1.409      -1.409      +0.000                   s_in_data[7]
+slow    West   clk_core  setup                   33     5.646       5.645       -0.001                   s_in_valid
+slow    North  clk_link  clock to output, early  66     1.595       1.594       -0.001                   lnk_tx_data[23]
+slow    North  clk_link  clock to output, late   66     5.116       5.115       -0.002                   lnk_tx_data[42]
+slow    North  clk_link  hold                    66     -0.816      -0.816      +0.000                   lnk_rx_data[38]
+slow    North  clk_link  setup                   66     6.721       6.721       +0.000                   lnk_rx_data[30]
+slow    East   clk_core  clock to output, early  73     2.104       2.103       -0.001                   evt_data[46]
+slow    East   clk_core  clock to output, late   73     3.172       3.170       -0.002                   trip[1]
+slow    East   clk_core  hold                    1      -1.276      -1.276      +0.000                   evt_ready
+slow    East   clk_core  setup                   1      4.813       4.813       +0.000                   evt_ready
+slow    South  clk_core  clock to output, early  10     2.127       2.127       -0.001                   scan_out[7]
+slow    South  clk_core  clock to output, late   10     2.319       2.317       -0.003                   scan_out[4]
+slow    South  clk_core  hold                    57     -1.501      -1.501      -0.000                   ts_in[46]
+slow    South  clk_core  setup                   57     6.063       6.063       +0.000                   ts_in[6]
+fast    West   clk_core  clock to output, early  1      1.138       1.138       -0.000                   s_in_ready
+fast    West   clk_core  clock to output, late   1      4.691       4.690       -0.001                   s_in_ready
+fast    West   clk_core  hold                    33     -0.676      -0.676      +0.000                   s_in_data[8]
+fast    West   clk_core  setup                   33     5.978       5.977       -0.001                   s_in_valid
+fast    North  clk_link  clock to output, early  66     0.632       0.631       -0.001                   lnk_tx_data[23]
+fast    North  clk_link  clock to output, late   66     6.691       6.692       +0.001                   lnk_tx_data[23]
+fast    North  clk_link  hold                    66     -0.364      -0.364      +0.000                   lnk_rx_data[43]
+fast    North  clk_link  setup                   66     7.453       7.453       +0.000                   lnk_rx_data[10]
+fast    East   clk_core  clock to output, early  73     0.908       0.908       -0.001                   evt_data[46]
+fast    East   clk_core  clock to output, late   73     4.810       4.810       -0.001                   trip[1]
+fast    East   clk_core  hold                    1      -0.635      -0.635      -0.000                   evt_ready
+fast    East   clk_core  setup                   1      5.718       5.718       +0.000                   evt_ready
+fast    South  clk_core  clock to output, early  10     0.910       0.910       -0.001                   scan_out[7]
+fast    South  clk_core  clock to output, late   10     4.491       4.492       -0.001                   bist_fail
+fast    South  clk_core  hold                    57     -0.725      -0.725      +0.000                   ts_in[9]
+fast    South  clk_core  setup                   57     6.137       6.137       -0.000                   ts_in[30]
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 
 The same check reads each hand-off SDC on the hand-off netlist and SPEF in a
@@ -332,36 +334,38 @@ carry. The hand-off SDC may therefore be pessimistic by up to that credit,
 which is at most the spread between the early and the late clock arrival at
 the reference register, and never optimistic by more than 0.002 ns. The
 measured differences are listed below with the largest such spread. The
-largest difference on run r13, 0.006 ns of hold at the ports in shift at
-the slow corner, is within its credit of 0.198 ns.
+largest difference on run r15, 0.079 ns of hold at the ports in bist at
+the slow corner, is within its credit of 0.189 ns. It is larger than in
+r13 (0.006 ns), and stays pessimistic; the register whose budget gives it
+was not traced.
 
 ======  =====  =====  =====  ================  =================  ===============  ===================
 Corner  Mode   Check  Paths  Project SDC (ns)  Hand-off SDC (ns)  Difference (ns)  Largest credit (ns)
 ======  =====  =====  =====  ================  =================  ===============  ===================
-slow    func   setup  all    0.093             0.093              +0.000           0.198
-slow    func   setup  ports  0.307             0.307              +0.000           0.198
-slow    func   hold   all    0.115             0.115              +0.000           0.198
-slow    func   hold   ports  0.241             0.241              +0.000           0.198
-slow    shift  setup  all    11.542            11.542             +0.000           0.198
-slow    shift  setup  ports  11.542            11.542             +0.000           0.198
-slow    shift  hold   all    0.115             0.115              +0.000           0.198
-slow    shift  hold   ports  0.242             0.236              -0.006           0.198
-slow    bist   setup  all    0.093             0.093              +0.000           0.198
-slow    bist   setup  ports  0.307             0.307              +0.000           0.198
-slow    bist   hold   all    0.115             0.115              +0.000           0.198
-slow    bist   hold   ports  0.241             0.241              +0.000           0.198
-fast    func   setup  all    2.071             2.071              -0.000           0.092
-fast    func   setup  ports  2.071             2.071              -0.000           0.092
-fast    func   hold   all    0.052             0.052              +0.000           0.092
-fast    func   hold   ports  0.068             0.068              -0.000           0.092
-fast    shift  setup  all    14.346            14.346             -0.000           0.092
-fast    shift  setup  ports  14.346            14.346             -0.000           0.092
-fast    shift  hold   all    0.052             0.052              +0.000           0.092
-fast    shift  hold   ports  0.069             0.069              -0.000           0.092
-fast    bist   setup  all    2.071             2.071              -0.000           0.092
-fast    bist   setup  ports  2.071             2.071              -0.000           0.092
-fast    bist   hold   all    0.052             0.052              +0.000           0.092
-fast    bist   hold   ports  0.068             0.068              +0.000           0.092
+slow    func   setup  all    0.060             0.060              +0.000           0.189
+slow    func   setup  ports  0.060             0.060              +0.000           0.189
+slow    func   hold   all    0.130             0.130              +0.000           0.189
+slow    func   hold   ports  0.194             0.178              -0.016           0.189
+slow    shift  setup  all    11.734            11.734             +0.000           0.189
+slow    shift  setup  ports  11.734            11.734             +0.000           0.189
+slow    shift  hold   all    0.130             0.130              +0.000           0.189
+slow    shift  hold   ports  0.194             0.178              -0.016           0.189
+slow    bist   setup  all    0.060             0.060              -0.000           0.189
+slow    bist   setup  ports  0.060             0.060              -0.000           0.189
+slow    bist   hold   all    0.130             0.130              +0.000           0.189
+slow    bist   hold   ports  0.257             0.178              -0.079           0.189
+fast    func   setup  all    2.036             2.036              +0.000           0.085
+fast    func   setup  ports  2.036             2.036              +0.000           0.085
+fast    func   hold   all    0.051             0.035              -0.016           0.085
+fast    func   hold   ports  0.075             0.035              -0.040           0.085
+fast    shift  setup  all    14.389            14.389             -0.000           0.085
+fast    shift  setup  ports  14.389            14.389             -0.000           0.085
+fast    shift  hold   all    0.051             0.034              -0.017           0.085
+fast    shift  hold   ports  0.055             0.034              -0.021           0.085
+fast    bist   setup  all    2.036             2.036              +0.000           0.085
+fast    bist   setup  ports  2.036             2.036              +0.000           0.085
+fast    bist   hold   all    0.051             0.035              -0.016           0.085
+fast    bist   hold   ports  0.085             0.035              -0.050           0.085
 ======  =====  =====  =====  ================  =================  ===============  ===================
 
 The check must fail once: a copy of the fast model with the setup arc of

@@ -19,10 +19,11 @@ five pins. The static drop on each rail must stay within 1.6% of the supply
 at the virus workload's power (19.2 mV at 1.20 V), which is the 2% limit at
 1.25 times that power.
 
-The final figures come from run r13 (commit b9ca474): the virus from its
+The final figures come from run r15 (commit b1d638e): the virus from its
 whole sign-off run, the sustained workload from a power run of the command
 on the same layout (``make check-power``). The figures of release 1.2 come
-from run r12 (commit 9213d5a), those of release 1.1 from run r11 (commit
+from run r12 (commit 9213d5a), those of the first run of release 1.3 from
+run r13 (commit b9ca474), those of release 1.1 from run r11 (commit
 6f26fb5), and the first grid's from run r06 (commit 05445c1), with the
 virus of that time.
 
@@ -58,44 +59,48 @@ cells included. The groups add up to the run's total within 0.5%, and equal
 the sign-off report's own group figures.
 
 The cell power of each workload on the final layouts of release 1.2 (r12)
-and release 1.3 (r13) is given below in mW.
+and release 1.3 (r13 and r15) is given below in mW.
 
-=============  ==============  ==============  ==============  ==============
-Group          Sustained r12   Sustained r13   Virus r12       Virus r13
-=============  ==============  ==============  ==============  ==============
-Clock          89.03           42.53            92.53          44.12
-Register       83.42           83.52            102.21         102.68
-Combinational  48.49           46.49            60.41          57.95
-Macro          58.33           58.31            57.54          57.52
-Total          279.27          230.85           312.68         262.27
-Ratio          1.120           1.136
-=============  ==============  ==============  ==============  ==============
+=============  =========  =========  =========  =========  =========  =========
+Group          Sustained  Sustained  Sustained  Virus      Virus      Virus
+               r12        r13        r15        r12        r13        r15
+=============  =========  =========  =========  =========  =========  =========
+Clock          89.03      42.53      41.78      92.53      44.12      43.23
+Register       83.42      83.52      83.14      102.21     102.68     102.26
+Combinational  48.49      46.49      46.15      60.41      57.95      57.35
+Macro          58.33      58.31      58.31      57.54      57.52      57.52
+Total          279.27     230.85     229.37     312.68     262.27     260.37
+Ratio          1.120      1.136      1.135
+=============  =========  =========  =========  =========  =========  =========
 
 Release 1.3 rebuilt the clock network and took out cells that the layout
 had added (``runs/r13_area_and_clock.rst``). The network went from 16,807
-cells to 8,298: a trunk of six equal stages without pad buffers, a leaf
-buffer of up to eight pins at every pin group, and copies of the gates or
-group buffers above the leaf buffers, so a closed gate stops every cell
-behind it. Its power fell by 46.5 mW in the sustained workload and by
-48.4 mW in the virus. The other groups hardly changed, since the RTL and
+cells to 8,298 in r13: a trunk of six equal stages without pad buffers, a
+leaf buffer of up to eight pins at every pin group, and copies of the
+gates or group buffers above the leaf buffers, so a closed gate stops
+every cell behind it. Its power fell by 46.5 mW in the sustained workload
+and by 48.4 mW in the virus. In r15 a gate copy or group buffer of eight
+pins or fewer within an estimated 32 fF drives its pins itself, which
+took out 1,405 leaf buffers and 0.7 to 0.9 mW of clock power
+(``runs/r15_level_bands_and_leaves.rst``). The other groups hardly changed, since the RTL and
 the workloads are those of release 1.2.
 
-The virus still draws only 1.136 times the sustained power, against the
+The virus still draws only 1.135 times the sustained power, against the
 1.4 required. Most gated registers load on events, writes or frames, and
 are idle in the virus too, so gating lowers both workloads alike. The
 filter bank runs at full rate in both, as the specification's sustained
 case requires: its SRAM accesses, its arithmetic registers, which load in
 every cycle, and their clock cells are the same in both runs. The virus
-draws 31.4 mW more than the sustained workload. For 1.4 the sustained
-power would have to be at most 2.5 times that, about 79 mW, below the SRAM
-accesses (58 mW) and the registers (84 mW) together. Three attempts have
+draws 31.0 mW more than the sustained workload (r15). For 1.4 the
+sustained power would have to be at most 2.5 times that, about 77 mW,
+below the SRAM accesses (58 mW) and the registers (83 mW) together. Three attempts have
 missed the target: the specification's workloads (0.997 in r05 to 1.080
 in r09), clock gates on the event-driven units (1.077 in r11), and the
 changes of release 1.2 (1.120 in r12). The smaller clock network of
-release 1.3 gives 1.136 (r13).
+release 1.3 gives 1.136 (r13) and 1.135 (r15).
 
-The virus's power splits into 189.1 mW internal, 73.1 mW switching and
-35.9 uW leakage (r13).
+The virus's power splits into 188.3 mW internal, 72.1 mW switching and
+35.1 uW leakage (r15).
 
 4. Static IR drop
 -----------------
@@ -110,7 +115,7 @@ grid (r06: 4 um TopMetal1 straps every 75.6 um, virus of that time,
 323.2 mW), for the final grid of release 1.1 (r11: 6 um TopMetal1 straps
 in VDD and VSS pairs every 77.06 um, 336.9 mW) and for that of release 1.2
 (r12: the same straps every 77.46 um, 312.7 mW), and on the same grid for
-release 1.3 (r13, 262.3 mW). The drop file holds whole
+release 1.3 (r13, 262.3 mW, and r15, 260.4 mW). The drop file holds whole
 microvolts, so a
 few pins tie at the worst value, and the table names a cell among them that
 draws current.
@@ -126,6 +131,8 @@ VDD   r12     12.75      1.062     1270.0, 986.7     ``fanout45973`` VDD
 VSS   r12     13.04      1.087     1200.4, 922.6     ``_118297_`` VSS
 VDD   r13     11.12      0.926     744.5, 956.8      ``_093064_`` VDD
 VSS   r13     11.37      0.947     779.9, 1081.4     ``_118096_`` VSS
+VDD   r15     11.08      0.924     794.9, 978.5      ``clk_leaf_3747`` VDD
+VSS   r15     11.26      0.938     779.9, 1081.4     ``_118096_`` VSS
 ====  ======  =========  ========  ================  ==========================================
 
 On the first grid the worst VDD drop stood at a clock buffer beside the
@@ -138,36 +145,37 @@ in band C west of the keep-out, where the level-1 datapath drew most. In
 release 1.2 the level-1 line draws less, the virus power is 7% lower, and
 the worst points lie in band C east of the keep-out. In release 1.3 the
 virus power is 16% lower again, and the worst points lie in band C west of
-the keep-out.
+the keep-out, in r15 as in r13.
 
 4.2 Macro supply pins
 ~~~~~~~~~~~~~~~~~~~~~
 
-The worst drop at each macro supply pin on the final grid (r13) is given
+The worst drop at each macro supply pin on the final grid (r15) is given
 below in mV. Names are shortened to the level and RAM instance, so
 ``g_level[2].u_ram_a`` is ``u_filter.g_level[2].u_level.g_ram.u_ram_a`` and
 ``u_lookback.u_ram_a`` is ``u_detection.u_lookback.u_ram_a``. On the first
-grid (r06) the same pins saw 5.3 to 16.6 mV, and in r12 4.2 to 12.2 mV.
+grid (r06) the same pins saw 5.3 to 16.6 mV, in r12 4.2 to 12.2 mV, and in
+r13 3.5 to 10.5 mV.
 
 ====================================  ==========  ==========  ==========
 Macro                                 VDD!        VDDARRAY!   VSS!
 ====================================  ==========  ==========  ==========
-u_lookback.u_ram_a                    8.63        8.41        8.93
-u_lookback.u_ram_b                    8.76        8.57        9.07
-g_level[2].u_ram_a                    10.19       10.43       10.51
-g_level[2].u_ram_b                    9.95        10.18       10.27
-g_level[3].u_ram_a                    7.88        7.98        8.12
-g_level[3].u_ram_b                    7.62        7.73        7.89
-g_level[4].u_ram_a0                   4.33        3.86        4.22
-g_level[4].u_ram_a1                   7.03        7.75        7.56
-g_level[4].u_ram_b0                   4.04        3.53        3.98
-g_level[4].u_ram_b1                   6.78        7.49        7.32
-g_level[5].u_ram_a                    10.09       10.18       10.44
-g_level[5].u_ram_b                    10.01       10.07       10.35
-g_level[6].u_ram_a0                   7.75        8.04        8.34
-g_level[6].u_ram_a1                   5.79        5.24        5.79
-g_level[6].u_ram_b0                   8.05        8.27        8.60
-g_level[6].u_ram_b1                   6.69        6.36        6.89
+u_lookback.u_ram_a                    8.58        8.35        8.87
+u_lookback.u_ram_b                    8.70        8.51        9.00
+g_level[2].u_ram_a                    10.12       10.36       10.44
+g_level[2].u_ram_b                    9.88        10.11       10.19
+g_level[3].u_ram_a                    7.82        7.93        8.07
+g_level[3].u_ram_b                    7.57        7.67        7.83
+g_level[4].u_ram_a0                   4.30        3.83        4.20
+g_level[4].u_ram_a1                   6.99        7.70        7.51
+g_level[4].u_ram_b0                   4.01        3.50        3.95
+g_level[4].u_ram_b1                   6.72        7.44        7.27
+g_level[5].u_ram_a                    10.02       10.11       10.37
+g_level[5].u_ram_b                    9.94        9.99        10.27
+g_level[6].u_ram_a0                   7.70        7.98        8.28
+g_level[6].u_ram_a1                   5.75        5.21        5.75
+g_level[6].u_ram_b0                   8.00        8.21        8.54
+g_level[6].u_ram_b1                   6.64        6.31        6.85
 ====================================  ==========  ==========  ==========
 
 4.3 Drop maps
@@ -217,6 +225,16 @@ and a ring marks the worst pin.
    :width: 100%
 
    VSS drop on the final grid, r13 (commit b9ca474)
+
+.. figure:: ../runs/r15_VDD_drop.png
+   :width: 100%
+
+   VDD drop on the final grid, r15 (commit b1d638e)
+
+.. figure:: ../runs/r15_VSS_drop.png
+   :width: 100%
+
+   VSS drop on the final grid, r15 (commit b1d638e)
 
 5. Limits of the analysis
 -------------------------

@@ -467,7 +467,7 @@ slow corner the edges of directly driven pins reach about 0.22 ns, within
 the Liberty limit of 2.5 ns, and the registers' timing uses them as they
 are. Those pins stand one cell nearer the pin and are clocked about 100 to
 170 ps earlier at the slow corner than pins behind a leaf buffer, which
-the core skew below includes (0.566 ns in the trial at 30 fF).
+the core skew below includes (0.529 ns on the final layout of run r15).
 
 Between each tap and its group drivers stand as many levels of buffers as
 the fullest tap needs at the fanout limit, one for up to 64 group drivers

@@ -13,9 +13,12 @@ pinned at 8 in the Makefile. A record of each run follows in its own file,
 and the cell area of each run is given there. The figures of r06 and r07
 and of r12a to r12c and r13c to r13i are the flow's own, on its extracted
 wires, and those of r13a and r13b the placement estimate's; those of r05,
-r08 to r11, r12d, r12 and r13 are sign-off's. The trial runs of r13 were
-built from working copies of the scripts ahead of the commits that
-followed them (``r13_area_and_clock.rst`` section 3).
+r08 to r11, r12d, r12, r13 to r15 and r15a are sign-off's (r15a by its
+timing, clocks and electrical checks alone). The trial runs of r13 and r15
+were built from working copies of the scripts ahead of the commits that
+followed them (``r13_area_and_clock.rst`` section 3,
+``r15_level_bands_and_leaves.rst`` section 2), and r15b was stopped in its
+tree stage by the machine's memory limit.
 
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
 Run     Commit      Threads  Stage        WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC             Record
@@ -46,4 +49,8 @@ r13g    trial       8        routed+ECO   +0.104       0.000      +0.046       0
 r13h    trial       8        routed+ECO   +0.076       0.000      +0.052       0         0               ``r13_area_and_clock.rst``
 r13i    trial       8        routed+ECO   +0.093       0.000      +0.052       0         0               ``r13_area_and_clock.rst``
 r13     b9ca474     8        sign-off     +0.134       0.000      +0.045       0         0 / 0           ``r13_area_and_clock.rst``
+r14     c27cc67     8        sign-off     +0.153       0.000      +0.049       0         0 / 0           ``r15_level_bands_and_leaves.rst``
+r15a    trial       6        routed+ECO   +0.114       0.000      +0.042       0         0               ``r15_level_bands_and_leaves.rst``
+r15b    trial       6        tree         --           --         --           --        --              ``r15_level_bands_and_leaves.rst``
+r15     b1d638e     8        sign-off     +0.099       0.000      +0.046       0         0 / 0           ``r15_level_bands_and_leaves.rst``
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================

@@ -297,6 +297,9 @@ both at the cost of 2,312 gate copies. What limits the counts is the kit's
 single clock gate with a test enable, whose edge meets the bar only at
 light loads, and the 8-pin fanout limit, which together need a leaf
 buffer for every eight pins and a gate copy for every few leaf buffers.
+Run r15 later met both counts, 134,432 placed cells and 6,893 clock
+cells, by letting a gate copy or group buffer drive up to eight pins
+within an estimated 32 fF itself (``r15_level_bands_and_leaves.rst``).
 
 6. Not checked or not done
 --------------------------
@@ -305,7 +308,8 @@ buffer for every eight pins and a gate copy for every few leaf buffers.
   level-3 register cells stand east of the macro column, up to 30 um
   outside band N1. The placement repair on settled cells left them there;
   the fix, moving named cells back into their band after legalisation,
-  was not run, and the item is listed in ``signoff/pending``.
+  was not run in r13; runs r14 and r15 carry it and pass the check
+  (``r15_level_bands_and_leaves.rst`` section 1).
 - The ``make signoff`` run of r13 ended with exit status 1, because its
   checkout did not yet list the level bands as pending; the sign-off
   command itself gave SIGNOFF PASS, and every other own check passed.
