@@ -190,9 +190,11 @@ a proposed second change (``sg13g2_buf_8`` leaves above 50 fF in place of
 requirements, the plan and the project's rules on style and tools. Its
 reading of the plan was cut short by the output limit of its one read, so
 it saw sections 8.2 to 11 of the plan and the requirements, and not
-sections 1 to 8.1 (among them the clocks, modes and scan). Its cases are
-listed below. The second change was withdrawn before the signed-off run
-on case 51.
+sections 1 to 8.1 (among them the clocks, modes and scan). The second
+change was withdrawn before the signed-off run on its case 51. A second
+reviewer, who also had no part in the change, then read the whole plan as
+it stood after run r15, split into parts that each fitted its read limit,
+and gave cases 56 to 58. The cases of both are listed below.
 
 ===  ==================================================================  ========  ===============================================================  ==========================================
 No.  Failing case                                                        Severity  Fix                                                              Covered by
@@ -214,4 +216,13 @@ No.  Failing case                                                        Severit
      arrival are stated too narrowly                                               plan gives the measured skew in place of a derived range
 55   The clock cell count is not shown to meet 7,000: the drivers        Low       Counted on the layout of r15: 6,893 cells, with 1,397 drivers    ``scripts/clock_network.tcl`` on run r15
      within 30 fF remove only 1,266 of 1,298 needed                                driving their pins at 32 fF
+56   Taps are balanced on the mean of all their pins, which differs      Medium    The taps stay balanced on the mean of all pins, and the skew     ``check-clock-tree`` in func, shift and
+     by the share of directly driven pins, and one size step of a tap              is measured in every mode on the final layout: 0.529 ns in       bist at both corners, run r15
+     (about 60 to 80 ps) is wider than the 50 ps window; bounded at                func, shift and bist in r15. Balancing on the leaf-buffered
+     0.629 ns from the r13 layout                                                  pins alone was not built; the plan says how taps are balanced
+57   The timing budget has no local skew term: a lone register driven    Low       The plan's budget now says that its 0.36 ns covers local skew,   Sign-off setup in every mode, run r15
+     by its gate copy, captured from a heavily loaded leaf, misses by              and that sign-off timing judges every path. The two sentences    (+0.099 ns)
+     about 22 ps at the 5.0 ns logic target; two sentences of the plan             on copy delay and equal depth were corrected
+     on copy delay and equal depth no longer hold
+58   The count at 32 fF is not given, and 30 fF left 7,020 cells         Low       Counted on r15: 6,893 cells                                      ``scripts/clock_network.tcl`` on run r15
 ===  ==================================================================  ========  ===============================================================  ==========================================

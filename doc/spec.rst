@@ -449,13 +449,15 @@ eight pins, the kit's fanout limit, within 80 um of the first pin of a
 group and within one tap's region. The sign-off bar on clock edges, 150 ps
 at every register clock pin at the typical corner, is met by the leaf
 buffer, an ``sg13g2_buf_2`` up to an estimated 35 fF of pins and wire, an
-``sg13g2_buf_4`` up to 90 fF and an ``sg13g2_buf_8`` above. A clock gate (``sg13g2_slgcp_1``, the kit's only gate with a test enable)
-meets the bar only up to about 35 fF. The leaf buffers of one gate's pins
-are driven by copies of the gate, each serving up to four leaf buffers
-within 60 um, which keeps a copy's delay near that of a lightly loaded
-gate. A closed gate therefore stops every cell behind it. The leaf buffers
-of ungated pins are driven alike by ``sg13g2_buf_1`` group buffers, which
-have the gate's strength, so gated and ungated pins stand equally deep.
+``sg13g2_buf_4`` up to 90 fF and an ``sg13g2_buf_8`` above. A clock gate
+(``sg13g2_slgcp_1``, the kit's only gate with a test enable) meets the bar
+only up to about 35 fF. The leaf buffers of one gate's pins are driven by
+copies of the gate, each serving up to four leaf buffers within 60 um,
+which keeps the delay of a copy that drives leaf buffers near that of a
+lightly loaded gate. A closed gate therefore stops every cell behind it.
+The leaf buffers of ungated pins are driven alike by ``sg13g2_buf_1``
+group buffers, which have the gate's strength, so gated and ungated pins
+behind leaf buffers stand equally deep.
 
 Where a copy's or group buffer's leaf buffers hold eight pins or fewer in
 all, within an estimated 32 fF of pins and wire, the leaf buffers are left
@@ -465,9 +467,12 @@ about 15 ps of the bar in hand. The bar is judged at the typical corner
 only, and the constraints set no clock slew limit of their own. At the
 slow corner the edges of directly driven pins reach about 0.22 ns, within
 the Liberty limit of 2.5 ns, and the registers' timing uses them as they
-are. Those pins stand one cell nearer the pin and are clocked about 100 to
-170 ps earlier at the slow corner than pins behind a leaf buffer, which
-the core skew below includes (0.529 ns on the final layout of run r15).
+are. Those pins stand one cell nearer the pin, and their copy or group
+buffer takes up to about 0.32 ns at the slow corner at 32 fF, so they are
+clocked about 100 to 170 ps earlier than pins behind a leaf buffer, the
+lightest groups most. The core skew below includes them (0.529 ns on the
+final layout of run r15). The taps are balanced on the mean arrival of all
+their pins, directly driven ones included.
 
 Between each tap and its group drivers stand as many levels of buffers as
 the fullest tap needs at the fanout limit, one for up to 64 group drivers
@@ -572,6 +577,13 @@ Late derate on 5 ns of path    -0.25
 Left for logic and wire        5.36
 Design target for logic        5.0
 =============================  =========
+
+The 0.36 ns between the logic target and what is left covers the local
+clock skew between two registers. It can reach about 0.38 ns with the
+derates where a register behind a heavily loaded leaf buffer launches into
+a lone register driven by its gate copy, so such a path can miss by a few
+tens of ps at the logic target. Sign-off timing judges every path on the
+routed layout, and the repairs fix any that miss.
 
 The memory's clock-to-output of 5.15 ns leaves no room for logic in the read
 cycle, so the read data is captured two cycles after the read (section 3.2).

@@ -72,9 +72,9 @@ in ns unless marked. What each trial showed:
   the larger leaves load their gate copies by 4.5 fF each and delay the
   lighter leaves of the same copy, so the leaf sizes stayed as in r13.
 
-The changed tree was read by one reviewer before the signed-off run. Its
-cases and what covers them are listed in ``doc/design_review.rst``
-section 7.
+The changed tree was read by one reviewer before the signed-off run and by
+a second one after it. Their cases and what covers them are listed in
+``doc/design_review.rst`` section 7.
 
 3. Ties
 -------
@@ -179,11 +179,14 @@ arrival. The worst clock-pin edge keeps 19 ps of the 150 ps bar.
 6. Not checked or not done
 --------------------------
 
-- The reviewer of the leaf level saw the plan from section 8.2 on, since
-  its one read was cut short; the clocks, modes and scan sections were not
-  in its reading.
-- Balancing each tap on its earliest pins, or putting a leaf buffer back
-  where a directly driven pin is earliest (review case 53), was not built.
+- The first reviewer of the leaf level saw the plan from section 8.2 on,
+  since its one read was cut short. A second reviewer read the whole plan
+  after this run (``doc/design_review.rst`` section 7, cases 56 to 58),
+  and the plan's text was corrected on its case 57; the layout was not
+  built again.
+- Balancing each tap on its earliest pins or on its leaf-buffered pins
+  alone, or putting a leaf buffer back where a directly driven pin is
+  earliest (review cases 53 and 56), was not built.
 - Trial r15b was not judged, and its larger leaf buffers were withdrawn
   without a run.
 - The merge of the SRAM mask ties (section 3) was not built.
