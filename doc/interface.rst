@@ -91,6 +91,7 @@ Address                            Name        Reset      Function
 0x205                              LB_POST     96         Look-back post-trigger count, frames (1 to 127)
 0x206                              LB_REARM    1024       Look-back re-arm time, frames
 0x207                              EVT_ENABLE  all ones   Bit j-1 lets level j's events onto the stream
+0x208                              TRIP_MASK   0          Bit t holds ``trip[t]`` low (bits 7:0; 15:8 ignored)
 =================================  ==========  =========  ========================================
 
 Coefficients are two's complement with 14 fraction bits. Coefficient k
@@ -99,6 +100,14 @@ the outer pair. Thresholds, windows and control registers take effect in the
 cycle after the write. Coefficients take effect only through a commit
 (section 6 of the specification). A DIR_LEVEL outside 1 to LEVELS selects no
 level, so no decisions are made.
+
+TRIP_MASK blocks terminals for maintenance. While bit t is set, ``trip[t]``
+stays low from the second cycle after the write, and a trip that was set is
+cleared then; the terminal's decisions are still held, compared, sent on the
+event stream and the link, and counted. A write to 0x208 is a register write
+like any other: it is not counted as malformed, while a write to any higher
+address is. Core reset clears the mask. Section 5.4 of the specification
+gives the rule cycle by cycle.
 
 4. Event stream words
 ---------------------
@@ -161,6 +170,11 @@ Register write and commit in one slot        Words are taken in order, so a writ
 Local and remote decisions in one cycle      Both are held, on separate entry registers, with no wait.
 Two decisions for one full side              The newer replaces the older held one, and counter 6 counts it.
 Trip match and clear trips in one cycle      The match wins and the trip stays set.
+Trip mask write and a match of its terminal  With W the cycle in which the write is taken, the mask gates the trip register from W + 1. A match first seen in W raises ``trip`` in W + 1 for one cycle, and ``trip_rise`` and the look-back see it; a match from W + 1 on raises nothing.
+Trip mask and clear trips acting together    A clear-trips command acts in the cycle after its word, so a clear followed directly by a mask write acts in the same cycle as the mask. The mask wins: a blocked terminal's trip is low. An open terminal follows the clear, where a match still wins.
+Mask bit cleared while a pair still matches  ``trip`` rises at the second edge after the clearing write, that is in W + 2, and stays set as on any open terminal. The five-cycle bound holds for entries whose fourth edge falls in a cycle with the bit clear.
+Blocked terminal matches                     No trip and no ``trip_rise``, so look-back recording goes on and is not read out. Events, decisions, link words and counters are as on an open terminal.
+Core reset during a mask write               The write is lost with the reset, and the mask is 0 after the reset. A write taken in the first cycle after the reset ends is applied.
 Full level queue                             The event is dropped and counted. The detector, directional unit and voting never wait.
 Full decision queue                          The decision is dropped from the stream and counted. Voting and the link still get it.
 ``evt_ready`` low                            Words wait in the 16-word output FIFO. Detection and voting go on.

@@ -272,12 +272,42 @@ exceeds its own by more than VOTE_WIN + VOTE_LINK.
 Each held local decision of a terminal is compared with each held remote one
 of the same terminal, 32 comparators in all. A comparator matches when the two
 time stamps differ by at most VOTE_WIN. A match sets the terminal's trip bit,
-which stays set until a clear-trips command clears it. A decision that enters
+which stays set until a clear-trips command clears it, or the trip mask
+blocks its terminal. A decision that enters
 the voting network at a clock edge sets ``trip`` by the fourth edge after it
 (entry register, subtraction, comparison, trip register), within the five
 cycles allowed. Local and remote decisions enter on separate registers, so
 neither waits. Remote decisions come from the link receive FIFO, whose
 words are decisions of the remote end for the same terminal numbers.
+
+Trip mask. The configuration register TRIP_MASK (address 0x208, reset 0)
+blocks terminals: while its bit t is set, ``trip[t]`` stays low. Bits 15:8
+of the write are ignored. The mask acts on the trip register alone:
+decisions of a blocked terminal are still held, compared, replaced,
+released, sent on the event stream and the link, and counted as before, and
+its comparators still match. Like every control register, the mask takes
+effect in the cycle after the write. With W the cycle in which the
+configuration block takes the write, the trip register's next value is
+
+    trip[t] := not mask[t] and (match[t] or (trip[t] and not clear[t]))
+
+evaluated in each cycle with the mask of that cycle, so that
+
+- a bit that is set in W blocks every match from cycle W + 1 on, and
+  ``trip[t]`` is low from cycle W + 2, a trip that was already set included;
+- a match in cycle W or earlier acts as on an open terminal, so a match
+  first seen in W raises ``trip[t]`` in W + 1 for that one cycle;
+- a bit that is cleared in W lets ``trip[t]`` rise in W + 2 if a local and a
+  remote decision of the terminal are still held and match in W + 1, and
+  otherwise with the next match, as on any open terminal. The five-cycle bound
+  of a decision's entry applies to entries whose trip register edge (the
+  fourth edge after entry) falls in a cycle in which the bit is clear; a held
+  pair that meets again when the bit is cleared raises ``trip`` at the second
+  edge after W;
+- ``trip_rise`` and the look-back buffer see the masked trip: a match of a
+  blocked terminal does not stop look-back recording;
+- a core reset clears the mask, and a write that is lost to a reset is not
+  applied.
 
 5.5 Event stream
 ~~~~~~~~~~~~~~~~

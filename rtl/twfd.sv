@@ -92,6 +92,7 @@ module twfd #(
   logic [6:0]               cfg_lb_post;
   logic [15:0]              cfg_lb_rearm;
   logic [LEVELS-1:0]        cfg_evt_enable;
+  logic [7:0]               cfg_trip_mask;
   logic                     cmd_clear_trips;
   logic [7:0]               cmd_clear_mask;
   logic                     cmd_arm;
@@ -136,6 +137,7 @@ module twfd #(
     .cfg_lb_post         (cfg_lb_post),
     .cfg_lb_rearm        (cfg_lb_rearm),
     .cfg_evt_enable      (cfg_evt_enable),
+    .cfg_trip_mask       (cfg_trip_mask),
     .cmd_clear_trips     (cmd_clear_trips),
     .cmd_clear_mask      (cmd_clear_mask),
     .cmd_arm             (cmd_arm),
@@ -225,6 +227,7 @@ module twfd #(
     .cfg_lb_post      (cfg_lb_post),
     .cfg_lb_rearm     (cfg_lb_rearm),
     .cfg_evt_enable   (cfg_evt_enable),
+    .cfg_trip_mask    (cfg_trip_mask),
     .cmd_clear_trips  (cmd_clear_trips),
     .cmd_clear_mask   (cmd_clear_mask),
     .cmd_arm          (cmd_arm),

@@ -24,6 +24,7 @@ module twfd_config #(
   output logic [6:0]                 cfg_lb_post,
   output logic [15:0]                cfg_lb_rearm,
   output logic [LEVELS-1:0]          cfg_evt_enable,
+  output logic [7:0]                 cfg_trip_mask,
   // command pulses
   output logic                       cmd_clear_trips,
   output logic [7:0]                 cmd_clear_mask,
@@ -61,7 +62,7 @@ module twfd_config #(
   // Address groups
   logic [LEVELS*10-1:0]   coefficient_hit;
   logic [THRESHOLDS-1:0]  threshold_hit;
-  logic [7:0]             control_hit;
+  logic [8:0]             control_hit;
   logic                   mapped;
 
   always_comb begin
@@ -77,7 +78,7 @@ module twfd_config #(
     for (int index = 0; index < THRESHOLDS; index++) begin
       threshold_hit[index] = (address == 14'(14'h100 + index));
     end
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 9; index++) begin
       control_hit[index] = (address == 14'(14'h200 + index));
     end
   end
@@ -140,9 +141,9 @@ module twfd_config #(
   // Control registers
   // ==========================================================================
 
-  logic [7:0] control_clock;
+  logic [8:0] control_clock;
 
-  for (genvar index = 0; index < 8; index++) begin : g_control
+  for (genvar index = 0; index < 9; index++) begin : g_control
     twfd_clock_gate u_gate (
       .clk         (clk),
       .enable      (write & control_hit[index]),
@@ -217,6 +218,15 @@ module twfd_config #(
       cfg_evt_enable <= '1;
     end else begin
       cfg_evt_enable <= write_data[LEVELS-1:0];
+    end
+  end
+
+  // Trip mask: bit t holds trip[t] low (specification, section 5.4)
+  always_ff @(posedge control_clock[8] or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_trip_mask <= 8'd0;
+    end else begin
+      cfg_trip_mask <= write_data[7:0];
     end
   end
 

@@ -20,6 +20,7 @@ module twfd_voting
   output logic        rx_pop,
   input  logic        cmd_clear_trips,
   input  logic [7:0]  cmd_clear_mask,
+  input  logic [7:0]  cfg_trip_mask,
   output logic [7:0]  trip,
   output logic        trip_rise,
   output logic [1:0]  replaced_count,
@@ -301,10 +302,13 @@ module twfd_voting
     end
   end
 
-  // A match in the same cycle as a clear wins
+  // A match in the same cycle as a clear wins, and the trip mask wins over
+  // both: a blocked terminal's trip is low from the cycle after the mask
+  // takes effect. Matches, held decisions and releases go on unmasked.
   for (genvar t = 0; t < 8; t++) begin : g_trip
     assign terminal_match[t] = |pair_match[t];
-    assign trip_next[t]      = terminal_match[t] || (trip[t] && !(cmd_clear_trips && cmd_clear_mask[t]));
+    assign trip_next[t]      = !cfg_trip_mask[t]
+                            && (terminal_match[t] || (trip[t] && !(cmd_clear_trips && cmd_clear_mask[t])));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,7 +326,8 @@ module twfd_voting
   // ---------------------------------------------------------------------------
 
   // An entry that meets a held or simultaneous decision of the other side
-  // within the window must show on trip within five cycles.
+  // within the window must show on trip within five cycles, unless the trip
+  // mask blocked the terminal in the cycle that set the trip register.
   function automatic logic in_window(input logic [47:0] full, input logic [15:0] window);
     logic [47:0] magnitude;
     magnitude = full[47] ? -full : full;
@@ -362,7 +367,9 @@ module twfd_voting
   end
 
   for (genvar t = 0; t < 8; t++) begin : g_latency
-    assert property (@(posedge clk) disable iff (!rst_n) !hit_delay[2][t] || trip[t]);
+    assert property (@(posedge clk) disable iff (!rst_n) !hit_delay[2][t] || trip[t] || $past(cfg_trip_mask[t]));
+    // A blocked terminal's trip is low from the second cycle after the write
+    assert property (@(posedge clk) disable iff (!rst_n) $past(cfg_trip_mask[t]) |-> !trip[t]);
   end
 
 endmodule
