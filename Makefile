@@ -16,12 +16,22 @@ export BUILD_DIR := $(BUILD)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# The layout is the release 1.3 layout with the trip mask ECO. Its base is
+# rebuilt in $(BASE) by this Makefile from the release's synthesized
+# netlist, and must come out with the release's final DEF.
+BASE         := $(BUILD)/base
+BASE_NETLIST := base/twfd_1_3.v.gz
+BASE_DEF_SHA := c7a93518e5b8dc2621eb9281902d25fbf0255c54a767fc21a186691283d22418
+LAYOUT       ?= $(BASE)
+FINAL_FROM   ?= mask
+export FINAL_FROM
+
 # Make targets of the project's own sign-off scripts, run by make signoff
 # after the sign-off command. The level-band and power-ratio checks run
 # after them, and a miss of theirs passes only while signoff/pending lists
 # it.
 SIGNOFF_CHECKS := check-floorplan check-utilization check-scan check-four-state check-lockstep check-bist-stuck \
-  check-clock-tree check-tm2 equiv-placed equiv-final
+  check-clock-tree check-tm2 equiv-placed equiv-final check-eco check-lef
 
 # A stage runs again when the content of its inputs changes. Each stage has
 # a stamp holding the hash of its inputs, rewritten only when that changes.
@@ -37,7 +47,7 @@ define layout_step
 	  $(PNR) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: synth floorplan scan grid place cts route eco final gds views report picture \
+.PHONY: base mask check-eco check-lef synth floorplan scan grid place cts route eco final gds views report picture \
   check-floorplan check-level-bands check-layout early signoff ci equiv equiv-placed equiv-final \
   check-utilization check-scan check-four-state check-lockstep check-bist-stuck check-clock-tree check-tm2 check-power \
   FORCE
@@ -48,6 +58,11 @@ endef
 
 synth: $(BUILD)/synth/twfd.v
 
+ifeq ($(LAYOUT_NETLIST),base)
+$(BUILD)/synth/twfd.v: $(BASE_NETLIST)
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+else
 $(BUILD)/synth.hash: design.json $(RTL) tools/synth.tcl constraints/twfd.sdc FORCE
 	$(stamp)
 
@@ -61,6 +76,7 @@ $(BUILD)/synth/twfd.v: $(BUILD)/synth.hash
 	  $(SRAM_KIT)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
 	  $(SRAM_KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 	cat $(BUILD)/synth/units.rpt
+endif
 
 # ============================================================================
 # Layout stages
@@ -125,12 +141,36 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call layout_step,eco)
 	cat $(BUILD)/reports/eco_summary.txt
 
-$(BUILD)/final.hash: $(BUILD)/eco.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD)/final.hash: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/final/twfd.def: $(BUILD)/final.hash
 	$(call layout_step,final)
 	cat $(BUILD)/reports/final_checks.txt $(BUILD)/reports/final_summary.txt
+
+# ============================================================================
+# Base and trip mask ECO
+# ============================================================================
+
+# The base is built by a make of its own in $(BASE), from the release's
+# netlist through the release's stages, and checked against its DEF.
+base: $(BASE)/final/twfd.def
+
+$(BASE)/final/twfd.def: FORCE
+	$(MAKE) BUILD=$(BASE) FINAL_FROM=eco LAYOUT_NETLIST=base $@
+	echo "$(BASE_DEF_SHA)  $@" | sha256sum -c --quiet \
+	  || (echo "base: the final DEF is not release 1.3's"; exit 1)
+
+$(BASE)/final/twfd.odb $(BASE)/floorplan.def $(BASE)/placed.def $(BASE)/placed.odb: $(BASE)/final/twfd.def ;
+
+mask: $(BUILD)/mask.odb
+
+$(BUILD)/mask.hash: $(BASE)/final/twfd.def flow/mask.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/mask.odb: $(BUILD)/mask.hash
+	$(call layout_step,mask)
+	cat $(BUILD)/reports/mask_summary.txt
 
 $(BUILD)/final/twfd.gds: $(BUILD)/final/twfd.def flow/gds.py
 	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "gds %e s %M kB" \
@@ -226,22 +266,22 @@ $(BUILD)/final.png: $(BUILD)/final/twfd.def flow/picture.tcl
 CHECK = $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # The last run must fail: it moves one macro out of its row.
-check-floorplan: $(BUILD)/placed.odb
-	CHECK_DEF=$(BUILD)/floorplan.def CHECK_STAGE=floorplan $(CHECK) > $(BUILD)/check_floorplan.log 2>&1 \
+check-floorplan: $(LAYOUT)/placed.odb
+	CHECK_DEF=$(LAYOUT)/floorplan.def CHECK_STAGE=floorplan $(CHECK) > $(BUILD)/check_floorplan.log 2>&1 \
 	  || (grep -v '^PASS' $(BUILD)/check_floorplan.log | grep -v '^\[INFO'; exit 1)
-	CHECK_DEF=$(BUILD)/placed.def CHECK_STAGE=placed $(CHECK) > $(BUILD)/check_placed.log 2>&1 \
+	CHECK_DEF=$(LAYOUT)/placed.def CHECK_STAGE=placed $(CHECK) > $(BUILD)/check_placed.log 2>&1 \
 	  || (grep -v '^PASS' $(BUILD)/check_placed.log | grep -v '^\[INFO'; exit 1)
 	grep -h 'check_floorplan:' $(BUILD)/check_floorplan.log $(BUILD)/check_placed.log
-	if CHECK_DEF=$(BUILD)/floorplan.def CHECK_STAGE=floorplan CHECK_EDIT=tests/cases/moved_macro.tcl \
+	if CHECK_DEF=$(LAYOUT)/floorplan.def CHECK_STAGE=floorplan CHECK_EDIT=tests/cases/moved_macro.tcl \
 	  $(CHECK) > $(BUILD)/check_moved.log 2>&1; then echo "check_floorplan passed a moved macro"; exit 1; fi
 	grep '^FAIL' $(BUILD)/check_moved.log
 
 # Filter levels in their bands, judged on the placed layout. The last run
 # must fail: it moves a level 5 register into band S2.
-check-level-bands: $(BUILD)/placed.odb
-	CHECK_DEF=$(BUILD)/placed.def CHECK_STAGE=placed CHECK_LEVELS=1 $(CHECK) > $(BUILD)/check_levels.log 2>&1; \
+check-level-bands: $(LAYOUT)/placed.odb
+	CHECK_DEF=$(LAYOUT)/placed.def CHECK_STAGE=placed CHECK_LEVELS=1 $(CHECK) > $(BUILD)/check_levels.log 2>&1; \
 	  status=$$?; grep 'level_.*_band' $(BUILD)/check_levels.log; \
-	  if CHECK_DEF=$(BUILD)/placed.def CHECK_STAGE=placed CHECK_LEVELS=1 CHECK_EDIT=tests/cases/level_cell_moved.tcl \
+	  if CHECK_DEF=$(LAYOUT)/placed.def CHECK_STAGE=placed CHECK_LEVELS=1 CHECK_EDIT=tests/cases/level_cell_moved.tcl \
 	  $(CHECK) > $(BUILD)/check_level_moved.log 2>&1; then echo "check_floorplan passed a level 5 cell in band S2"; exit 1; fi; \
 	  grep '^FAIL  level_5_band' $(BUILD)/check_level_moved.log; exit $$status
 
@@ -249,8 +289,8 @@ check-level-bands: $(BUILD)/placed.odb
 check-layout: $(BUILD)/final/twfd.def
 	python3 flow/check_layout.py $(BUILD)/reports signoff/pending
 
-early: $(BUILD)/placed.odb
-	signoff run $(SIGNOFF) --early $(BUILD)/placed.def --out build/signoff/early
+early: $(LAYOUT)/placed.odb
+	signoff run $(SIGNOFF) --early $(LAYOUT)/placed.def --out build/signoff/early
 
 # ============================================================================
 # Equivalence
@@ -267,9 +307,12 @@ $(BUILD)/equiv/synth.pass: $(BUILD)/synth/twfd.v
 	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/synth $(EQUIV_THREADS)
 	touch $@
 
-$(BUILD)/equiv/placed.v: $(BUILD)/placed.odb
+# The placed netlist is the ECO's, patched and legalised before routing;
+# the base's own was proved at release 1.3, and its final DEF is checked
+# to be that release's.
+$(BUILD)/equiv/placed.v: $(BUILD)/mask.odb
 	@mkdir -p $(@D)
-	NETLIST_DEF=$(BUILD)/placed.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
+	NETLIST_FOLD_GATES=1 NETLIST_DEF=$(BUILD)/mask_placed.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
 	  > $(BUILD)/equiv/placed_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/placed_netlist.log; exit 1)
 
 $(BUILD)/equiv/placed.pass: $(BUILD)/equiv/placed.v
@@ -302,7 +345,7 @@ SCAN_DEF        ?= $(BUILD)/final/twfd.def
 TM2_LAYOUT      ?= $(BUILD)/final/twfd.gds
 CLOCK_DEF       ?= $(BUILD)/final/twfd.def
 CLOCK_SPEF      ?= $(BUILD)/final/twfd.spef
-UTIL_DEF        ?= $(BUILD)/floorplan.def
+UTIL_DEF        ?= $(LAYOUT)/floorplan.def
 POWER_VIRUS     ?= build/signoff/power-virus/report.json
 POWER_SUSTAINED ?= build/signoff/power-workload/report.json
 
@@ -373,18 +416,40 @@ check-bist-stuck: $(BUILD)/final/twfd.def
 
 # The last run must fail: chain 5 is opened, in the placed netlist, where
 # the edit finds the chain by its stitched net names.
-check-scan: $(SCAN_DEF) $(BUILD)/placed.odb
+check-scan: $(SCAN_DEF) $(LAYOUT)/placed.odb
 	@mkdir -p $(CHECKS)/scan
 	NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(CHECKS)/scan/twfd.v \
 	  $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(CHECKS)/scan/netlist.log 2>&1 \
 	  || (tail -5 $(CHECKS)/scan/netlist.log; exit 1)
 	python3 scripts/scan_shift.py $(CHECKS)/scan/twfd.v $(CHECKS)/scan
-	NETLIST_DEF=$(BUILD)/placed.def NETLIST_OUT=$(CHECKS)/scan/broken.v NETLIST_EDIT=tests/cases/scan_broken_chain.tcl \
+	NETLIST_DEF=$(LAYOUT)/placed.def NETLIST_OUT=$(CHECKS)/scan/broken.v NETLIST_EDIT=tests/cases/scan_broken_chain.tcl \
 	  $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(CHECKS)/scan/broken_netlist.log 2>&1 \
 	  || (tail -5 $(CHECKS)/scan/broken_netlist.log; exit 1)
 	if python3 scripts/scan_shift.py $(CHECKS)/scan/broken.v $(CHECKS)/scan/broken \
 	  > $(CHECKS)/scan/broken.log 2>&1; then echo "scan check passed a broken chain"; exit 1; fi
 	grep 'FAIL chain 5' $(CHECKS)/scan/broken.log
+
+# The ECO against its base: cells, nets and the fixed layout (macros, ports,
+# pin shapes, blockages, grid and clock trunk). The last run must fail: a
+# trunk buffer is moved by one site.
+check-eco: $(BUILD)/final/twfd.def $(BASE)/final/twfd.def
+	@mkdir -p $(CHECKS)/eco
+	python3 scripts/eco_compare.py $(BASE)/final/twfd.def $(BUILD)/final/twfd.def --out $(CHECKS)/eco/changes.rst
+	python3 tests/cases/def_moved_trunk.py $(BASE)/final/twfd.def $(CHECKS)/eco/moved_trunk.def
+	if python3 scripts/eco_compare.py $(BASE)/final/twfd.def $(CHECKS)/eco/moved_trunk.def \
+	  --out $(CHECKS)/eco/moved_trunk.rst > $(CHECKS)/eco/moved_trunk.log; then echo "ECO check passed a moved trunk buffer"; exit 1; fi
+	grep '^eco_compare: FAIL clk_trunk_.* moved' $(CHECKS)/eco/moved_trunk.log
+	rm $(CHECKS)/eco/moved_trunk.def
+
+# The abstract must equal release 1.3's, round which the chip's floorplan
+# is built. The last run must fail: one pin shape is moved by a track.
+check-lef: $(VIEWS)/twfd_slow.lib
+	@mkdir -p $(CHECKS)
+	python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(VIEWS)/twfd.lef
+	python3 tests/cases/lef_moved_pin.py $(VIEWS)/twfd.lef $(CHECKS)/lef_moved_pin.lef
+	if python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(CHECKS)/lef_moved_pin.lef > $(CHECKS)/lef_moved_pin.log; \
+	  then echo "LEF check passed a moved pin"; exit 1; fi
+	grep '^lef_compare: FAIL' $(CHECKS)/lef_moved_pin.log
 
 # The last run must fail with both faults of the test layout.
 check-tm2: $(TM2_LAYOUT)
@@ -415,7 +480,7 @@ check-utilization: $(UTIL_DEF)
 	@mkdir -p $(CHECKS)
 	UTIL_DEF=$(UTIL_DEF) $(OPENROAD) -no_splash -exit scripts/check_utilization.tcl \
 	  > $(CHECKS)/utilization.log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/utilization.log; exit $$status
-	if UTIL_DEF=$(BUILD)/floorplan.def UTIL_EDIT=tests/cases/utilization_spares.tcl \
+	if UTIL_DEF=$(LAYOUT)/floorplan.def UTIL_EDIT=tests/cases/utilization_spares.tcl \
 	  $(OPENROAD) -no_splash -exit scripts/check_utilization.tcl > $(CHECKS)/utilization_spares.log 2>&1; \
 	  then echo "utilization check passed 65%"; exit 1; fi
 	grep 'check_utilization: FAIL' $(CHECKS)/utilization_spares.log
@@ -449,7 +514,7 @@ PENDING = grep -q '^$(1)[[:space:]]' signoff/pending && echo "$(1): pending"
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) check-lockstep
-	$(MAKE) place
+	$(MAKE) base
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-level-bands || ($(call PENDING,level_bands))
@@ -457,7 +522,8 @@ ci:
 	$(MAKE) check-layout
 	$(MAKE) equiv-placed
 	$(MAKE) equiv-final EQUIV_BUDGET=900
-	cat $(BUILD)/stage_times.txt
+	$(MAKE) check-eco
+	cat $(BASE)/stage_times.txt $(BUILD)/stage_times.txt
 
 FORCE:
 

@@ -3,7 +3,13 @@
 # ============================================================================
 
 source flow/setup.tcl
-read_db $build_dir/eco.odb
+
+# The last layout stage: eco for a full build, mask for the trip mask ECO
+set final_from eco
+if {[info exists ::env(FINAL_FROM)]} {
+  set final_from $::env(FINAL_FROM)
+}
+read_db $build_dir/$final_from.odb
 load_timing 1
 
 set final_dir  $build_dir/final
