@@ -102,10 +102,10 @@ cycle after the write. Coefficients take effect only through a commit
 level, so no decisions are made.
 
 TRIP_MASK blocks terminals for maintenance. While bit t is set, ``trip[t]``
-stays low from the second cycle after the write, and a trip that was set is
-cleared then; the terminal's decisions are still held, compared, sent on the
+stays low, from the cycle after the write, and a trip that was set is
+cleared then. The terminal's decisions are still held, compared, sent on the
 event stream and the link, and counted. A write to 0x208 is a register write
-like any other: it is not counted as malformed, while a write to any higher
+like any other. It is not counted as malformed, while a write to any higher
 address is. Core reset clears the mask. Section 5.4 of the specification
 gives the rule cycle by cycle.
 
@@ -170,10 +170,10 @@ Register write and commit in one slot        Words are taken in order, so a writ
 Local and remote decisions in one cycle      Both are held, on separate entry registers, with no wait.
 Two decisions for one full side              The newer replaces the older held one, and counter 6 counts it.
 Trip match and clear trips in one cycle      The match wins and the trip stays set.
-Trip mask write and a match of its terminal  With W the cycle in which the write is taken, the mask gates the trip register from W + 1. A match first seen in W raises ``trip`` in W + 1 for one cycle, and ``trip_rise`` and the look-back see it; a match from W + 1 on raises nothing.
-Trip mask and clear trips acting together    A clear-trips command acts in the cycle after its word, so a clear followed directly by a mask write acts in the same cycle as the mask. The mask wins: a blocked terminal's trip is low. An open terminal follows the clear, where a match still wins.
-Mask bit cleared while a pair still matches  ``trip`` rises at the second edge after the clearing write, that is in W + 2, and stays set as on any open terminal. The five-cycle bound holds for entries whose fourth edge falls in a cycle with the bit clear.
-Blocked terminal matches                     No trip and no ``trip_rise``, so look-back recording goes on and is not read out. Events, decisions, link words and counters are as on an open terminal.
+Trip mask write and a match of its terminal  With W the cycle in which the write is taken, a bit being set blocks the trip register's input in W already. The match raises no ``trip`` and no ``trip_rise``.
+Trip mask and clear trips acting together    A clear-trips command acts in the cycle after its word, so a clear followed directly by a mask write acts in the same cycle W as the mask. The mask wins for a blocked terminal, whose trip is low from W + 1. An open terminal follows the clear, where a match still wins.
+Mask bit cleared while a pair still matches  ``trip`` rises in W + 2 and stays set as on any open terminal. The five-cycle bound holds for entries whose trip register edge falls after W + 1.
+Blocked terminal matches                     No trip and no ``trip_rise``, so the look-back record is neither stopped nor read out by it. Events, decisions, link words and counters are as on an open terminal.
 Core reset during a mask write               The write is lost with the reset, and the mask is 0 after the reset. A write taken in the first cycle after the reset ends is applied.
 Full level queue                             The event is dropped and counted. The detector, directional unit and voting never wait.
 Full decision queue                          The decision is dropped from the stream and counted. Voting and the link still get it.

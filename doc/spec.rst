@@ -285,29 +285,36 @@ blocks terminals: while its bit t is set, ``trip[t]`` stays low. Bits 15:8
 of the write are ignored. The mask acts on the trip register alone:
 decisions of a blocked terminal are still held, compared, replaced,
 released, sent on the event stream and the link, and counted as before, and
-its comparators still match. Like every control register, the mask takes
-effect in the cycle after the write. With W the cycle in which the
-configuration block takes the write, the trip register's next value is
+its comparators still match. With W the cycle in which the configuration
+block takes the write (the first cycle in which the word is the oldest in the
+input buffer, so the cycle after its transfer when the buffer holds no older
+word), the trip register's next value is
 
-    trip[t] := not mask[t] and (match[t] or (trip[t] and not clear[t]))
+    trip[t] := not block[t] and (match[t] or (trip[t] and not clear[t]))
 
-evaluated in each cycle with the mask of that cycle, so that
+where block[t] is the mask register's bit, or in cycle W the bit being
+written when it is set. So
 
-- a bit that is set in W blocks every match from cycle W + 1 on, and
-  ``trip[t]`` is low from cycle W + 2, a trip that was already set included;
-- a match in cycle W or earlier acts as on an open terminal, so a match
-  first seen in W raises ``trip[t]`` in W + 1 for that one cycle;
-- a bit that is cleared in W lets ``trip[t]`` rise in W + 2 if a local and a
-  remote decision of the terminal are still held and match in W + 1, and
-  otherwise with the next match, as on any open terminal. The five-cycle bound
-  of a decision's entry applies to entries whose trip register edge (the
-  fourth edge after entry) falls in a cycle in which the bit is clear; a held
-  pair that meets again when the bit is cleared raises ``trip`` at the second
-  edge after W;
-- ``trip_rise`` and the look-back buffer see the masked trip: a match of a
-  blocked terminal does not stop look-back recording;
-- a core reset clears the mask, and a write that is lost to a reset is not
+- a bit that is set in W blocks every match from cycle W on, and
+  ``trip[t]`` is low from cycle W + 1, a trip that was already set included,
+  with no pulse when a match and the write meet in W;
+- a bit that is cleared in W still blocks in W, and lets ``trip[t]`` rise in
+  W + 2 if a local and a remote decision of the terminal are still held and
+  match in W + 1, or otherwise with the next match, as on any open terminal.
+  The five-cycle bound of a decision's entry holds where block[t] is clear
+  in the cycle before the bound's edge;
+- ``trip_rise`` and the look-back buffer see the masked trip, so a match of a
+  blocked terminal neither stops nor reads out the look-back record. A
+  record stopped by its level-1 trigger re-arms after LB_REARM frames, as
+  when no trip rises;
+- a core reset clears the mask, and a write that a reset interrupts is not
   applied.
+
+Held decisions are kept across a change of the mask, so a pair that was
+matched while blocked raises ``trip`` once its terminal is unblocked, for as
+long as the pair is held (up to VOTE_WIN + VOTE_LINK after its stamps). To
+avoid such a trip after maintenance, the host should clear the mask bit only
+once that time has passed since the last test decision of the terminal.
 
 5.5 Event stream
 ~~~~~~~~~~~~~~~~

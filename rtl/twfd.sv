@@ -92,7 +92,7 @@ module twfd #(
   logic [6:0]               cfg_lb_post;
   logic [15:0]              cfg_lb_rearm;
   logic [LEVELS-1:0]        cfg_evt_enable;
-  logic [7:0]               cfg_trip_mask;
+  logic [7:0]               trip_block;
   logic                     cmd_clear_trips;
   logic [7:0]               cmd_clear_mask;
   logic                     cmd_arm;
@@ -137,7 +137,7 @@ module twfd #(
     .cfg_lb_post         (cfg_lb_post),
     .cfg_lb_rearm        (cfg_lb_rearm),
     .cfg_evt_enable      (cfg_evt_enable),
-    .cfg_trip_mask       (cfg_trip_mask),
+    .trip_block          (trip_block),
     .cmd_clear_trips     (cmd_clear_trips),
     .cmd_clear_mask      (cmd_clear_mask),
     .cmd_arm             (cmd_arm),
@@ -227,7 +227,7 @@ module twfd #(
     .cfg_lb_post      (cfg_lb_post),
     .cfg_lb_rearm     (cfg_lb_rearm),
     .cfg_evt_enable   (cfg_evt_enable),
-    .cfg_trip_mask    (cfg_trip_mask),
+    .trip_block       (trip_block),
     .cmd_clear_trips  (cmd_clear_trips),
     .cmd_clear_mask   (cmd_clear_mask),
     .cmd_arm          (cmd_arm),

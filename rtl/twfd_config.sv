@@ -24,7 +24,7 @@ module twfd_config #(
   output logic [6:0]                 cfg_lb_post,
   output logic [15:0]                cfg_lb_rearm,
   output logic [LEVELS-1:0]          cfg_evt_enable,
-  output logic [7:0]                 cfg_trip_mask,
+  output logic [7:0]                 trip_block,
   // command pulses
   output logic                       cmd_clear_trips,
   output logic [7:0]                 cmd_clear_mask,
@@ -221,7 +221,9 @@ module twfd_config #(
     end
   end
 
-  // Trip mask: bit t holds trip[t] low (specification, section 5.4)
+  // Trip mask
+  logic [7:0] cfg_trip_mask;
+
   always_ff @(posedge control_clock[8] or negedge rst_n) begin
     if (!rst_n) begin
       cfg_trip_mask <= 8'd0;
@@ -229,6 +231,10 @@ module twfd_config #(
       cfg_trip_mask <= write_data[7:0];
     end
   end
+
+  // A mask write blocks a terminal in its own cycle as well, so that a
+  // match in that cycle cannot raise a one-cycle trip.
+  assign trip_block = cfg_trip_mask | (control_hit[8] ? write_data[7:0] : 8'd0);
 
   // ==========================================================================
   // Commands

@@ -29,7 +29,7 @@ module twfd_detection
   input  logic [6:0]                cfg_lb_post,
   input  logic [15:0]               cfg_lb_rearm,
   input  logic [LEVELS-1:0]         cfg_evt_enable,
-  input  logic [7:0]                cfg_trip_mask,
+  input  logic [7:0]                trip_block,
 
   // Commands
   input  logic                      cmd_clear_trips,
@@ -180,7 +180,7 @@ module twfd_detection
     .rx_pop          (rx_pop),
     .cmd_clear_trips (cmd_clear_trips),
     .cmd_clear_mask  (cmd_clear_mask),
-    .cfg_trip_mask   (cfg_trip_mask),
+    .trip_block      (trip_block),
     .trip            (trip),
     .trip_rise       (trip_rise),
     .replaced_count  (replaced_count),

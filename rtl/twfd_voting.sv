@@ -20,7 +20,7 @@ module twfd_voting
   output logic        rx_pop,
   input  logic        cmd_clear_trips,
   input  logic [7:0]  cmd_clear_mask,
-  input  logic [7:0]  cfg_trip_mask,
+  input  logic [7:0]  trip_block,
   output logic [7:0]  trip,
   output logic        trip_rise,
   output logic [1:0]  replaced_count,
@@ -303,11 +303,10 @@ module twfd_voting
   end
 
   // A match in the same cycle as a clear wins, and the trip mask wins over
-  // both: a blocked terminal's trip is low from the cycle after the mask
-  // takes effect. Matches, held decisions and releases go on unmasked.
+  // both. Matches, held decisions and releases go on unmasked.
   for (genvar t = 0; t < 8; t++) begin : g_trip
     assign terminal_match[t] = |pair_match[t];
-    assign trip_next[t]      = !cfg_trip_mask[t]
+    assign trip_next[t]      = !trip_block[t]
                             && (terminal_match[t] || (trip[t] && !(cmd_clear_trips && cmd_clear_mask[t])));
   end
 
@@ -367,9 +366,9 @@ module twfd_voting
   end
 
   for (genvar t = 0; t < 8; t++) begin : g_latency
-    assert property (@(posedge clk) disable iff (!rst_n) !hit_delay[2][t] || trip[t] || $past(cfg_trip_mask[t]));
-    // A blocked terminal's trip is low from the second cycle after the write
-    assert property (@(posedge clk) disable iff (!rst_n) $past(cfg_trip_mask[t]) |-> !trip[t]);
+    assert property (@(posedge clk) disable iff (!rst_n) !hit_delay[2][t] || trip[t] || $past(trip_block[t]));
+    // A blocked terminal's trip is low from the cycle after the blocking write
+    assert property (@(posedge clk) disable iff (!rst_n) $past(trip_block[t]) |-> !trip[t]);
   end
 
 endmodule
