@@ -255,6 +255,18 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1
 
+# The final layout with the trip mask ECO's cells marked: red for added,
+# blue for removed at their base places.
+ECO_CELLS   := 'eco_mask_*' 'u_config.cfg_trip_mask*' 'u_config.g_control[[]8[]].u_gate.u_cell'
+ECO_REMOVED := _149248_ _149249_ _149250_ _149251_ _149252_
+
+$(BUILD)/final_eco.png: $(BUILD)/final/twfd.def $(BASE)/final/twfd.def flow/picture.tcl scripts/picture_mark.py
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/final_die.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_AREA="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $<)" \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/final_eco_picture.log 2>&1
+	python3 scripts/picture_mark.py $(BUILD)/final_die.png $@ $< --added $(ECO_CELLS) \
+	  --removed $(BASE)/final/twfd.def $(ECO_REMOVED)
+
 $(BUILD)/final.png: $(BUILD)/final/twfd.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1

@@ -46,7 +46,7 @@ Change                              Cells and connections
 Address decode                      Six gates on the head word of the input buffer give a register write to 0x208
 Clock gate                          ``u_config.g_control[8].u_gate.u_cell`` (sg13g2_slgcp_1), enable from the decode, test enable from the control registers' scan enable
 Mask registers                      ``u_config.cfg_trip_mask[7:0]``, sg13g2_sdfrbpq_1 with the core reset, data from the write data of VOTE_LINK
-Trip gating                         One sg13g2_nor2b_1 per terminal between the old next state and the D pin of ``trip[t]``
+Trip gating                         Per terminal an sg13g2_a21oi_1 (open unless the mask bit is set or being set) and an sg13g2_and2_1 between the old next state and the D pin of ``trip[t]``
 Trip rise                           Eight terms and an OR of eight rebuild the D input of ``trip_rise`` from the gated next states
 Malformed count                     One sg13g2_nor2b_1 clears the old flag for a write to 0x208
 Dead logic                          Cells that fed only the old ``trip_rise`` input are removed
@@ -61,16 +61,17 @@ write data and clock node they share, the trip gating by the trip registers,
 and the decode by the input buffer.
 
 Each chain gains one register, so the chains stay within one flop of each
-other. The script counts each chain before and after the splice and fails
-on any other change.
+other. The script walks each chain from its scan input to its scan output,
+through the buffers and inverter pairs of repair, before and after the
+splice, and fails on any other change.
 
 The nets whose pins change lose their wires, and incremental global routing
 and detailed routing route them and the new nets alone. Fill is placed
-again, and the routed repair rounds of the flow run on extracted wires,
-with a setup margin of 0.05 ns and a hold margin of 0.03 ns. Both lie under
-the base's own slack at sign-off (+0.099 ns and +0.046 ns), so a repair
-round acts only on paths that the patch changed, or on limits that its new
-loads broke. ``build/twfd/reports/mask_changes.txt`` lists each change with
+again, and the routed repair rounds of the eco stage run on extracted
+wires with that stage's margins: a slow-corner round to 0.05 ns of setup and
+hold, and a fast-corner round to 0.05 ns of hold. A base path that the
+flow reads under those margins can be repaired too, and check-eco lists
+every base cell so changed. ``build/twfd/reports/mask_changes.txt`` lists each change with
 its reason.
 
 4. Checks

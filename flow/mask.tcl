@@ -190,14 +190,33 @@ note "decode: 6 cells give eco_mask_write, a register write to 0x208"
 # Clock gate and mask registers
 # ============================================================================
 
-# The gate hangs on the tree node that clocks the nearest gate copy of the
-# other control registers, at the same depth as theirs, and drives the
-# eight registers itself.
+# The gate hangs on a tree node that clocks gate copies, at the same depth
+# as every other gated register, and drives the eight registers itself.
+# The node is the nearest one to the registers that buffers alone join to
+# clk_core, with a load to spare under the fanout limit of 8.
+proc clock_source {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+}
+
 set node_net ""
 set node_gate ""
 set best 1e18
 foreach inst [$block getInsts] {
-  if {![string match {u_config.g_control*} [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [pin_net $inst CLK]
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  if {$sinks >= 8 || [clock_source $net] ne "clk_core"} {
     continue
   }
   lassign [centre $inst] cx cy
@@ -205,15 +224,15 @@ foreach inst [$block getInsts] {
   if {$distance < $best} {
     set best $distance
     set node_gate $inst
-    set node_net [pin_net $inst CLK]
+    set node_net $net
   }
 }
 if {$node_net eq ""} {
-  error "mask: no control register gate found"
+  error "mask: no tree node with a load to spare"
 }
 set scan_enable [pin_net $node_gate SCE]
-note [format "clock: gate on %s, the clock of %s, %.1f um from the registers" \
-  [$node_net getName] [$node_gate getName] [expr {double($best) / $dbu}]]
+note [format "clock: gate on %s, the clock of %s with %d loads, %.1f um from the registers" \
+  [$node_net getName] [$node_gate getName] [expr {[llength [$node_net getITerms]] - 1}] [expr {double($best) / $dbu}]]
 
 set gate [add_cell {u_config.g_control\[8\].u_gate.u_cell} sg13g2_slgcp_1 $mask_x $mask_y]
 set gated_clock [new_net {u_config.control_clock\[8\]}]
@@ -241,24 +260,31 @@ note "registers: 8 scan flip-flops u_config.cfg_trip_mask\[7:0\] on gate u_confi
 # Trip gating
 # ============================================================================
 
-# trip[t] takes its old next state only while mask bit t is clear
-# (sg13g2_nor2b: Y = B_N and not A).
+# trip[t] takes its old next state only while terminal t is open: its
+# mask bit is clear and no write to 0x208 sets it in this cycle.
 set gated_next {}
 for {set t 0} {$t < 8} {incr t} {
   set flop [lindex $trip_flops $t]
   lassign [centre $flop] cx cy
+  set blocker [add_cell eco_mask_block_$t sg13g2_a21oi_1 $cx $cy]
+  set open_net [new_net eco_mask_open_$t]
+  hook_up $blocker A1 $hit_net
+  hook_up $blocker A2 [lindex $write_data $t]
+  hook_up $blocker B1 [lindex $mask_nets $t]
+  hook_up $blocker Y $open_net
+
   set old_next [pin_net $flop D]
-  set gate [add_cell eco_mask_trip_gate_$t sg13g2_nor2b_1 $cx $cy]
+  set gate [add_cell eco_mask_trip_gate_$t sg13g2_and2_1 $cx $cy]
   set next [new_net eco_mask_trip_next_$t]
-  hook_up $gate A [lindex $mask_nets $t]
-  hook_up $gate B_N $old_next
-  hook_up $gate Y $next
+  hook_up $gate A $open_net
+  hook_up $gate B $old_next
+  hook_up $gate X $next
   [$flop findITerm D] disconnect
   touch $old_next
   hook_up $flop D $next
   lappend gated_next $next
 }
-note "trip: the D input of each trip\[t\] register is its old next state gated by mask bit t"
+note "trip: the D input of each trip\[t\] register is its old next state, taken while terminal t is open"
 
 # trip_rise is the OR over t of the gated next state and not trip[t],
 # built anew, since the old cone took the ungated next states.
@@ -421,6 +447,29 @@ proc chain_members {chain} {
     lappend members $next
     set net [[$next findITerm Q] getNet]
   }
+
+  # The walk must end at the chain's own scan output.
+  set nets [list $net]
+  set ends {}
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      lappend ends [$bterm getName]
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {"scan_out\[$chain\]" ni $ends} {
+    error "mask: chain $chain ends at [$net getName], not at scan_out\[$chain\]"
+  }
   return $members
 }
 
@@ -501,11 +550,11 @@ check_placement
 # Repairs on extracted wires
 # ============================================================================
 
-# The margins stay under the base's own slack (setup +0.099 ns, hold
-# +0.046 ns at sign-off), so that only paths that the ECO changed are
-# repaired and the rest of the layout stays as it was signed off.
-run_hook routed_repair [corner_rules $build_dir/rcx_slow.rules slow] 0.03 0.05
-run_hook routed_repair [corner_rules $build_dir/rcx_fast.rules fast] 0.03
+# The rounds and margins of the eco stage, whose reasons hold here too: a
+# slow-corner round to 50 ps of setup and hold, and a fast-corner round
+# for hold.
+run_hook routed_repair [corner_rules $build_dir/rcx_slow.rules slow] 0.05 0.05 -all_gains
+run_hook routed_repair [corner_rules $build_dir/rcx_fast.rules fast] 0.05
 run_hook mend_wiring
 connect_supplies
 close $log

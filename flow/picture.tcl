@@ -26,4 +26,15 @@ set resolution 2.8
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
 }
-save_image -resolution $resolution {*}$options $png_file
+
+# Cells of an ECO, marked in the first highlight colour
+if {[info exists ::env(PICTURE_MARK)]} {
+  foreach pattern $::env(PICTURE_MARK) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -resolution $resolution {*}$area {*}$options $png_file
