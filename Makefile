@@ -165,10 +165,15 @@ $(BASE)/final/twfd.odb $(BASE)/floorplan.def $(BASE)/placed.def $(BASE)/placed.o
 
 mask: $(BUILD)/mask.odb
 
-$(BUILD)/mask.hash: $(BASE)/final/twfd.def flow/mask.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD)/mask.hash: $(BASE)/final/twfd.def base/twfd_1_3.lef.gz scripts/lef_free.py flow/mask.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 
+# The areas that release 1.3's abstract leaves open, inset by the minimum
+# spacing (0.21 um), are kept free of the ECO's wires, except within 1 um of
+# the die's edges and 0.58 um of the base's port and non-default rule wires:
+# enough for the rule's 0.56 um spacing, and too narrow for a new wire.
 $(BUILD)/mask.odb: $(BUILD)/mask.hash
+	python3 scripts/lef_free.py base/twfd_1_3.lef.gz -0.21 1 $(BUILD)/mask_open_areas.txt $(BASE)/final/twfd.def 0.58
 	$(call layout_step,mask)
 	cat $(BUILD)/reports/mask_summary.txt
 
@@ -193,7 +198,13 @@ VIEW_FILES   := $(VIEWS)/twfd.gds $(VIEWS)/twfd.lef $(VIEWS)/twfd.v \
 VIEW_SCRIPTS := flow/views.tcl scripts/views_slack.tcl scripts/views_sdc.py scripts/views_spef.py \
   scripts/views_abstract.py
 
+# The abstract handed over stays release 1.3's, round which the chip's
+# floorplan is built. It holds for this layout only where the layout's own
+# abstract, written by the slow session, keeps its pins and lies inside its
+# obstructions.
 views: $(VIEWS)/twfd.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/twfd_$(corner).lib)
+	python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(VIEWS)/staging/twfd_layout.lef --within
+	gunzip -c base/twfd_1_3.lef.gz > $(VIEWS)/twfd.lef
 	python3 scripts/views_lef.py $(VIEWS)/twfd.lef $(VIEWS)/twfd.v --table $(VIEWS)/pins.rst
 	ls -l $(VIEW_FILES)
 
@@ -257,7 +268,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 
 # The final layout with the trip mask ECO's cells marked: red for added,
 # blue for removed at their base places.
-ECO_CELLS   := 'eco_mask_*' 'u_config.cfg_trip_mask*' 'u_config.g_control[[]8[]].u_gate.u_cell'
+ECO_CELLS   := 'eco_mask_*' 'u_config.cfg_trip_mask*' 'u_config.g_control[[]8[]].u_gate.u_cell' clk_leaf_mask
 ECO_REMOVED := _149248_ _149249_ _149250_ _149251_ _149252_
 
 $(BUILD)/final_eco.png: $(BUILD)/final/twfd.def $(BASE)/final/twfd.def flow/picture.tcl scripts/picture_mark.py
@@ -453,15 +464,17 @@ check-eco: $(BUILD)/final/twfd.def $(BASE)/final/twfd.def
 	grep '^eco_compare: FAIL clk_trunk_.* moved' $(CHECKS)/eco/moved_trunk.log
 	rm $(CHECKS)/eco/moved_trunk.def
 
-# The abstract must equal release 1.3's, round which the chip's floorplan
-# is built. The last run must fail: one pin shape is moved by a track.
-check-lef: $(VIEWS)/twfd_slow.lib
+# The abstract handed over must equal release 1.3's, and the layout's own
+# abstract must keep its pins and lie inside its obstructions. The last
+# run must fail: one pin shape of the layout's abstract is moved by a track.
+check-lef: views
 	@mkdir -p $(CHECKS)
 	python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(VIEWS)/twfd.lef
-	python3 tests/cases/lef_moved_pin.py $(VIEWS)/twfd.lef $(CHECKS)/lef_moved_pin.lef
-	if python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(CHECKS)/lef_moved_pin.lef > $(CHECKS)/lef_moved_pin.log; \
-	  then echo "LEF check passed a moved pin"; exit 1; fi
-	grep '^lef_compare: FAIL' $(CHECKS)/lef_moved_pin.log
+	python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(VIEWS)/staging/twfd_layout.lef --within
+	python3 tests/cases/lef_moved_pin.py $(VIEWS)/staging/twfd_layout.lef $(CHECKS)/lef_moved_pin.lef
+	if python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(CHECKS)/lef_moved_pin.lef --within \
+	  > $(CHECKS)/lef_moved_pin.log; then echo "LEF check passed a moved pin"; exit 1; fi
+	grep '^lef_compare: FAIL line .* in PIN' $(CHECKS)/lef_moved_pin.log
 
 # The last run must fail with both faults of the test layout.
 check-tm2: $(TM2_LAYOUT)

@@ -226,3 +226,58 @@ No.  Failing case                                                        Severit
      on copy delay and equal depth no longer hold
 58   The count at 32 fF is not given, and 30 fF left 7,020 cells         Low       Counted on r15: 6,893 cells                                      ``scripts/clock_network.tcl`` on run r15
 ===  ==================================================================  ========  ===============================================================  ==========================================
+
+8. Release 1.4 trip mask review
+-------------------------------
+
+The trip mask's specification (section 5.4 of the specification and
+sections 3 and 5 of the interface) and the ECO procedure (doc/eco.rst with
+flow/mask.tcl) were read before the ECO's layout was built by one reviewer
+who had no part in them. Its brief held the requirements, the plan and the
+project's paragraphs on style and tools in full, split into parts that each
+fitted its read limit. Its cases are listed below with what was done and
+the test or run that covers each.
+
+===  ==================================================================  ========  ===============================================================  ==========================================
+No.  Failing case                                                        Severity  Fix                                                              Covered by
+===  ==================================================================  ========  ===============================================================  ==========================================
+59   A mask write meeting a match in the write's cycle raised ``trip``   High      The configuration block now gives the voting network the mask    Assertions in twfd_voting (blocked trip
+     for one cycle, with ``trip_rise`` and a look-back read-out; a                 register or the bits being written (``trip_block``), so a        low from the cycle after a blocking
+     latched trip is dropped when its bit is set                                   blocking write acts in its own cycle. Clearing a set trip is     write); bench run ``voting``; sign-off rtl
+                                                                                   what the function asks for, and the specification says so        and equiv checks, run r16
+60   The ECO edits the RTL in place and commits a synthesized netlist    Medium    Kept: release 1.4 is new RTL whose layout is made by ECO. The    ``make base`` (final DEF's SHA-256), and
+     and an abstract, with no separate patch file or configuration                 release 1.3 netlist and abstract are committed as generated      sign-off frozen check against the base,
+                                                                                   files with their generator (base/README.rst), because a          run r16
+                                                                                   checkout need not hold the history
+61   Hold margin 0.03 ns is under the flow's own 0.05 ns, and base       Medium    The ECO runs the eco stage's rounds and margins (0.05 ns). Base  Sign-off slack in every mode at both
+     cells may be resized by repair with nothing failing                           cells that repair changes are listed by check-eco; none may      corners, and ``check-eco``, run r16
+                                                                                   move, and the frozen check fails on any moved base cell
+62   Rerouting is not limited to the patch's nets, and the tree node's   Medium    check-eco counts every base net rerouted. The router is kept     ``check-eco`` and ``check-clock-tree`` in
+     net is rerouted by the signal router                                          out of the abstract's open areas and 0.8 um clear of the         func, shift and bist at both corners, run
+                                                                                   non-default rule wires, after a trial in which it tore up 39     r16
+                                                                                   clock nets; the tree node keeps its rule when rerouted
+63   The frozen check's exception list misses the removed gates          Medium    The five removed gates of the old ``trip_rise`` input and the    Sign-off frozen check, run r16
+                                                                                   leaf buffer are listed, each with the reason
+64   A line-by-line abstract check fails on harmless changes of the      High      Confirmed on a trial: the layout's own abstract differed in      ``check-lef`` (both comparisons, and a
+     merged obstructions, and the timing model is not covered                      17,587 lines, with new wires outside the released obstructions   moved pin that must fail), run r16; views
+                                                                                   on Metal2 to Metal5. The ECO's router is now kept out of the     compared in doc/integration.rst
+                                                                                   released abstract's open areas, the abstract handed over stays
+                                                                                   release 1.3's, and check-lef proves that the layout's own
+                                                                                   abstract keeps its pins and lies inside the released
+                                                                                   obstructions. The timing models and netlist are handed over
+                                                                                   again
+65   The scan splice makes long hops, and a truncated chain walk can     Medium    The chain walk now fails unless it ends at the chain's scan      ``check-scan`` (shift simulation of all
+     pass                                                                          output. The hops are listed in mask_changes.txt; shift mode is   eight chains of the final netlist) and
+                                                                                   timed at both corners                                            sign-off shift-mode slack, run r16
+66   No antenna repair after rerouting                                   Low       The routed repair rounds repair antennas after each routing;     Sign-off antenna check, run r16
+                                                                                   sign-off's antenna check judges the final layout
+67   The row on clear trips and a mask write was one cycle off           Medium    With the blocking write acting in its own cycle, a clear word    Bench run ``voting``, run r16
+                                                                                   directly ahead of the write acts in the same cycle, as the row
+                                                                                   now says
+68   W is not defined at the ports, and the reset cases are not tested   Medium    The specification defines W from the input buffer. The bench     Bench runs ``reset_core`` and ``config``,
+                                                                                   writes the mask in the first cycle after a core reset ends and   run r16
+                                                                                   resets during a mask write
+69   No read-back of the mask, no count of blocked matches, and held     Low       Not built: the register map is write-only, as for every other    Specification section 5.4
+     test pairs trip on unmasking                                                  register. The specification gives the host's procedure for held
+                                                                                   pairs
+===  ==================================================================  ========  ===============================================================  ==========================================

@@ -44,6 +44,25 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The chip's floorplan holds release 1.3's abstract, so no wire may leave
+# its obstructions. The areas that it leaves open on Metal1 to Metal5 are
+# blocked for routing while the patch is routed and repaired. They are
+# inset by the minimum spacing, so that a new wire keeps inside the
+# obstructions and a base wire at their edge stays legal, and kept clear of
+# the port wires, which the abstract leaves open, and of the clock wires of
+# the non-default rule, whose wider spacing made the router tear up and
+# reroute 39 clock nets in a trial (scripts/lef_free.py).
+set open_areas {}
+set channel [open $build_dir/mask_open_areas.txt]
+while {[gets $channel line] >= 0} {
+  lassign $line layer_name x0 y0 x1 y1
+  set layer [[$db getTech] findLayer $layer_name]
+  lappend open_areas [odb::dbObstruction_create $block $layer \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+close $channel
+note "abstract: [llength $open_areas] open areas of release 1.3's abstract blocked for routing"
+
 remove_fillers
 global_route -start_incremental
 
@@ -235,11 +254,19 @@ note [format "clock: gate on %s, the clock of %s with %d loads, %.1f um from the
   [$node_net getName] [$node_gate getName] [expr {[llength [$node_net getITerms]] - 1}] [expr {double($best) / $dbu}]]
 
 set gate [add_cell {u_config.g_control\[8\].u_gate.u_cell} sg13g2_slgcp_1 $mask_x $mask_y]
-set gated_clock [new_net {u_config.control_clock\[8\]}]
+set gate_output [new_net {u_config.control_clock\[8\]}]
 hook_up $gate CLK $node_net
 hook_up $gate GATE $hit_net
 hook_up $gate SCE $scan_enable
-hook_up $gate GCLK $gated_clock
+hook_up $gate GCLK $gate_output
+
+# A leaf buffer drives the registers, as in the tree: eight registers spread
+# over some 60 um load the gate beyond the 32 fF that it drives directly
+# within the 150 ps edge (a first trial gave 180 ps at the typical corner).
+set leaf [add_cell clk_leaf_mask sg13g2_buf_4 $mask_x $mask_y]
+set gated_clock [new_net clk_leaf_mask_net]
+hook_up $leaf A $gate_output
+hook_up $leaf X $gated_clock
 
 set mask_nets {}
 set mask_flops {}
@@ -254,7 +281,7 @@ for {set t 0} {$t < 8} {incr t} {
   lappend mask_nets $q
   lappend mask_flops $flop
 }
-note "registers: 8 scan flip-flops u_config.cfg_trip_mask\[7:0\] on gate u_config.g_control\[8\], reset by [$reset_net getName]"
+note "registers: 8 scan flip-flops u_config.cfg_trip_mask\[7:0\] on gate u_config.g_control\[8\] and leaf clk_leaf_mask, reset by [$reset_net getName]"
 
 # ============================================================================
 # Trip gating
@@ -518,7 +545,7 @@ set new_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match eco_mask_* $name] || [string match {u_config.cfg_trip_mask*} $name]
-      || $name eq {u_config.g_control\[8\].u_gate.u_cell}} {
+      || $name in {{u_config.g_control\[8\].u_gate.u_cell} clk_leaf_mask}} {
     lassign [centre $inst] cx cy
     note [format "placed: %s (%s) at (%.2f, %.2f) um" $name [[$inst getMaster] getName] \
       [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
@@ -557,6 +584,10 @@ run_hook routed_repair [corner_rules $build_dir/rcx_slow.rules slow] 0.05 0.05 -
 run_hook routed_repair [corner_rules $build_dir/rcx_fast.rules fast] 0.05
 run_hook mend_wiring
 connect_supplies
+
+foreach obstruction $open_areas {
+  odb::dbObstruction_destroy $obstruction
+}
 close $log
 
 save_stage mask

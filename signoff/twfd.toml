@@ -52,9 +52,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 start  = "build/twfd/base/final/twfd.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["u_config.cfg_trip_mask*", "u_config.g_control[8].u_gate.u_cell",
+except = ["u_config.cfg_trip_mask*", "u_config.g_control[8].u_gate.u_cell", "clk_leaf_mask",
           "_149248_", "_149249_", "_149250_", "_149251_", "_149252_"]
-reason = "the ECO adds the trip mask registers and their clock gate to the tree, and removes the five gates of the old trip_rise input, which fed nothing else; the top metals carry only the grid"
+reason = "the ECO adds the trip mask registers, their clock gate and its leaf buffer to the tree, and removes the five gates of the old trip_rise input, which fed nothing else; the top metals carry only the grid"
 
 # ----------------------------------------------------------------------------
 # Scan
