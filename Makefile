@@ -250,6 +250,13 @@ check-views: views $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/staging/readback_$(
 	  > $(VIEWS)/staging/shifted.log; then echo "check-views passed a shifted setup arc"; exit 1; fi
 	grep '^FAIL.* s_in_valid setup' $(VIEWS)/staging/shifted.log
 
+# The views against an earlier release's, read from OLD_VIEWS: abstract,
+# Liberty arcs, constraints and netlist
+OLD_VIEWS ?= release_1_3_views
+.PHONY: views-compare
+views-compare: views
+	python3 scripts/views_release_compare.py $(OLD_VIEWS) $(VIEWS) --out $(VIEWS)/release_compare.rst
+
 # ============================================================================
 # Reports
 # ============================================================================
