@@ -42,9 +42,18 @@ Level bands            Named cells of each filter level      none outside       
                        outside the band its macros face
 Views                  Timing model port arcs and hand-off   0.010 ns, and the    --
                        SDC slacks against the block          arrival spread
-Lockstep               Level-1 taps and configuration        equal, but for the   3.2, 4
-                       outputs against release 1.1 on        first 8 frames
-                       random input streams                  after a core reset
+Lockstep               Level-1 taps and configuration        equal, but for the   3.2, 4, 5.4,
+                       outputs against release 1.1 on        first 8 frames       I3
+                       random input streams, and the trip    after a core reset,
+                       block against the last mask written   and for counting a
+                                                             write to 0x208
+ECO against its base   Cells and nets of the final layout    no change to die,    8, 9
+                       against the rebuilt release 1.3       macros, ports, pin
+                       layout                                shapes, blockages,
+                                                             grid or trunk
+Abstract               The abstract handed over, and the     identical; inside    --
+                       layout's own abstract, against        its obstructions
+                       release 1.3's                         with equal pins
 =====================  ====================================  ===================  ===============
 
 3. Commands
@@ -74,6 +83,10 @@ Level bands            ``make check-level-bands`` (``scripts/check_floorplan.tcl
 Views                  ``make check-views`` (``scripts/views_*``)
 Lockstep               ``make check-lockstep`` (``tests/lockstep/twfd_lockstep_tb.sv``, seeds
                        in ``LOCKSTEP_SEEDS``)
+ECO against its base   ``make check-eco`` (``scripts/eco_compare.py BASE.def ECO.def --out
+                       REPORT``)
+Abstract               ``make check-lef`` (``scripts/lef_compare.py RELEASED NEW
+                       [--within]``)
 =====================  =====================================================================
 
 4. Method
@@ -175,6 +188,14 @@ were. Every output of both configuration blocks is compared in every cycle.
 Each channel gate of the new line must open at the edge that ends a tap cycle
 of its channel and at no other edge, so a dropped repeat opens none.
 
+Release 1.1 has no trip mask and counts a write to 0x208 as malformed, so
+the new block's ``inc_malformed`` must equal the old one's except in the
+cycle after such a write, where it must be low. The new block's
+``trip_block`` must equal the data bits 7:0 of the last write to 0x208 (0
+after a core reset), or'd in the write's own cycle with the bits being
+written. The random stream sends about 8% of its configuration words to
+0x208 and 4% to the unmapped addresses 0x209 to 0x20F.
+
 The bench runs in Verilator, with a behavioural model of the kit's clock gate
 cell, whose own model takes its pins from specify checks that Verilator drops.
 It runs in two states, so every line starts from zero rather than unknown, and
@@ -207,6 +228,8 @@ Case                                 Expected failure
                                      until its next token reads it
 ``+fault=config`` (lockstep)         Bit 3 of the new block's register write data held at 0
 ``+fault=gate`` (lockstep)           One channel-5 tap cycle shifting channel 6's history
+``def_moved_trunk.py``               A clock trunk buffer of the base moved by one site
+``lef_moved_pin.py``                 A pin shape of the layout's abstract moved by a track
 ===================================  ========================================================
 
 The TopMetal2 case is written by ``check_tm2_spacing.py --make-test`` and

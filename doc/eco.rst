@@ -44,7 +44,7 @@ while the new cells are legalised, so that only the new cells move.
 Change                              Cells and connections
 ==================================  =====================================================================
 Address decode                      Six gates on the head word of the input buffer give a register write to 0x208
-Clock gate                          ``u_config.g_control[8].u_gate.u_cell`` (sg13g2_slgcp_1), enable from the decode, test enable from the control registers' scan enable
+Clock gate                          ``u_config.g_control[8].u_gate.u_cell`` (sg13g2_slgcp_1), enable from the decode, test enable from the scan enable of the gate whose node it shares, and leaf buffer ``clk_leaf_mask`` (sg13g2_buf_4)
 Mask registers                      ``u_config.cfg_trip_mask[7:0]``, sg13g2_sdfrbpq_1 with the core reset, data from the write data of VOTE_LINK
 Trip gating                         Per terminal an sg13g2_a21oi_1 (open unless the mask bit is set or being set) and an sg13g2_and2_1 between the old next state and the D pin of ``trip[t]``
 Trip rise                           Eight terms and an OR of eight rebuild the D input of ``trip_rise`` from the gated next states
@@ -53,10 +53,13 @@ Dead logic                          Cells that fed only the old ``trip_rise`` in
 Scan                                Mask bit t enters chain t ahead of the chain's register nearest to the mask registers
 ==================================  =====================================================================
 
-The clock gate's clock is the tree node that clocks the nearest gate copy of
-the other control registers, so the mask registers sit at the same depth as
-every other gated control register, and the gate drives its eight registers
-directly. The mask registers are placed by the VOTE_LINK registers, whose
+The clock gate hangs on the tree node nearest to the mask registers that
+clocks gate copies, that buffers alone join to ``clk_core``, and that has a
+load to spare under the fanout limit of 8. The mask registers then sit at
+the same depth as every other gated register, behind a gate and a leaf
+buffer. A first trial drove the registers from the gate alone and gave
+180 ps edges at the typical corner, over the 150 ps bar, and hung the gate
+on a node that then drove 9 pins. The mask registers are placed by the VOTE_LINK registers, whose
 write data and clock node they share, the trip gating by the trip registers,
 and the decode by the input buffer.
 
@@ -66,7 +69,17 @@ through the buffers and inverter pairs of repair, before and after the
 splice, and fails on any other change.
 
 The nets whose pins change lose their wires, and incremental global routing
-and detailed routing route them and the new nets alone. Fill is placed
+and detailed routing route them and the new nets alone. While the patch is
+routed and repaired, the areas that release 1.3's abstract leaves open on
+Metal1 to Metal5 are blocked (``scripts/lef_free.py``). They are inset by
+the minimum spacing of 0.21 um, so that a new wire stays inside the
+abstract's obstructions while a base wire at their edge stays legal, and
+kept 0.58 um clear of the base's port wires, which the abstract leaves
+open, and of the clock wires of the non-default rule, whose spacing is up
+to 0.56 um. Without the blocks, a trial left new wires outside the
+obstructions on Metal2 to Metal5 (16,516 um2 on Metal5). With blocks that
+came nearer than the rule's spacing to the clock wires, the router tore up
+and rerouted 39 clock nets, and hold repair then added 80 buffers. Fill is placed
 again, and the routed repair rounds of the eco stage run on extracted
 wires with that stage's margins: a slow-corner round to 0.05 ns of setup and
 hold, and a fast-corner round to 0.05 ns of hold. A base path that the

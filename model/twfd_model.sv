@@ -76,6 +76,11 @@ package twfd_model;
     return (value < 0) ? -value : value;
   endfunction
 
+  // Next value of the trip register from the match, block and clear of a cycle
+  function automatic bit [7:0] trip_register(bit [7:0] trip, bit [7:0] match, bit [7:0] block, bit [7:0] clear);
+    return ~block & (match | (trip & ~clear));
+  endfunction
+
   function automatic int sext14(int raw);
     int value;
     value = raw & 16'h3fff;
@@ -106,6 +111,7 @@ package twfd_model;
     int  lb_post;
     int  lb_rearm;
     int  evt_enable;
+    bit [7:0] trip_mask;
 
     // Commit
     bit      commit_waiting;
@@ -174,6 +180,7 @@ package twfd_model;
     held_decision   local_held[TERMINALS][$];
     held_decision   remote_held[TERMINALS][$];
     bit [7:0]       trip;
+    bit [7:0]       trip_block;
 
     // Look-back
     typedef enum {LB_ARMED, LB_POST, LB_WAIT, LB_STOPPED} lb_state_t;
@@ -226,6 +233,8 @@ package twfd_model;
       lb_post    = 96;
       lb_rearm   = 1024;
       evt_enable = (1 << LEVELS) - 1;
+      trip_mask  = 0;
+      trip_block = 0;
       commit_waiting   = 0;
       commit_in_flight = 0;
       parse_state = DRAIN_BACKLOG;
@@ -329,6 +338,10 @@ package twfd_model;
           'h205: lb_post    = data;
           'h206: lb_rearm   = data;
           'h207: evt_enable = data;
+          'h208: begin
+            trip_mask  = data[7:0];
+            trip_block = trip_block | trip_mask;
+          end
           default: count(4);
         endcase
       end
@@ -643,6 +656,7 @@ package twfd_model;
       longint  limit;
       longint  stamp;
       model_decision decision;
+      bit [7:0] match;
       stamp_now = now - VOTE_STAMP_DELAY;
       limit = vote_win + vote_link;
 
@@ -669,13 +683,14 @@ package twfd_model;
         hold(remote_held[remote_pending_terminal.pop_front()], stamp, now);
       end
 
-      // Comparators
+      // Comparators and trip register
       for (int t = 0; t < TERMINALS; t++)
-        foreach (local_held[t][l])
-          foreach (remote_held[t][r])
-            if (local_held[t][l].stamp - remote_held[t][r].stamp <= vote_win &&
-                remote_held[t][r].stamp - local_held[t][l].stamp <= vote_win)
-              trip[t] = 1;
+        match[t] = matching(t);
+      trip = trip_register(trip, match, trip_block, 8'h00);
+
+      // A mask write blocks its set bits in its own step, and the register
+      // alone from the next step on
+      trip_block = trip_mask;
     endfunction
 
     // Held matches win over a clear in the same cycle

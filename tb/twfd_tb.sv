@@ -364,6 +364,17 @@ module twfd_tb;
   int      fit_span[LEVELS];
   int      trip_rises = 0;
 
+  // Trip port by cycle, and words offered alone at chosen cycles
+  logic [7:0]   trip_ring[1024];
+  bit           source_held = 0;
+  bit           direct_offered = 0;
+  logic [31:0]  direct_q[$];
+  longint       direct_due[$];
+  logic [31:0]  direct_sent[$];
+  longint       direct_cycle[$];
+  longint       first_ready = -1;
+  longint       mask_write_cycle = -1;
+
   // ==========================================================================
   // Model feed
   // ==========================================================================
@@ -383,6 +394,8 @@ module twfd_tb;
     int frame_before;
     frame_before = model.frame;
     model.input_word(word, cycle);
+    if (word[31:30] == 2'b01 && word[29:16] == 14'h208)
+      mask_write_cycle = cycle;
     if (word[31:30] == 2'b10 && word[29:26] == 4'd3)
       expect_readout(model.lb_trip_rise_result(), 3);
     if (word[31:30] == 2'b00 && window_first >= 0 && model.frame >= window_first && model.frame <= window_last
@@ -766,9 +779,22 @@ module twfd_tb;
           fail("trip not zero in core reset");
       end
 
+      if (rst_core_n && s_in_ready === 1'b1 && first_ready < 0)
+        first_ready = cycle;
       if (rst_core_n && s_in_valid && s_in_ready) begin
         input_transfer(s_in_data);
-        void'(source_q.pop_front());
+        if (direct_offered) begin
+          direct_sent.push_back(direct_q.pop_front());
+          void'(direct_due.pop_front());
+          direct_cycle.push_back(cycle);
+        end
+        else
+          void'(source_q.pop_front());
+      end
+      else if (direct_offered) begin
+        fail($sformatf("stimulus: word %h offered alone was not taken", direct_q[0]));
+        void'(direct_q.pop_front());
+        void'(direct_due.pop_front());
       end
       if (rst_core_n && s_in_ready && !s_in_valid) begin
         model.source_low();
@@ -822,16 +848,25 @@ module twfd_tb;
 
     #(core_period / 5.0);
     ts_in = 48'(ts_base + cycle + 1);
-    if (pause_left > 0) begin
-      pause_left--;
+    direct_offered = direct_due.size() > 0 && direct_due[0] == cycle + 1;
+    if (direct_offered) begin
+      s_in_valid = 1;
+      s_in_data = direct_q[0];
+    end
+    else if (source_held)
       s_in_valid = 0;
-    end
     else begin
-      s_in_valid = source_q.size() > 0 && rst_core_n;
-      if (paced)
-        s_in_valid = source_q.size() > 0;
+      if (pause_left > 0) begin
+        pause_left--;
+        s_in_valid = 0;
+      end
+      else begin
+        s_in_valid = source_q.size() > 0 && rst_core_n;
+        if (paced)
+          s_in_valid = source_q.size() > 0;
+      end
+      s_in_data = source_q.size() > 0 ? source_q[0] : 32'h0;
     end
-    s_in_data = source_q.size() > 0 ? source_q[0] : 32'h0;
     evt_ready = !evt_stall && ($urandom_range(1, 100) <= evt_ready_pct);
   end
 
@@ -897,6 +932,87 @@ module twfd_tb;
     while (gen_frame < frame)
       @(posedge clk_core);
   endtask
+
+  // Words offered with the source held and the input buffer empty, so that
+  // each is taken by the configuration block in the cycle of its transfer.
+  // Offsets count cycles from the first word. Returns just after the edge
+  // that takes the last word.
+  task automatic direct_words(logic [31:0] words[$], int offsets[$]);
+    longint first;
+    source_held = 1;
+    wait_cycles(1);
+    first = cycle + 8;
+    direct_sent.delete();
+    direct_cycle.delete();
+    foreach (words[i]) begin
+      direct_q.push_back(words[i]);
+      direct_due.push_back(first + offsets[i]);
+    end
+    do begin
+      @(posedge clk_core);
+      #(0.1);
+    end while (direct_q.size() > 0);
+    source_held = 0;
+  endtask
+
+  function automatic logic [7:0] trip_at(longint at);
+    return trip_ring[int'(at % 1024)];
+  endfunction
+
+  // Match of the held pairs by cycle, for check_trip_register
+  bit [7:0]  match_start;
+  longint    match_from[$];
+  bit [7:0]  match_value[$];
+
+  // The trip port against the trip register rule in every cycle from first
+  // to last, with the mask and clear words of the last direct_words call. A
+  // mask write taken in cycle W blocks its set bits in W and loads the mask
+  // register for W + 1, and a clear taken in C acts in C + 1.
+  task automatic check_trip_register(longint first, longint last, bit [7:0] mask, string what);
+    bit [7:0]  match;
+    bit [7:0]  clear;
+    bit [7:0]  block;
+    bit [7:0]  written;
+    bit [7:0]  expected;
+    int        wrong;
+    longint    offset;
+    logic [31:0] word;
+    wrong = 0;
+    for (longint at = first; at < last; at++) begin
+      match = match_start;
+      foreach (match_from[i])
+        if (match_from[i] <= at)
+          match = match_value[i];
+      block = mask;
+      clear = 0;
+      foreach (direct_sent[i]) begin
+        word = direct_sent[i];
+        if (direct_cycle[i] == at && word[31:30] == 2'b01 && word[29:16] == 14'h208) begin
+          written = word[7:0];
+          block = block | written;
+          mask = written;
+        end
+        if (direct_cycle[i] == at - 1 && word[31:30] == 2'b10 && word[29:26] == 4'd1)
+          clear = word[7:0];
+      end
+      expected = trip_register(trip_at(at), match, block, clear);
+      if (trip_at(at + 1) !== expected) begin
+        offset = at + 1 - direct_cycle[0];
+        if (wrong < 4)
+          fail($sformatf("%s: trip %b at W %s %0d, expected %b (trip %b, match %b, block %b, clear %b)",
+                         what, trip_at(at + 1), offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, expected,
+                         trip_at(at), match, block, clear));
+        wrong++;
+      end
+    end
+  endtask
+
+  function automatic bit [7:0] model_matches();
+    bit [7:0] held;
+    for (int t = 0; t < 8; t++)
+      held[t] = model.matching(t);
+    return held;
+  endfunction
 
   function automatic void clear_expectations();
     for (int key = 0; key < 16 * LEVELS; key++)
@@ -1091,6 +1207,11 @@ module twfd_tb;
   always @(posedge clk_core)
     if (rst_core_n && hold_trip0 && model.matching(0) && trip[0] !== 1'b1)
       fail("trip[0] fell although its match was still held");
+
+  // Taken at the falling edge, away from the design's own edge
+  always @(negedge clk_core)
+    if (core_checking)
+      trip_ring[int'(cycle % 1024)] = trip;
 
   always @(posedge clk_core)
     if (bist_checking && s_in_ready !== 1'b0)
@@ -1371,6 +1492,7 @@ module twfd_tb;
     int other_h[5] = '{8192, 4096, 0, 0, 0};
     int other_g[5] = '{8192, -4096, 0, 0, 0};
     model_decision decision;
+    int malformed;
     power_on();
     while (s_in_ready !== 1'b1)
       @(posedge clk_core);
@@ -1408,6 +1530,28 @@ module twfd_tb;
     wait_frame(650);
     check_trip(0, 0, "after clear trips");
 
+    // TRIP_MASK is a register and the address above it is unmapped
+    malformed = model.counter[4];
+    send_config(command_word(4));
+    wait_cycles(150);
+    if (status_value[4] != malformed)
+      fail($sformatf("counter 4 (malformed) %0d before the write to 0x208, model %0d", status_value[4], malformed));
+    send_config(write_word('h208, 'h5a00));
+    send_config(command_word(4));
+    wait_cycles(150);
+    if (model.counter[4] != malformed || model.trip_mask != 8'h00)
+      fail($sformatf("stimulus: model counts %0d malformed words and masks %b after a write to 0x208",
+                     model.counter[4] - malformed, model.trip_mask));
+    else if (status_value[4] != malformed)
+      fail($sformatf("counter 4 (malformed) went from %0d to %0d on a write to 0x208", malformed, status_value[4]));
+    send_config(write_word('h209, 'h0001));
+    send_config(command_word(4));
+    wait_cycles(150);
+    if (model.counter[4] != malformed + 1)
+      fail($sformatf("stimulus: model counts %0d malformed words after a write to 0x209", model.counter[4] - malformed));
+    else if (status_value[4] != malformed + 1)
+      fail($sformatf("counter 4 (malformed) went from %0d to %0d on a write to 0x209", malformed, status_value[4]));
+
     // New set lands while frame 701 is between levels, another 5 frames later
     inserts[701 * 16 + 3] = '{command_word(0)};
     wait_frame(706);
@@ -1428,6 +1572,11 @@ module twfd_tb;
     int lost_before;
     int discards_before;
     int fills_before;
+    int frame_offset;
+    int opened;
+    int step_frame[2] = '{525, 549};
+    int terminal[2] = '{0, 4};
+    model_decision decision;
     bring_up(250);
     paced = 1;
     link_saturate = 1;
@@ -1443,12 +1592,26 @@ module twfd_tb;
       wait_cycles(12 + k);
       #(0.9 * k);
       discard_slack += 16;
-      core_reset(100.0);
+      if (k < 9)
+        core_reset(100.0);
+      else begin
+        // The last reset falls in the cycle that takes a mask write, and a
+        // second mask write waits through it as the next word
+        direct_words('{write_word('h208, 'hff)}, '{0});
+        #(core_period / 2.0);
+        source_q.push_front(write_word('h208, 'h0f));
+        first_ready = -1;
+        core_reset(100.0);
+      end
       wait_ready_after_reset("core reset");
       wait_cycles(200);
       if (source_q.size() > 3)
         fail($sformatf("input backlog of %0d words 200 cycles after core reset %0d", source_q.size(), k));
     end
+    if (model.trip_mask != 8'h0f)
+      fail($sformatf("stimulus: model mask %b after the last core reset", model.trip_mask));
+    else if (mask_write_cycle != first_ready)
+      fail($sformatf("stimulus: mask write taken %0d cycles after s_in_ready rose", mask_write_cycle - first_ready));
 
     // Recovery: configure, settle, and no sample loss from here on
     configure_default(250);
@@ -1457,8 +1620,30 @@ module twfd_tb;
     lost_before = front_lost;
     discards_before = model.counter[2];
     fills_before = model.counter[0];
-    step_mask = 8'hff;
+    step_mask = 8'hee;
     steps_on(commit_frame + 525, commit_frame + 600, 100, 6, 2000, 600);
+
+    // Forward decisions and remote matches on the blocked terminal 0 and the
+    // open terminal 4, with no filler words for either
+    filler_mask = 8'hee;
+    for (int i = 0; i < 2; i++)
+      add_step(commit_frame + step_frame[i], terminal[i], -2000, 1500, front_phase());
+    wait_frame(commit_frame + 20);
+    frame_offset = gen_frame - model.frame;
+    for (int i = 0; i < 2; i++) begin
+      opened = commit_frame + step_frame[i] - 4 - frame_offset;
+      wait_frame(commit_frame + step_frame[i] + 18);
+      wait_decision(terminal[i], opened, opened + 18);
+      require_decision(terminal[i], 1, opened, opened + 18);
+      decision = predicted(terminal[i], opened, opened + 18);
+      if (decision != null)
+        remote_q.push_back(decision_word(terminal[i], 1, decision_stamp(decision)));
+    end
+    wait_frame(commit_frame + 580);
+    if (!model.matching(0))
+      fail("stimulus: model holds no match on terminal 0");
+    check_trip(0, 0, "blocked by the mask written as the first word after the reset");
+    check_trip(4, 1, "open beside a blocked terminal after the reset");
     wait_frame(commit_frame + 620);
     if (front_lost != lost_before || model.counter[2] != discards_before || model.counter[0] != fills_before)
       fail("samples lost after the drain that followed the last core reset");
@@ -1719,6 +1904,7 @@ module twfd_tb;
     wait_frame(1082);
     for (int t = 0; t < 8; t++)
       check_trip(t, edge_match[t], $sformatf("with a remote stamp %0d from the local one", edge_offset[t]));
+    voting_mask_cases();
     send_config(write_word('h204, 0));
     wait_cycles(40);
     send_config(command_word(1, 8'hff));
@@ -1727,23 +1913,23 @@ module twfd_tb;
     // the local decision enters, at VOTE_WIN + VOTE_LINK = 700
     send_config(write_word('h203, 700));
     for (int t = 0; t < 8; t++)
-      add_step(1095 + 12 * t, t, -2000, 1500, front_phase());
+      add_step(1115 + 12 * t, t, -2000, 1500, front_phase());
     for (int t = 0; t < 8; t++) begin
       waited = 0;
-      while (predicted(t, 1095 + 12 * t, 1105 + 12 * t) == null && waited < 2000) begin
+      while (predicted(t, 1115 + 12 * t, 1125 + 12 * t) == null && waited < 2000) begin
         @(posedge clk_core);
         waited++;
       end
-      decision = predicted(t, 1095 + 12 * t, 1105 + 12 * t);
+      decision = predicted(t, 1115 + 12 * t, 1125 + 12 * t);
       release_match[t] = 0;
       if (decision == null || !decision.forward) begin
-        fail($sformatf("stimulus: model makes no forward decision for terminal %0d at frame %0d", t, 1095 + 12 * t));
+        fail($sformatf("stimulus: model makes no forward decision for terminal %0d at frame %0d", t, 1115 + 12 * t));
         continue;
       end
       release_entry[t] = decision.close_cycle + LOCAL_ENTRY + 8 * model.dir_level;
       remote_q.push_back(decision_word(t, 1, release_stamp(release_entry[t] - VOTE_STAMP_DELAY - 700, release_match[t])));
     end
-    wait_frame(1210);
+    wait_frame(1230);
     for (int t = 0; t < 8; t++) begin
       check_trip(t, release_match[t], "with the remote word released at the local entry");
       if (release_match[t])
@@ -1755,40 +1941,169 @@ module twfd_tb;
     // held, while terminals 0 to 3 hold none, one, two and three words
     send_config(write_word('h203, 2000));
     send_config(write_word('h204, 8000));
-    wait_frame(1220);
+    wait_frame(1240);
     for (int t = 0; t < 4; t++)
       for (int k = 0; k < t; k++)
-        remote_q.push_back(decision_word(t, 1, stamp_of_frame(1240, 0) + 20000 + 3000 * k));
+        remote_q.push_back(decision_word(t, 1, stamp_of_frame(1260, 0) + 20000 + 3000 * k));
     for (int t = 4; t < 8; t++) begin
-      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1240 + 12 * (t - 4), 2 * t) - 5000));
-      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1240 + 12 * (t - 4), 2 * t)));
-      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1240 + 12 * (t - 4), 2 * t) + 5000));
-      add_step(1240 + 12 * (t - 4), t, -2000, 1500, front_phase());
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1260 + 12 * (t - 4), 2 * t) - 5000));
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1260 + 12 * (t - 4), 2 * t)));
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1260 + 12 * (t - 4), 2 * t) + 5000));
+      add_step(1260 + 12 * (t - 4), t, -2000, 1500, front_phase());
     end
-    wait_frame(1310);
+    wait_frame(1330);
     for (int t = 0; t < 8; t++)
       check_trip(t, t >= 4, "after remote replacement");
 
     // Stamps that differ only in bit 20, 23, 24 or 32 do not match
     for (int t = 0; t < 4; t++) begin
-      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1320 + 12 * t, 2 * t) + alias_offset[t]));
-      add_step(1320 + 12 * t, t, -2000, 1500, front_phase());
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1340 + 12 * t, 2 * t) + alias_offset[t]));
+      add_step(1340 + 12 * t, t, -2000, 1500, front_phase());
     end
-    wait_frame(1390);
+    wait_frame(1410);
 
     // Again after the local decision is held, so that the held stamp is the
     // one compared
     for (int t = 0; t < 4; t++) begin
-      require_decision(t, 1, 1320 + 12 * t, 1330 + 12 * t);
-      decision = predicted(t, 1320 + 12 * t, 1330 + 12 * t);
+      require_decision(t, 1, 1340 + 12 * t, 1350 + 12 * t);
+      decision = predicted(t, 1340 + 12 * t, 1350 + 12 * t);
       if (decision != null)
         remote_q.push_back(decision_word(t, 1, decision_stamp(decision) + alias_offset[t]));
     end
-    wait_frame(1396);
+    wait_frame(1416);
     for (int t = 0; t < 4; t++)
       check_trip(t, 0, $sformatf("with a remote stamp %0d away", alias_offset[t]));
     report_and_drain();
     final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Trip mask on the held pairs of the window edge cases
+  // --------------------------------------------------------------------------
+
+  // At VOTE_WIN 100 terminals 0, 2, 5 and 7 hold a match, while 1, 3, 4 and 6
+  // hold a pair 101 apart, which matches once VOTE_WIN is 101. VOTE_LINK 6000
+  // keeps every pair held through these cases.
+  task automatic voting_mask_cases();
+    logic [31:0] words[$];
+    int          offsets[$];
+    longint      onset;
+    longint      delay;
+    int          same_cycle;
+    int          rises;
+    int          falls;
+    bit [7:0]    mask;
+
+    if (model_matches() != 8'ha5 || model.trip != 8'ha5)
+      fail($sformatf("stimulus: model holds matches %b and trips %b before the mask cases", model_matches(), model.trip));
+    match_start = 8'ha5;
+    match_from.delete();
+    match_value.delete();
+
+    // Blocked and open terminals: 0 and 2 fall at W + 1 with their matches held
+    direct_words('{write_word('h208, 'h05)}, '{0});
+    wait_cycles(10);
+    check_trip_register(direct_cycle[0] - 2, direct_cycle[0] + 8, 8'h00, "mask 05 over held matches");
+    check_trip(0, 0, "blocked with its match held");
+    check_trip(5, 1, "open beside blocked terminals");
+
+    // Bit cleared while the pair still matches: the trip rises at W + 2
+    direct_words('{write_word('h208, 'h00)}, '{0});
+    wait_cycles(10);
+    check_trip_register(direct_cycle[0] - 2, direct_cycle[0] + 8, 8'h05, "mask cleared over held matches");
+    check_trip(2, 1, "after its mask bit was cleared with the match held");
+
+    // Mask write k cycles after a VOTE_WIN write that lets 1, 3, 4 and 6
+    // match. Terminal 1 stays open and shows the cycle of the match on the
+    // port, and k sweeps the write across that cycle. A write taken in the
+    // match's own cycle must leave no pulse.
+    same_cycle = 0;
+    delay = 0;
+    for (int k = 1; k <= 5; k++) begin
+      if (model_matches() != 8'ha5)
+        fail($sformatf("stimulus: model holds matches %b before VOTE_WIN 101", model_matches()));
+      direct_words('{write_word('h203, 101), write_word('h208, 'h58)}, '{0, k});
+      if (model_matches() != 8'hff)
+        fail($sformatf("stimulus: model holds matches %b at VOTE_WIN 101", model_matches()));
+      wait_cycles(12);
+      onset = -1;
+      for (longint at = direct_cycle[0]; at < direct_cycle[1] + 10 && onset < 0; at++)
+        if (trip_at(at + 1) & 8'h02)
+          onset = at;
+      if (onset < 0) begin
+        fail("trip[1] did not rise on its match at VOTE_WIN 101");
+        continue;
+      end
+      delay = onset - direct_cycle[0];
+      if (onset == direct_cycle[1])
+        same_cycle++;
+      match_start = 8'ha5;
+      match_from = '{onset};
+      match_value = '{8'hff};
+      check_trip_register(direct_cycle[0] - 1, direct_cycle[1] + 8, 8'h00,
+                          $sformatf("mask write %0d cycles after VOTE_WIN 101", k));
+
+      // VOTE_WIN back to 100, then clear terminal 1 and open the mask again
+      direct_words('{write_word('h203, 100), command_word(1, 'h02), write_word('h208, 'h00)}, '{0, 6, 7});
+      wait_cycles(10);
+      match_start = 8'hff;
+      match_from = '{direct_cycle[0] + delay};
+      match_value = '{8'ha5};
+      check_trip_register(direct_cycle[0] - 1, direct_cycle[2] + 8, 8'h58, "VOTE_WIN back to 100");
+    end
+    $display("BENCH INFO a VOTE_WIN write shows as a match %0d cycles later", delay);
+    if (same_cycle == 0)
+      fail("stimulus: no mask write was taken in the cycle of its terminal's match");
+    match_from.delete();
+    match_value.delete();
+
+    // Trips without a match on 1, 3, 4 and 6
+    direct_words('{write_word('h203, 101), write_word('h203, 100)}, '{0, 10});
+    wait_cycles(10);
+    if (model.trip != 8'hff || model_matches() != 8'ha5)
+      fail($sformatf("stimulus: model holds trips %b and matches %b before the clear", model.trip, model_matches()));
+    else if (trip !== 8'hff)
+      fail($sformatf("trip %b after a match at VOTE_WIN 101 on every terminal", trip));
+
+    // Clear directly followed by a mask write, both acting in W: blocked
+    // terminals fall at W + 1 with or without a match, open ones keep a trip
+    // only with a match
+    match_start = 8'ha5;
+    direct_words('{command_word(1, 'hff), write_word('h208, 'h0f)}, '{0, 1});
+    wait_cycles(10);
+    check_trip_register(direct_cycle[0] - 1, direct_cycle[1] + 8, 8'h00, "clear and mask 0f");
+    if (model.trip != 8'ha0)
+      fail($sformatf("stimulus: model trips %b after the clear and mask 0f", model.trip));
+    else if (trip !== 8'ha0)
+      fail($sformatf("trip %b after the clear and mask 0f", trip));
+
+    // Random mask writes and clears one to three cycles apart, upper data
+    // bits included, starting with every matching terminal blocked and
+    // ending with all open
+    words = '{write_word('h208, 'h00a5)};
+    offsets = '{0};
+    for (int i = 1; i < 15; i++) begin
+      if ($urandom_range(0, 2) == 0)
+        words.push_back(command_word(1, $urandom_range(0, 255)));
+      else
+        words.push_back(write_word('h208, $urandom_range(0, 65535)));
+      offsets.push_back(offsets[i - 1] + $urandom_range(1, 3));
+    end
+    words.push_back(write_word('h208, 'hff00));
+    offsets.push_back(offsets[14] + $urandom_range(1, 3));
+    mask = model.trip_mask;
+    direct_words(words, offsets);
+    wait_cycles(10);
+    check_trip_register(direct_cycle[0] - 1, direct_cycle[15] + 8, mask, "random mask writes and clears");
+    rises = 0;
+    falls = 0;
+    for (longint at = direct_cycle[0]; at < direct_cycle[15] + 8; at++) begin
+      rises += $countones(trip_at(at + 1) & ~trip_at(at));
+      falls += $countones(trip_at(at) & ~trip_at(at + 1));
+    end
+    $display("BENCH INFO random mask writes and clears: %0d trip rises, %0d falls", rises, falls);
+    if (model.trip != 8'ha5)
+      fail($sformatf("stimulus: model trips %b after the random mask writes", model.trip));
   endtask
 
   // Remote stamp released 12 to 52 cycles after the local entry when bit 6
@@ -1859,6 +2174,25 @@ module twfd_tb;
     // Disturbance without a trip, then the real fault
     add_step(530, 2, 2000, -1500, 20);
     add_step(820, 5, -2000, 1500, 70);
+
+    // Terminal 2 blocked, then matched after the re-arm. Its trip stays low,
+    // so recording goes on and the read-out below holds the frames after it.
+    wait_frame(600);
+    send_config(write_word('h208, 'h04));
+    wait_frame(691);
+    require_decision(2, 1, 530, 540);
+    decision = predicted(2, 530, 540);
+    if (model.lb_state != twfd_ref::LB_ARMED)
+      fail($sformatf("stimulus: look-back buffer %s, not armed, when terminal 2 meets its remote word", model.lb_state.name()));
+    if (decision != null)
+      remote_q.push_back(decision_word(2, 1, decision_stamp(decision)));
+    wait_frame(697);
+    if (!model.matching(2) || model.trip_mask != 8'h04 || model.lb_state != twfd_ref::LB_ARMED)
+      fail($sformatf("stimulus: model holds match %0b, mask %b and look-back state %s on terminal 2",
+                     model.matching(2), model.trip_mask, model.lb_state.name()));
+    check_trip(2, 0, "blocked with its match held");
+    if (readouts != 0 || readout_active)
+      fail("look-back read-out on the match of a blocked terminal");
 
     // Read-out across the post-trigger stop and the re-arm
     wait_frame(700);
@@ -2116,6 +2450,7 @@ module twfd_tb;
     int h[5] = '{23130, -21846, 21845, -13108, 13107};
     int g[5] = '{-27307, 21845, -10923, 9362, -4681};
     int frame_offset;
+    model_decision decision;
     power_on();
     while (s_in_ready !== 1'b1)
       @(posedge clk_core);
@@ -2133,7 +2468,10 @@ module twfd_tb;
     noise_amp = 4;
     for (int c = 0; c < 16; c++)
       base_level[c] = (c % 2 == 0) ? 4000 : -2000;
+    send_config(write_word('h208, 'hff));
     wait_frame(80);
+    if (model.trip_mask != 8'hff)
+      fail($sformatf("stimulus: model mask %b before the core reset", model.trip_mask));
     discard_slack = 16;
     #(1.7);
     core_reset(100.0);
@@ -2148,6 +2486,13 @@ module twfd_tb;
 
     // Frames lost in the reset put the model's frame count behind the source's
     require_decision(4, 1, commit_frame + 526 - frame_offset, commit_frame + 544 - frame_offset);
+
+    // The reset cleared the mask set before it
+    decision = predicted(4, commit_frame + 526 - frame_offset, commit_frame + 544 - frame_offset);
+    if (decision != null)
+      remote_q.push_back(decision_word(4, 1, decision_stamp(decision)));
+    wait_frame(commit_frame + 576);
+    check_trip(4, 1, "on a match after a core reset cleared the mask");
     report_and_drain();
     final_checks();
     if (events_received[0] == 0)

@@ -89,6 +89,7 @@ module twfd_lockstep_tb;
 
   config_outputs_t config_new;
   config_outputs_t config_old;
+  logic [7:0]      trip_block;
 
   twfd_config #(
     .LEVELS (LEVELS)
@@ -109,6 +110,7 @@ module twfd_lockstep_tb;
     .cfg_lb_post         (config_new.cfg_lb_post),
     .cfg_lb_rearm        (config_new.cfg_lb_rearm),
     .cfg_evt_enable      (config_new.cfg_evt_enable),
+    .trip_block          (trip_block),
     .cmd_clear_trips     (config_new.cmd_clear_trips),
     .cmd_clear_mask      (config_new.cmd_clear_mask),
     .cmd_arm             (config_new.cmd_arm),
@@ -143,6 +145,32 @@ module twfd_lockstep_tb;
     .cmd_status          (config_old.cmd_status),
     .inc_malformed       (config_old.inc_malformed)
   );
+
+  // ==========================================================================
+  // Trip mask
+  // ==========================================================================
+
+  // Release 1.1 counts a write to 0x208 as malformed and has no mask, so the
+  // new block's inc_malformed must be the old one's without such a write.
+  // trip_block is the last data[7:0] written to 0x208, or'd with the bits
+  // written in the write's own cycle, and 0 after a core reset.
+  logic       mask_write;
+  logic       mask_write_taken;
+  logic [7:0] mask_written;
+
+  assign mask_write = config_valid && config_word[31:30] == IN_WRITE && config_word[29:16] == 14'h208;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mask_write_taken <= 1'b0;
+      mask_written     <= '0;
+    end else begin
+      mask_write_taken <= mask_write;
+      if (mask_write) begin
+        mask_written <= config_word[7:0];
+      end
+    end
+  end
 
   // ==========================================================================
   // Commit and settling flags for level 1
@@ -257,6 +285,7 @@ module twfd_lockstep_tb;
   int unsigned gate_openings;
   int unsigned config_words;
   int unsigned config_stalled;
+  int unsigned mask_writes;
   int unsigned commits;
   int unsigned repeats;
   int unsigned fills;
@@ -424,10 +453,17 @@ module twfd_lockstep_tb;
 
   // Configuration outputs
   task automatic check_config();
-    if (config_new === config_old) begin
+    config_outputs_t expected;
+    logic [7:0]      block_expected;
+
+    expected               = config_old;
+    expected.inc_malformed = config_old.inc_malformed & !mask_write_taken;
+    block_expected         = mask_written | (mask_write ? config_word[7:0] : 8'h00);
+    if (config_new === expected && trip_block === block_expected) begin
       return;
     end
     config_errors++;
+    if (trip_block !== block_expected) report($sformatf("trip_block is %b, %b expected", trip_block, block_expected));
     if (config_new.shadow_coefficients !== config_old.shadow_coefficients) report("shadow coefficients differ");
     if (config_new.cfg_threshold !== config_old.cfg_threshold) report("thresholds differ");
     if (config_new.cfg_dir_level !== config_old.cfg_dir_level) report("cfg_dir_level differs");
@@ -441,8 +477,8 @@ module twfd_lockstep_tb;
     if (config_new.commit_request !== config_old.commit_request) report("commit_request differs");
     if ({config_new.cmd_clear_trips, config_new.cmd_clear_mask, config_new.cmd_arm, config_new.cmd_readout,
          config_new.cmd_status, config_new.inc_malformed}
-        !== {config_old.cmd_clear_trips, config_old.cmd_clear_mask, config_old.cmd_arm, config_old.cmd_readout,
-             config_old.cmd_status, config_old.inc_malformed}) report("command outputs differ");
+        !== {expected.cmd_clear_trips, expected.cmd_clear_mask, expected.cmd_arm, expected.cmd_readout,
+             expected.cmd_status, expected.inc_malformed}) report("command outputs differ");
   endtask
 
   // All comparisons are made in the middle of the cycle, after every gated
@@ -460,10 +496,11 @@ module twfd_lockstep_tb;
         reset_index++;
         in_reset = 1'b0;
       end
-      repeats  += inc_repeat;
-      fills    += inc_fill;
-      discards += inc_discard;
-      commits  += level_one_commit;
+      repeats     += inc_repeat;
+      fills       += inc_fill;
+      discards    += inc_discard;
+      mask_writes += mask_write;
+      commits     += level_one_commit;
       check_outputs();
       if (model_valid[2]) begin
         check_taps();
@@ -564,8 +601,12 @@ module twfd_lockstep_tb;
       level = pick(LEVELS);
       index = pick(10);
       return {IN_WRITE, 14'(16 * level + ((index < 5) ? index : index + 3)), random_data()};
-    end else if (kind < 75) begin
+    end else if (kind < 63) begin
       return {IN_WRITE, 14'(14'h200 + pick(8)), random_data()};
+    end else if (kind < 71) begin
+      return {IN_WRITE, 14'h208, random_data()};
+    end else if (kind < 75) begin
+      return {IN_WRITE, 14'(14'h209 + pick(7)), random_data()};
     end else if (kind < 80) begin
       return {IN_WRITE, 14'(pick(16384)), random_data()};
     end else if (kind < 90) begin
@@ -682,9 +723,9 @@ module twfd_lockstep_tb;
                tokens, resets, config_words);
       $fatal(1, "lockstep mismatch");
     end else begin
-      $display("LOCKSTEP PASS seed %0d cycles %0d tokens %0d resets %0d reset_differences %0d in_resets %0d output_differences %0d config_words %0d stalled %0d commits %0d gates %0d repeats %0d fills %0d discards %0d",
+      $display("LOCKSTEP PASS seed %0d cycles %0d tokens %0d resets %0d reset_differences %0d in_resets %0d output_differences %0d config_words %0d stalled %0d commits %0d gates %0d repeats %0d fills %0d discards %0d mask_writes %0d",
                seed, cycles, tokens, resets, reset_differences, resets_with_differences, output_differences,
-               config_words, config_stalled, commits, gate_openings, repeats, fills, discards);
+               config_words, config_stalled, commits, gate_openings, repeats, fills, discards, mask_writes);
       $finish;
     end
   end
