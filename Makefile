@@ -345,7 +345,7 @@ $(BUILD)/equiv/placed.v: $(BUILD)/mask.odb
 	NETLIST_FOLD_GATES=1 NETLIST_DEF=$(BUILD)/mask_placed.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
 	  > $(BUILD)/equiv/placed_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/placed_netlist.log; exit 1)
 
-$(BUILD)/equiv/placed.pass: $(BUILD)/equiv/placed.v
+$(BUILD)/equiv/placed.pass: $(BUILD)/equiv/placed.v $(BUILD)/synth/twfd.v
 	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/placed $(EQUIV_THREADS)
 	touch $@
 
@@ -361,7 +361,7 @@ $(BUILD)/equiv/final.v: $(BUILD)/final/twfd.def scripts/write_netlist.tcl
 	NETLIST_FOLD_GATES=1 NETLIST_DEF=$(BUILD)/final/twfd.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
 	  > $(BUILD)/equiv/final_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/final_netlist.log; exit 1)
 
-$(BUILD)/equiv/final.pass: $(BUILD)/equiv/final.v
+$(BUILD)/equiv/final.pass: $(BUILD)/equiv/final.v $(BUILD)/synth/twfd.v
 	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/final $(EQUIV_THREADS)
 	touch $@
 
@@ -530,9 +530,10 @@ check-power: $(BUILD)/final/twfd.gds
 	if python3 scripts/power_ratio.py tests/cases/power_low_virus.rpt tests/cases/power_sustained.rpt; \
 	  then echo "power ratio check passed 1.2"; exit 1; fi
 
-# Rebuilds what changed from the synthesized netlist to the GDS, then runs
-# the whole sign-off and the project's own scripts.
-signoff: $(BUILD)/final/twfd.gds
+# Synthesizes the RTL, which the equivalence checks compare with the
+# layout, rebuilds what changed from the base to the GDS, then runs the
+# whole sign-off and the project's own scripts.
+signoff: $(BUILD)/synth/twfd.v $(BUILD)/final/twfd.gds
 	status=0; signoff run $(SIGNOFF) --record || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
 	$(MAKE) check-level-bands || ($(call PENDING,level_bands)) || status=1; \
