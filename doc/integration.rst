@@ -56,6 +56,35 @@ Each file states the arrivals it was resolved with. The files keep the
 block's driving cell and output load, which the top level replaces with its
 own.
 
+2.1 Release 1.4
+~~~~~~~~~~~~~~~
+
+Release 1.4 is release 1.3's layout with the trip mask added by a
+functional ECO (``doc/eco.rst``). The outline, the pins and their shapes,
+the blockages, the power grid, the macros and the clock trunk are
+unchanged, so the top level's floorplan and grid stand as built. The views
+of run r16 were compared with release 1.3's by ``make views-compare``, and
+the chip's owner takes them as listed below.
+
+========  ==========  ===============================================================================
+View      Take again  Change against release 1.3
+========  ==========  ===============================================================================
+LEF       no          Identical: release 1.3's abstract is handed over again. The ECO's abstract,
+                      written from the final layout, keeps every pin and lies inside its obstructions
+GDS       yes         44 cells of the ECO, 15 repair buffers, 5 gates removed, 108 nets rerouted
+Liberty   yes         1,392 of 1,846 arcs of the slow model and 1,377 of the fast one differ, by at
+                      most 0.142 ns (slow) and 0.054 ns (fast), at the setup arc of
+                      ``lnk_rx_data[41]``; the ``trip`` outputs' arcs were rewritten
+Netlist   yes         59 instances and 59 nets added, 5 instances and 5 nets removed
+SPEF      yes         The rerouted and new nets
+SDC       yes         Numbers only, by at most 0.0005 ns; no constraint added or removed
+========  ==========  ===============================================================================
+
+The Liberty arcs change beyond the trip outputs because the hold repair of
+the ECO added buffers on a few link port paths and the fanout repair split
+nets that the patch loaded. The block's clock arrivals, on which the port
+budgets of the SDC files count, moved by less than 1 ps.
+
 3. Pins
 -------
 
@@ -117,15 +146,15 @@ VSS    South  639.32, 1937.96                 3.24 to 13.24
 
 The static IR drop from the chip's supply to the block's cells must stay
 within 2% of the supply per rail at 1.25 times the power of the virus
-workload, which drew 260.4 mW on the final layout (run r15). The block's own
+workload, which drew 260.5 mW on the final layout (run r16). The block's own
 share is its drop from its pins, as sign-off measures it at the virus
 workload's power, and is listed below with the first grid's for comparison.
 
 =====  ==========================  ==================  =======================
-Rail   Drop, first grid (r06)      Drop, final (r15)   Final, at 1.25 times
+Rail   Drop, first grid (r06)      Drop, final (r16)   Final, at 1.25 times
 =====  ==========================  ==================  =======================
-VDD    1.425% (323.2 mW virus)     0.924%, 11.08 mV    1.155%, 13.85 mV
-VSS    1.452% (323.2 mW virus)     0.938%, 11.26 mV    1.173%, 14.08 mV
+VDD    1.425% (323.2 mW virus)     0.924%, 11.09 mV    1.155%, 13.86 mV
+VSS    1.452% (323.2 mW virus)     0.939%, 11.27 mV    1.173%, 14.08 mV
 =====  ==========================  ==================  =======================
 
 The top level must keep its own drop to the block's pins within what the
@@ -173,12 +202,12 @@ spread of arrivals over every register and macro clock pin.
 Clock     Corner  Insertion delay (ns)        Skew (ns)
 ========  ======  ==========================  ============
 clk_core  slow    1.878 mean, 2.102 latest    0.529
-clk_core  fast    0.847 mean, 0.942 latest    0.223
+clk_core  fast    0.848 mean, 0.942 latest    0.223
 clk_link  slow    1.273 mean, 1.429 latest    0.332
 clk_link  fast    0.529 mean, 0.589 latest    0.134
 ========  ======  ==========================  ============
 
-The mean arrivals are the sign-off command's (run r15, midway between its
+The mean arrivals are the sign-off command's (run r16, midway between its
 early and late arrivals with the 5% OCV derate), and the latest arrivals
 and skews are the project's clock tree check on the final layout and its
 corner SPEF. The core figures are the worst of func, shift and bist
@@ -190,9 +219,9 @@ the slow corner than the others, within the skew above.
 
 Every clock gate copy drives leaf buffers or pins of its own, so the clock
 power depends on the gates' activity: the clock network drew 43.2 mW of
-the 260.4 mW of the virus and 41.8 mW of the 229.4 mW of the sustained
-workload (run r15, typical corner, ``doc/power.rst``). The block holds
-2,664,045 um2 of cells in 134,432 placed cells, fill left out.
+the 260.5 mW of the virus and 41.8 mW of the 229.4 mW of the sustained
+workload (run r16, typical corner, ``doc/power.rst``). The block holds
+2,664,974 um2 of cells in 134,486 placed cells, fill left out.
 
 The Liberty models carry the insertion delay as clock tree arcs, so the top
 level times them with propagated clocks.
@@ -252,23 +281,26 @@ stripes of 60 um from the south edge up, west to east in the first stripe
 and turning at each stripe. Chain 0 thus lies in the south of the block and
 chain 7 in the north, and no chain ends on the first stage of a
 synchroniser. Each scan output is driven from the last flop of its chain
-through buffers only. The lengths, traced from each ``scan_in`` pin in the
-placed database of the final run (``chains.txt``), are listed below.
+through buffers only. The lengths are listed below.
 
 =====  ===========  ===========  ==========
 Chain  Scan input   Scan output  Flip-flops
 =====  ===========  ===========  ==========
-0      scan_in[0]   scan_out[0]  3068
-1      scan_in[1]   scan_out[1]  3068
-2      scan_in[2]   scan_out[2]  3068
-3      scan_in[3]   scan_out[3]  3068
-4      scan_in[4]   scan_out[4]  3067
-5      scan_in[5]   scan_out[5]  3067
-6      scan_in[6]   scan_out[6]  3067
-7      scan_in[7]   scan_out[7]  3067
+0      scan_in[0]   scan_out[0]  3069
+1      scan_in[1]   scan_out[1]  3069
+2      scan_in[2]   scan_out[2]  3069
+3      scan_in[3]   scan_out[3]  3069
+4      scan_in[4]   scan_out[4]  3068
+5      scan_in[5]   scan_out[5]  3068
+6      scan_in[6]   scan_out[6]  3068
+7      scan_in[7]   scan_out[7]  3068
 =====  ===========  ===========  ==========
 
-A full load takes 3068 shift cycles, 61.4 us at 50 MHz. Every chain shifts
+The ECO of release 1.4 put mask bit t into chain t, ahead of the chain's
+register nearest to the mask registers, so each chain is one flop longer
+than in release 1.3. The lengths are those of the final netlist's shift
+simulation (``make check-scan``, run r16). A full load takes 3069 shift
+cycles, 61.4 us at 50 MHz. Every chain shifts
 on the rising edge of ``clk_core`` and has no lock-up latch.
 
 10. Model against block
@@ -283,7 +315,7 @@ underated, so the top level must apply its own derates to them, as it does to
 its cells. A port may differ by at most 0.010 ns. The table below gives the
 worst slack of each group of ports on both sides, and the largest difference
 in the group. It is written by ``scripts/views_compare.py`` to
-``build/twfd/views/readback.rst`` and copied here from run r15. The
+``build/twfd/views/readback.rst`` and copied here from run r16. The
 slacks are those of zero budgets at the ports, so a negative hold slack at an
 input is the hold time, after the clock edge at the block's clock port, that
 the top level must give that input.
@@ -291,38 +323,38 @@ the top level must give that input.
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 Corner  Edge   Clock     Check                   Ports  Block (ns)  Model (ns)  Largest difference (ns)  At port
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
-slow    West   clk_core  clock to output, early  1      2.727       2.726       -0.000                   s_in_ready
-slow    West   clk_core  clock to output, late   1      2.850       2.849       -0.001                   s_in_ready
-slow    West   clk_core  hold                    33     -1.409      -1.409      +0.000                   s_in_data[7]
-slow    West   clk_core  setup                   33     5.646       5.645       -0.001                   s_in_valid
+slow    West   clk_core  clock to output, early  1      2.725       2.725       -0.000                   s_in_ready
+slow    West   clk_core  clock to output, late   1      2.852       2.851       -0.001                   s_in_ready
+slow    West   clk_core  hold                    33     -1.408      -1.408      +0.000                   s_in_data[31]
+slow    West   clk_core  setup                   33     5.642       5.641       -0.001                   s_in_valid
 slow    North  clk_link  clock to output, early  66     1.595       1.594       -0.001                   lnk_tx_data[23]
-slow    North  clk_link  clock to output, late   66     5.116       5.115       -0.002                   lnk_tx_data[42]
-slow    North  clk_link  hold                    66     -0.816      -0.816      +0.000                   lnk_rx_data[38]
-slow    North  clk_link  setup                   66     6.721       6.721       +0.000                   lnk_rx_data[30]
-slow    East   clk_core  clock to output, early  73     2.104       2.103       -0.001                   evt_data[46]
-slow    East   clk_core  clock to output, late   73     3.172       3.170       -0.002                   trip[1]
-slow    East   clk_core  hold                    1      -1.276      -1.276      +0.000                   evt_ready
+slow    North  clk_link  clock to output, late   66     5.112       5.111       -0.002                   lnk_tx_data[42]
+slow    North  clk_link  hold                    66     -0.772      -0.772      +0.000                   lnk_tx_ready
+slow    North  clk_link  setup                   66     6.721       6.721       -0.000                   lnk_rx_data[3]
+slow    East   clk_core  clock to output, early  73     2.104       2.104       -0.001                   evt_data[46]
+slow    East   clk_core  clock to output, late   73     3.183       3.182       -0.002                   trip[1]
+slow    East   clk_core  hold                    1      -1.276      -1.276      -0.000                   evt_ready
 slow    East   clk_core  setup                   1      4.813       4.813       +0.000                   evt_ready
 slow    South  clk_core  clock to output, early  10     2.127       2.127       -0.001                   scan_out[7]
-slow    South  clk_core  clock to output, late   10     2.319       2.317       -0.003                   scan_out[4]
-slow    South  clk_core  hold                    57     -1.501      -1.501      -0.000                   ts_in[46]
-slow    South  clk_core  setup                   57     6.063       6.063       +0.000                   ts_in[6]
+slow    South  clk_core  clock to output, late   10     2.318       2.316       -0.003                   scan_out[4]
+slow    South  clk_core  hold                    57     -1.502      -1.502      -0.000                   ts_in[24]
+slow    South  clk_core  setup                   57     6.063       6.063       -0.000                   ts_in[35]
 fast    West   clk_core  clock to output, early  1      1.138       1.138       -0.000                   s_in_ready
-fast    West   clk_core  clock to output, late   1      4.691       4.690       -0.001                   s_in_ready
-fast    West   clk_core  hold                    33     -0.676      -0.676      +0.000                   s_in_data[8]
-fast    West   clk_core  setup                   33     5.978       5.977       -0.001                   s_in_valid
+fast    West   clk_core  clock to output, late   1      4.691       4.691       -0.001                   s_in_ready
+fast    West   clk_core  hold                    33     -0.676      -0.676      +0.000                   s_in_data[20]
+fast    West   clk_core  setup                   33     5.977       5.976       -0.001                   s_in_valid
 fast    North  clk_link  clock to output, early  66     0.632       0.631       -0.001                   lnk_tx_data[23]
-fast    North  clk_link  clock to output, late   66     6.691       6.692       +0.001                   lnk_tx_data[23]
-fast    North  clk_link  hold                    66     -0.364      -0.364      +0.000                   lnk_rx_data[43]
-fast    North  clk_link  setup                   66     7.453       7.453       +0.000                   lnk_rx_data[10]
+fast    North  clk_link  clock to output, late   66     6.690       6.690       +0.001                   lnk_tx_data[23]
+fast    North  clk_link  hold                    66     -0.349      -0.349      +0.000                   lnk_rx_data[62]
+fast    North  clk_link  setup                   66     7.453       7.453       +0.000                   lnk_tx_ready
 fast    East   clk_core  clock to output, early  73     0.908       0.908       -0.001                   evt_data[46]
 fast    East   clk_core  clock to output, late   73     4.810       4.810       -0.001                   trip[1]
-fast    East   clk_core  hold                    1      -0.635      -0.635      -0.000                   evt_ready
+fast    East   clk_core  hold                    1      -0.635      -0.635      +0.000                   evt_ready
 fast    East   clk_core  setup                   1      5.718       5.718       +0.000                   evt_ready
-fast    South  clk_core  clock to output, early  10     0.910       0.910       -0.001                   scan_out[7]
+fast    South  clk_core  clock to output, early  10     0.911       0.910       -0.001                   scan_out[7]
 fast    South  clk_core  clock to output, late   10     4.491       4.492       -0.001                   bist_fail
-fast    South  clk_core  hold                    57     -0.725      -0.725      +0.000                   ts_in[9]
-fast    South  clk_core  setup                   57     6.137       6.137       -0.000                   ts_in[30]
+fast    South  clk_core  hold                    57     -0.725      -0.725      +0.000                   ts_in[32]
+fast    South  clk_core  setup                   57     6.137       6.137       +0.000                   ts_in[8]
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 
 The same check reads each hand-off SDC on the hand-off netlist and SPEF in a
@@ -334,38 +366,37 @@ carry. The hand-off SDC may therefore be pessimistic by up to that credit,
 which is at most the spread between the early and the late clock arrival at
 the reference register, and never optimistic by more than 0.002 ns. The
 measured differences are listed below with the largest such spread. The
-largest difference on run r15, 0.079 ns of hold at the ports in bist at
-the slow corner, is within its credit of 0.189 ns. It is larger than in
-r13 (0.006 ns), and stays pessimistic; the register whose budget gives it
-was not traced.
+largest difference on run r16, 0.079 ns of hold at the ports in shift at
+the slow corner, is within its credit of 0.189 ns, as on run r15. It
+stays pessimistic; the register whose budget gives it was not traced.
 
 ======  =====  =====  =====  ================  =================  ===============  ===================
 Corner  Mode   Check  Paths  Project SDC (ns)  Hand-off SDC (ns)  Difference (ns)  Largest credit (ns)
 ======  =====  =====  =====  ================  =================  ===============  ===================
-slow    func   setup  all    0.060             0.060              +0.000           0.189
-slow    func   setup  ports  0.060             0.060              +0.000           0.189
+slow    func   setup  all    0.060             0.060              -0.000           0.189
+slow    func   setup  ports  0.060             0.060              -0.000           0.189
 slow    func   hold   all    0.130             0.130              +0.000           0.189
 slow    func   hold   ports  0.194             0.178              -0.016           0.189
-slow    shift  setup  all    11.734            11.734             +0.000           0.189
-slow    shift  setup  ports  11.734            11.734             +0.000           0.189
+slow    shift  setup  all    11.734            11.734             -0.000           0.189
+slow    shift  setup  ports  11.734            11.734             -0.000           0.189
 slow    shift  hold   all    0.130             0.130              +0.000           0.189
-slow    shift  hold   ports  0.194             0.178              -0.016           0.189
-slow    bist   setup  all    0.060             0.060              -0.000           0.189
-slow    bist   setup  ports  0.060             0.060              -0.000           0.189
+slow    shift  hold   ports  0.256             0.178              -0.079           0.189
+slow    bist   setup  all    0.060             0.060              +0.000           0.189
+slow    bist   setup  ports  0.060             0.060              +0.000           0.189
 slow    bist   hold   all    0.130             0.130              +0.000           0.189
-slow    bist   hold   ports  0.257             0.178              -0.079           0.189
+slow    bist   hold   ports  0.194             0.178              -0.016           0.189
 fast    func   setup  all    2.036             2.036              +0.000           0.085
 fast    func   setup  ports  2.036             2.036              +0.000           0.085
-fast    func   hold   all    0.051             0.035              -0.016           0.085
-fast    func   hold   ports  0.075             0.035              -0.040           0.085
+fast    func   hold   all    0.041             0.035              -0.006           0.085
+fast    func   hold   ports  0.041             0.035              -0.006           0.085
 fast    shift  setup  all    14.389            14.389             -0.000           0.085
 fast    shift  setup  ports  14.389            14.389             -0.000           0.085
 fast    shift  hold   all    0.051             0.034              -0.017           0.085
 fast    shift  hold   ports  0.055             0.034              -0.021           0.085
 fast    bist   setup  all    2.036             2.036              +0.000           0.085
 fast    bist   setup  ports  2.036             2.036              +0.000           0.085
-fast    bist   hold   all    0.051             0.035              -0.016           0.085
-fast    bist   hold   ports  0.085             0.035              -0.050           0.085
+fast    bist   hold   all    0.041             0.035              -0.006           0.085
+fast    bist   hold   ports  0.041             0.035              -0.006           0.085
 ======  =====  =====  =====  ================  =================  ===============  ===================
 
 The check must fail once: a copy of the fast model with the setup arc of

@@ -18,7 +18,13 @@ timing, clocks and electrical checks alone). The trial runs of r13 and r15
 were built from working copies of the scripts ahead of the commits that
 followed them (``r13_area_and_clock.rst`` section 3,
 ``r15_level_bands_and_leaves.rst`` section 2), and r15b was stopped in its
-tree stage by the machine's memory limit.
+tree stage by the machine's memory limit. The trials r16a to r16e ran the
+trip mask ECO from working copies of its script on the final database of
+r15; the figures of r16b and r16e are sign-off's (timing checks alone),
+that of r16a the flow's stage report after the ECO, and those of r16c and
+r16d the last repair round's own. The
+ECO's DRC column is the router's count, and for r16e the sign-off routing
+check's.
 
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
 Run     Commit      Threads  Stage        WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC             Record
@@ -53,4 +59,10 @@ r14     c27cc67     8        sign-off     +0.153       0.000      +0.049       0
 r15a    trial       6        routed+ECO   +0.114       0.000      +0.042       0         0               ``r15_level_bands_and_leaves.rst``
 r15b    trial       6        tree         --           --         --           --        --              ``r15_level_bands_and_leaves.rst``
 r15     b1d638e     8        sign-off     +0.099       0.000      +0.046       0         0 / 0           ``r15_level_bands_and_leaves.rst``
+r16a    trial       6        ECO          +0.110       0.000      +0.044       0         0               ``r16_trip_mask_eco.rst``
+r16b    trial       6        ECO          +0.099       0.000      +0.046       0         0               ``r16_trip_mask_eco.rst``
+r16c    trial       6        ECO          +0.115       0.000      +0.051       0         0               ``r16_trip_mask_eco.rst``
+r16d    trial       6        ECO          +0.115       0.000      +0.051       0         0               ``r16_trip_mask_eco.rst``
+r16e    trial       6        ECO          +0.099       0.000      +0.046       0         0 / 0           ``r16_trip_mask_eco.rst``
+r16     81b13f8     8        sign-off     +0.099       0.000      +0.046       0         0 / 0           ``r16_trip_mask_eco.rst``
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
