@@ -59,9 +59,9 @@ load to spare under the fanout limit of 8. The mask registers then sit at
 the same depth as every other gated register, behind a gate and a leaf
 buffer. A first trial drove the registers from the gate alone and gave
 180 ps edges at the typical corner, over the 150 ps bar, and hung the gate
-on a node that then drove 9 pins. The mask registers are placed by the VOTE_LINK registers, whose
-write data and clock node they share, the trip gating by the trip registers,
-and the decode by the input buffer.
+on a node that then drove 9 pins. The mask registers are placed by the
+VOTE_LINK registers, whose write data they share, the trip gating by the
+trip registers, and the decode by the input buffer.
 
 Each chain gains one register, so the chains stay within one flop of each
 other. The script walks each chain from its scan input to its scan output,

@@ -78,7 +78,10 @@ and the final stage, whose DEF equals that of trial r16e built by make
 (SHA-256 ad9bf029...). It gives SIGNOFF PASS with 30 checks, the frozen
 check among them (``runs/excerpts/r16_signoff.txt``), and all of the
 project's own checks pass but for the power ratio, which
-``signoff/pending`` lists. Some lines of the sign-off report follow.
+``signoff/pending`` lists. ``signoff run --release`` on the same build
+gives SIGNOFF PASS with 31 checks, the recorded figures among them
+(``runs/excerpts/r16_release.txt``). Some lines of the sign-off report
+follow.
 
 ::
 
