@@ -16,14 +16,8 @@ export BUILD_DIR := $(BUILD)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The layout is the release 1.3 layout with the trip mask ECO. Its base is
-# rebuilt in $(BASE) by this Makefile from the release's synthesized
-# netlist, and must come out with the release's final DEF.
-BASE         := $(BUILD)/base
-BASE_NETLIST := base/twfd_1_3.v.gz
-BASE_DEF_SHA := c7a93518e5b8dc2621eb9281902d25fbf0255c54a767fc21a186691283d22418
-LAYOUT       ?= $(BASE)
-FINAL_FROM   ?= mask
+LAYOUT     ?= $(BUILD)
+FINAL_FROM ?= eco
 export FINAL_FROM
 
 # Make targets of the project's own sign-off scripts, run by make signoff
@@ -31,7 +25,7 @@ export FINAL_FROM
 # after them, and a miss of theirs passes only while signoff/pending lists
 # it.
 SIGNOFF_CHECKS := check-floorplan check-utilization check-scan check-four-state check-lockstep check-bist-stuck \
-  check-clock-tree check-tm2 equiv-placed equiv-final check-eco check-lef
+  check-clock-tree check-tm2 equiv-placed equiv-final
 
 # A stage runs again when the content of its inputs changes. Each stage has
 # a stamp holding the hash of its inputs, rewritten only when that changes.
@@ -47,7 +41,7 @@ define layout_step
 	  $(PNR) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: base mask check-eco check-lef synth floorplan scan grid place cts route eco final gds views report picture \
+.PHONY: synth floorplan scan grid place cts route eco final gds views report picture \
   check-floorplan check-level-bands check-layout early signoff ci equiv equiv-placed equiv-final \
   check-utilization check-scan check-four-state check-lockstep check-bist-stuck check-clock-tree check-tm2 check-power \
   FORCE
@@ -58,11 +52,6 @@ endef
 
 synth: $(BUILD)/synth/twfd.v
 
-ifeq ($(LAYOUT_NETLIST),base)
-$(BUILD)/synth/twfd.v: $(BASE_NETLIST)
-	@mkdir -p $(@D)
-	gunzip -c $< > $@
-else
 $(BUILD)/synth.hash: design.json $(RTL) tools/synth.tcl constraints/twfd.sdc FORCE
 	$(stamp)
 
@@ -76,7 +65,6 @@ $(BUILD)/synth/twfd.v: $(BUILD)/synth.hash
 	  $(SRAM_KIT)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
 	  $(SRAM_KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 	cat $(BUILD)/synth/units.rpt
-endif
 
 # ============================================================================
 # Layout stages
@@ -148,35 +136,6 @@ $(BUILD)/final/twfd.def: $(BUILD)/final.hash
 	$(call layout_step,final)
 	cat $(BUILD)/reports/final_checks.txt $(BUILD)/reports/final_summary.txt
 
-# ============================================================================
-# Base and trip mask ECO
-# ============================================================================
-
-# The base is built by a make of its own in $(BASE), from the release's
-# netlist through the release's stages, and checked against its DEF.
-base: $(BASE)/final/twfd.def
-
-$(BASE)/final/twfd.def: FORCE
-	$(MAKE) BUILD=$(BASE) FINAL_FROM=eco LAYOUT_NETLIST=base $@
-	echo "$(BASE_DEF_SHA)  $@" | sha256sum -c --quiet \
-	  || (echo "base: the final DEF is not release 1.3's"; exit 1)
-
-$(BASE)/final/twfd.odb $(BASE)/floorplan.def $(BASE)/placed.def $(BASE)/placed.odb: $(BASE)/final/twfd.def ;
-
-mask: $(BUILD)/mask.odb
-
-$(BUILD)/mask.hash: $(BASE)/final/twfd.def base/twfd_1_3.lef.gz scripts/lef_free.py flow/mask.tcl $(LAYOUT_COMMON) FORCE
-	$(stamp)
-
-# The areas that release 1.3's abstract leaves open, inset by the minimum
-# spacing (0.21 um), are kept free of the ECO's wires, except within 1 um of
-# the die's edges and 0.58 um of the base's port and non-default rule wires:
-# enough for the rule's 0.56 um spacing, and too narrow for a new wire.
-$(BUILD)/mask.odb: $(BUILD)/mask.hash
-	python3 scripts/lef_free.py base/twfd_1_3.lef.gz -0.21 1 $(BUILD)/mask_open_areas.txt $(BASE)/final/twfd.def 0.58
-	$(call layout_step,mask)
-	cat $(BUILD)/reports/mask_summary.txt
-
 $(BUILD)/final/twfd.gds: $(BUILD)/final/twfd.def flow/gds.py
 	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "gds %e s %M kB" \
 	  python3 flow/gds.py $< $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
@@ -198,13 +157,7 @@ VIEW_FILES   := $(VIEWS)/twfd.gds $(VIEWS)/twfd.lef $(VIEWS)/twfd.v \
 VIEW_SCRIPTS := flow/views.tcl scripts/views_slack.tcl scripts/views_sdc.py scripts/views_spef.py \
   scripts/views_abstract.py
 
-# The abstract handed over stays release 1.3's, round which the chip's
-# floorplan is built. It holds for this layout only where the layout's own
-# abstract, written by the slow session, keeps its pins and lies inside its
-# obstructions.
 views: $(VIEWS)/twfd.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/twfd_$(corner).lib)
-	python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(VIEWS)/staging/twfd_layout.lef --within
-	gunzip -c base/twfd_1_3.lef.gz > $(VIEWS)/twfd.lef
 	python3 scripts/views_lef.py $(VIEWS)/twfd.lef $(VIEWS)/twfd.v --table $(VIEWS)/pins.rst
 	ls -l $(VIEW_FILES)
 
@@ -273,18 +226,6 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1
 
-# The final layout with the trip mask ECO's cells marked: red for added,
-# blue for removed at their base places.
-ECO_CELLS   := 'eco_mask_*' 'u_config.cfg_trip_mask*' 'u_config.g_control[[]8[]].u_gate.u_cell' clk_leaf_mask
-ECO_REMOVED := _149248_ _149249_ _149250_ _149251_ _149252_
-
-$(BUILD)/final_eco.png: $(BUILD)/final/twfd.def $(BASE)/final/twfd.def flow/picture.tcl scripts/picture_mark.py
-	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/final_die.png QT_QPA_PLATFORM=offscreen \
-	  PICTURE_AREA="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $<)" \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/final_eco_picture.log 2>&1
-	python3 scripts/picture_mark.py $(BUILD)/final_die.png $@ $< --added $(ECO_CELLS) \
-	  --removed $(BASE)/final/twfd.def $(ECO_REMOVED)
-
 $(BUILD)/final.png: $(BUILD)/final/twfd.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
@@ -315,9 +256,17 @@ check-level-bands: $(LAYOUT)/placed.odb
 	  $(CHECK) > $(BUILD)/check_level_moved.log 2>&1; then echo "check_floorplan passed a level 5 cell in band S2"; exit 1; fi; \
 	  grep '^FAIL  level_5_band' $(BUILD)/check_level_moved.log; exit $$status
 
-# Routed layout against its own checks and the pending list
+# Routed layout against its own checks and the pending list. The last runs
+# must fail: a report of one unconstrained endpoint, and one
+# with a warning line that the script can't read.
 check-layout: $(BUILD)/final/twfd.def
 	python3 flow/check_layout.py $(BUILD)/reports signoff/pending
+	for case in layout_one_unconstrained layout_unread_warning; do \
+	  if python3 flow/check_layout.py tests/cases/$$case signoff/pending > $(BUILD)/check_$$case.log; \
+	    then echo "layout check passed $$case"; exit 1; fi; \
+	done
+	grep '^FAIL unconstrained_endpoints 1$$' $(BUILD)/check_layout_one_unconstrained.log
+	grep '^FAIL unread line' $(BUILD)/check_layout_unread_warning.log
 
 early: $(LAYOUT)/placed.odb
 	signoff run $(SIGNOFF) --early $(LAYOUT)/placed.def --out build/signoff/early
@@ -337,12 +286,9 @@ $(BUILD)/equiv/synth.pass: $(BUILD)/synth/twfd.v
 	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/synth $(EQUIV_THREADS)
 	touch $@
 
-# The placed netlist is the ECO's, patched and legalised before routing;
-# the base's own was proved at release 1.3, and its final DEF is checked
-# to be that release's.
-$(BUILD)/equiv/placed.v: $(BUILD)/mask.odb
+$(BUILD)/equiv/placed.v: $(BUILD)/placed.odb
 	@mkdir -p $(@D)
-	NETLIST_FOLD_GATES=1 NETLIST_DEF=$(BUILD)/mask_placed.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
+	NETLIST_DEF=$(BUILD)/placed.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
 	  > $(BUILD)/equiv/placed_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/placed_netlist.log; exit 1)
 
 $(BUILD)/equiv/placed.pass: $(BUILD)/equiv/placed.v $(BUILD)/synth/twfd.v
@@ -459,30 +405,6 @@ check-scan: $(SCAN_DEF) $(LAYOUT)/placed.odb
 	  > $(CHECKS)/scan/broken.log 2>&1; then echo "scan check passed a broken chain"; exit 1; fi
 	grep 'FAIL chain 5' $(CHECKS)/scan/broken.log
 
-# The ECO against its base: cells, nets and the fixed layout (macros, ports,
-# pin shapes, blockages, grid and clock trunk). The last run must fail: a
-# trunk buffer is moved by one site.
-check-eco: $(BUILD)/final/twfd.def $(BASE)/final/twfd.def
-	@mkdir -p $(CHECKS)/eco
-	python3 scripts/eco_compare.py $(BASE)/final/twfd.def $(BUILD)/final/twfd.def --out $(CHECKS)/eco/changes.rst
-	python3 tests/cases/def_moved_trunk.py $(BASE)/final/twfd.def $(CHECKS)/eco/moved_trunk.def
-	if python3 scripts/eco_compare.py $(BASE)/final/twfd.def $(CHECKS)/eco/moved_trunk.def \
-	  --out $(CHECKS)/eco/moved_trunk.rst > $(CHECKS)/eco/moved_trunk.log; then echo "ECO check passed a moved trunk buffer"; exit 1; fi
-	grep '^eco_compare: FAIL clk_trunk_.* moved' $(CHECKS)/eco/moved_trunk.log
-	rm $(CHECKS)/eco/moved_trunk.def
-
-# The abstract handed over must equal release 1.3's, and the layout's own
-# abstract must keep its pins and lie inside its obstructions. The last
-# run must fail: one pin shape of the layout's abstract is moved by a track.
-check-lef: views
-	@mkdir -p $(CHECKS)
-	python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(VIEWS)/twfd.lef
-	python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(VIEWS)/staging/twfd_layout.lef --within
-	python3 tests/cases/lef_moved_pin.py $(VIEWS)/staging/twfd_layout.lef $(CHECKS)/lef_moved_pin.lef
-	if python3 scripts/lef_compare.py base/twfd_1_3.lef.gz $(CHECKS)/lef_moved_pin.lef --within \
-	  > $(CHECKS)/lef_moved_pin.log; then echo "LEF check passed a moved pin"; exit 1; fi
-	grep '^lef_compare: FAIL line .* in PIN' $(CHECKS)/lef_moved_pin.log
-
 # The last run must fail with both faults of the test layout.
 check-tm2: $(TM2_LAYOUT)
 	@mkdir -p $(CHECKS)
@@ -530,9 +452,8 @@ check-power: $(BUILD)/final/twfd.gds
 	if python3 scripts/power_ratio.py tests/cases/power_low_virus.rpt tests/cases/power_sustained.rpt; \
 	  then echo "power ratio check passed 1.2"; exit 1; fi
 
-# Synthesizes the RTL, which the equivalence checks compare with the
-# layout, rebuilds what changed from the base to the GDS, then runs the
-# whole sign-off and the project's own scripts.
+# Rebuilds what changed from the RTL to the GDS, then runs the whole
+# sign-off and the project's own scripts.
 signoff: $(BUILD)/synth/twfd.v $(BUILD)/final/twfd.gds
 	status=0; signoff run $(SIGNOFF) --record || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
@@ -547,7 +468,7 @@ PENDING = grep -q '^$(1)[[:space:]]' signoff/pending && echo "$(1): pending"
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) check-lockstep
-	$(MAKE) base
+	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-level-bands || ($(call PENDING,level_bands))
@@ -555,8 +476,7 @@ ci:
 	$(MAKE) check-layout
 	$(MAKE) equiv-placed
 	$(MAKE) equiv-final EQUIV_BUDGET=900
-	$(MAKE) check-eco
-	cat $(BASE)/stage_times.txt $(BUILD)/stage_times.txt
+	cat $(BUILD)/stage_times.txt
 
 FORCE:
 

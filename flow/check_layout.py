@@ -51,14 +51,29 @@ def main():
         if not key:
             failures.append("router_markers %d" % markers)
 
-    # Endpoints without a constraint
-    unconstrained = (report_dir / "final_unconstrained.txt").read_text()
-    match = re.search(r"(\d+) unconstrained endpoints", unconstrained)
-    if match and int(match.group(1)):
+    # Endpoints without a constraint. The timer writes "There is 1
+    # unconstrained endpoint." or "There are N unconstrained endpoints.",
+    # then one pin a line; a warning of any other form fails.
+    count = 0
+    listed = 0
+    for line in (report_dir / "final_unconstrained.txt").read_text().splitlines():
+        text = line.strip()
+        if not text:
+            continue
+        match = re.fullmatch(r"(?:Warning: )?There (?:is|are) (\d+) unconstrained endpoints?\.", text)
+        if match:
+            count += int(match.group(1))
+        elif re.match(r"(?i)(warning|error)\b", text):
+            failures.append("unread line of final_unconstrained.txt: %s" % text)
+        else:
+            listed += 1
+    if listed > count:
+        failures.append("%d endpoints listed against a count of %d" % (listed, count))
+    if count:
         key = pending(keys, "constrained", "unconstrained")
-        print("unconstrained endpoints %s%s" % (match.group(1), " (pending %s)" % key if key else ""))
+        print("unconstrained endpoints %d%s" % (count, " (pending %s)" % key if key else ""))
         if not key:
-            failures.append("unconstrained_endpoints %s" % match.group(1))
+            failures.append("unconstrained_endpoints %d" % count)
 
     # Slack by mode and corner: setup at every scene, hold at every scene
     for line in (report_dir / "final_summary.txt").read_text().splitlines():

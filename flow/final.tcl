@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 
-# The last layout stage: eco for a full build, mask for the trip mask ECO
+# The stage read: eco, unless FINAL_FROM names another
 set final_from eco
 if {[info exists ::env(FINAL_FROM)]} {
   set final_from $::env(FINAL_FROM)

@@ -151,7 +151,7 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 1 $work_dir/${design}_exact.lef
   set keepout [keepout_box]
   puts [exec python3 scripts/views_abstract.py $work_dir/${design}_merged.lef \
-    $work_dir/${design}_exact.lef {*}$keepout $work_dir/${design}_layout.lef]
+    $work_dir/${design}_exact.lef {*}$keepout $view_dir/$design.lef]
 }
 
 # ============================================================================

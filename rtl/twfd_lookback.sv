@@ -45,8 +45,8 @@ module twfd_lookback
   logic        readout_active;
   logic        arm_pending;
   logic        readout_done;
-  logic [6:0]  frame_slot;
-  logic [3:0]  written;
+  logic [6:0]  slot [16];
+  logic [6:0]  write_slot;
 
   logic        start_readout;
   logic        trigger_taken;
@@ -71,19 +71,11 @@ module twfd_lookback
       rearm_active   <= 1'b0;
       readout_active <= 1'b0;
       arm_pending    <= 1'b0;
-      frame_slot     <= '0;
-      written        <= '0;
     end else begin
-      // Frame position
-      if (write_now) begin
-        written <= tok_channel + 4'd1;
-        if (tok_channel == 4'd15) begin
-          frame_slot <= frame_slot + 7'd1;
-        end
-        if (!recording) begin
-          recording      <= 1'b1;
-          record_request <= 1'b0;
-        end
+      // Recording starts
+      if (write_now && !recording) begin
+        recording      <= 1'b1;
+        record_request <= 1'b0;
       end
 
       // Post-trigger count
@@ -109,9 +101,9 @@ module twfd_lookback
         rearm_active <= 1'b1;
       end
 
-      // Arm
+      // Arm, held to the read-out's end unless taken in its last cycle
       if (cmd_arm) begin
-        if (readout_active || start_readout) begin
+        if ((readout_active && !readout_done) || start_readout) begin
           arm_pending <= 1'b1;
         end else begin
           armed          <= 1'b1;
@@ -140,6 +132,31 @@ module twfd_lookback
       end
     end
   end
+
+  // Write places
+  // Each channel has its own place, the slot of its oldest detail, since a
+  // read-out can stop recording inside a frame and recording resumes at
+  // channel 0.
+  for (genvar c = 0; c < 16; c++) begin : g_slot
+    logic slot_gclk;
+
+    twfd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_now && (tok_channel == 4'(c))),
+      .test_enable (scan_en),
+      .gclk        (slot_gclk)
+    );
+
+    always_ff @(posedge slot_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot[c] <= '0;
+      end else begin
+        slot[c] <= slot[c] + 7'd1;
+      end
+    end
+  end
+
+  assign write_slot = slot[tok_channel];
 
   // Frame counts
   logic count_gclk;
@@ -191,8 +208,7 @@ module twfd_lookback
   logic [3:0]  read_stage;
   logic [3:0]  read_macro;
 
-  // Channels already written in the stopped frame start one slot later
-  assign issue_start = frame_slot + 7'(issue_channel < written);
+  assign issue_start = slot[issue_channel];
   assign issue_lines = (issue_start[1:0] == 2'd0) ? 6'd32 : 6'd33;
   assign issue_line  = issue_start[6:2] + issue_count[4:0];
   assign issue_read  = readout_active && !issue_done && slot_phase && (lines_held < 3'(QUEUE));
@@ -216,7 +232,7 @@ module twfd_lookback
   logic [15:0]            detail_second;
   logic [15:0]            detail_third;
 
-  assign lane_base  = frame_slot[1:0] + 2'(read_channel < written);
+  assign lane_base  = slot[read_channel][1:0];
   assign lane       = lane_base + read_index[1:0];
   assign last_word  = (read_index == 7'd126);
   assign need_two   = last_word ? (lane == 2'd3) : (lane >= 2'd2);
@@ -384,7 +400,7 @@ module twfd_lookback
 
   always_ff @(posedge address_gclk) begin
     if (write_now) begin
-      ram_addr <= {tok_channel[2:0], frame_slot[6:2]};
+      ram_addr <= {tok_channel[2:0], write_slot[6:2]};
     end else begin
       ram_addr <= {issue_channel[2:0], issue_line};
     end
@@ -392,7 +408,7 @@ module twfd_lookback
 
   always_ff @(posedge write_gclk) begin
     ram_wdata <= {4{tok_value}};
-    ram_wmask <= 64'hFFFF << (16 * frame_slot[1:0]);
+    ram_wmask <= 64'hFFFF << (16 * write_slot[1:0]);
   end
 
   // ---------------------------------------------------------------------------

@@ -43,20 +43,6 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
-# Trip mask ECO
-# ----------------------------------------------------------------------------
-
-# The layout is release 1.3's with the trip mask patched in. The base is
-# rebuilt by make base and checked against the release's final DEF.
-[frozen]
-start  = "build/twfd/base/final/twfd.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2"]
-except = ["u_config.cfg_trip_mask*", "u_config.g_control[8].u_gate.u_cell", "clk_leaf_mask",
-          "_149248_", "_149249_", "_149250_", "_149251_", "_149252_"]
-reason = "the ECO adds the trip mask registers, their clock gate and its leaf buffer to the tree, and removes the five gates of the old trip_rise input, which fed nothing else; the top metals carry only the grid"
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
