@@ -230,8 +230,9 @@ level times them with propagated clocks.
 --------
 
 Every output is driven straight from a register, and every input is
-registered at the block edge except ``lnk_tx_ready``, which enables the
-transmit register directly. The budgets below are those the block was
+registered at the block edge except ``s_in_valid``, ``evt_ready`` and
+``lnk_tx_ready``, which reach their handshake registers and clock-gate
+enables through logic. The budgets below are those the block was
 closed against, measured from the mean clock arrival at the block's
 registers.
 

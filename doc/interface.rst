@@ -4,9 +4,11 @@ Foredeck-TWFD interface
 1. Ports
 --------
 
-The block has one core clock and one link clock. Every input and output is
-registered at the block edge, and every output is driven straight from a
-register. Ports are listed below by die edge.
+The block has one core clock and one link clock. Every output is driven
+straight from a register, and every input is registered at the block edge
+except ``s_in_valid``, ``evt_ready`` and ``lnk_tx_ready``, which reach their
+handshake registers and clock-gate enables through logic. Ports are listed
+below by die edge.
 
 =================  ====  =====  ========  ===========================================
 Port               Dir   Width  Clock     Function
@@ -141,7 +143,7 @@ Counter  Counts
 =======  ==========================================================
 0        Samples filled for missing channels
 1        Repeated sample words dropped
-2        Sample words discarded while draining a backlog
+2        Sample words discarded (lateness, drain after reset, wait for channel 0)
 3        Commits refused
 4        Malformed words (input and link)
 5        Decisions dropped from a full decision queue
@@ -153,7 +155,8 @@ Counter  Counts
 
 The BIST mask bits follow the macro order: level 2 A and B (bits 0, 1), level
 3 A and B (2, 3), level 4 A0, B0, A1, B1 (4 to 7), level 5 A and B (8, 9),
-level 6 A0, B0, A1, B1 (10 to 13) and look-back A and B (14, 15).
+level 6 A0, B0, A1, B1 (10 to 13) and look-back A and B (14, 15). Bits of
+macros that a build with fewer levels lacks read 0.
 
 5. Requests that meet
 ---------------------
@@ -168,7 +171,7 @@ Sample and configuration word in one slot    Both are taken. A configuration wor
 Commit while a commit is in flight           Refused and counted (counter 3). In flight means accepted and not yet applied by the last level.
 Register write and commit in one slot        Words are taken in order, so a write ahead of the commit is committed and one behind it is not.
 Local and remote decisions in one cycle      Both are held, on separate entry registers, with no wait.
-Two decisions for one full side              The newer replaces the older held one, and counter 6 counts it.
+Two decisions for one full side              The newer replaces the held one that entered first, and counter 6 counts it.
 Trip match and clear trips in one cycle      The match wins and the trip stays set.
 Trip mask write and a match of its terminal  With W the cycle in which the write is taken, a bit being set blocks the trip register's input in W already. The match raises no ``trip`` and no ``trip_rise``.
 Trip mask and clear trips acting together    A clear-trips command acts in the cycle after its word, so a clear followed directly by a mask write acts in the same cycle W as the mask. The mask wins for a blocked terminal, whose trip is low from W + 1. An open terminal follows the clear, where a match still wins.
@@ -179,7 +182,8 @@ Full level queue                             The event is dropped and counted. T
 Full decision queue                          The decision is dropped from the stream and counted. Voting and the link still get it.
 ``evt_ready`` low                            Words wait in the 16-word output FIFO. Detection and voting go on.
 Full transmit FIFO                           The decision is not sent and counter 8 counts it.
-Status counter changes while its word waits  The word carries the value at the time it is sent.
+Status counter changes while its word waits  The word carries the value when it enters the output FIFO.
+Report-status while status words wait        One word per counter, with its value when it enters the output FIFO.
 Read-out request during a read-out           Ignored.
 Arm during a read-out                        Applied when the read-out ends.
 Core reset in mid-transfer                   The transfer is lost. Every port of the core domain is idle until the reset ends. The delay lines keep their contents, so details of the first frames after the reset can be computed from a channel's samples taken before it. Those frames are unsettled and give no event, but their details can reach ``evt_data`` in a look-back record.

@@ -79,7 +79,7 @@ receive FIFO by moving its read pointer to the synchronised write pointer,
 counts them (counter 7), and sends no decision to the link while the reset
 lasts (counter 8). No FIFO pointer is ever cleared asynchronously while the
 other side runs. Detection, voting and the event stream go on, and voting
-sees no remote decisions.
+sees no remote decisions. Remote decisions already held are kept.
 
 Each reset must be held low for at least 100 ns with both clocks running.
 That covers the synchronisers (two cycles of each clock), the reset bridge and
@@ -211,7 +211,9 @@ rate is left behind by one slot for each fill. The parser counts this
 lateness, and clears the count in any slot in which no sample word is
 waiting. When the lateness reaches 16 slots, the parser discards whole frames,
 channel 0 to 15, at one word per cycle, and takes 8 slots off the lateness
-for each frame, until it is below 8. After a core reset the parser first
+for each frame, until it is below 8. A discard starts at the next frame
+boundary, and each discarded frame ends with its channel-15 word, or before a
+lower channel when that word is missing. After a core reset the parser first
 discards sample words at one per cycle until a cycle in which
 ``s_in_valid`` is low, and then waits for a channel-0 word, discarding others.
 Discarded words are counted (counter 2).
@@ -255,7 +257,10 @@ one only when its magnitude is greater). When the window closes, the decision
 is forward if the two polarities differ and reverse if they agree. It carries
 the time stamp of the event that opened the window. The terminal then ignores
 events for DIR_HOLD frames. When either channel had no event, no decision is
-made and the terminal is ready for the next event at once.
+made and the terminal is ready for the next event at once. An open window and
+a running hold keep the DIR_WINDOW and DIR_HOLD values with which they
+started. A window open when DIR_LEVEL changes goes on with the new level's
+events.
 
 A decision goes to the voting network, to the link and, through a four-entry
 decision queue, to the event stream.
@@ -265,9 +270,18 @@ decision queue, to the event stream.
 
 For each terminal the voting network holds up to two local and two remote
 forward decisions. Reverse decisions are never held. A new decision takes a
-free register of its side, or else replaces the older held one, which is
-counted. A held decision is released once the voting network's time stamp
-exceeds its own by more than VOTE_WIN + VOTE_LINK.
+free register of its side, or else replaces the held one that entered first,
+which is counted. A held decision is released once the voting network's time
+stamp exceeds its own by more than VOTE_WIN + VOTE_LINK. A decision that is
+already past its release when it enters is not held, replaces nothing and is
+not counted. Time stamps are compared modulo 2^48, and a stamp less than 2^47
+ahead of another is the later one.
+
+VOTE_WIN and VOTE_LINK are in the units of ``ts_in``, which the host chooses.
+A local decision enters voting DIR_WINDOW frames after its stamp, so
+VOTE_WIN + VOTE_LINK must exceed the direction window (DIR_WINDOW frames of
+200 ns) and the link delay, both in stamp units. The reset values suit one
+stamp unit per core cycle.
 
 Each held local decision of a terminal is compared with each held remote one
 of the same terminal, 32 comparators in all. A comparator matches when the two
@@ -334,10 +348,19 @@ The look-back buffer records the last 128 level-1 details of every channel.
 Once armed (after reset, or by an arm command), the first level-1 event starts
 a post-trigger count of LB_POST frames, after which recording stops. If no
 trip has risen within LB_REARM frames of the trigger, the buffer re-arms and
-recording resumes. A rising trip bit or a read-out command stops recording
-and sends the record on the event stream, channel 0 to 15, oldest detail
-first, 43 words per channel. After a read-out the buffer stays stopped until
-it is armed again.
+recording resumes. Both counts run from the end of the trigger's frame, with
+the values of LB_POST and LB_REARM at the trigger. With LB_REARM at or below
+LB_POST the buffer re-arms before the count ends, so recording does not stop.
+An arm during the post-trigger count ends it, and the next level-1 event
+starts a new one.
+
+A rising trip bit or a read-out command stops recording and sends the record
+on the event stream, channel 0 to 15, oldest detail first, 43 words per
+channel. A read-out ends when its last word enters the output FIFO. After a
+read-out the buffer stays stopped until it is armed again. Recording resumes
+with the first frame whose channel-0 detail follows the arm. A stop can fall
+inside a frame, so each channel's record is its own newest 128 details, and
+the channels written in the stopped frame end one frame later than the rest.
 
 6. Memory test
 --------------
@@ -347,7 +370,8 @@ macros at once, keeping the read-then-write slot pattern. Each macro has a
 collar that drives its test pins and compares its output at the capture
 registers. When the test ends, ``bist_done`` rises, ``bist_fail`` shows whether
 any macro failed, and a BIST result word with the failing macros goes onto the
-event stream.
+event stream. ``bist_done`` stays high until the next rising ``bist_start`` or
+a core reset. A rising ``bist_start`` during a test is ignored.
 
 7. Scan
 -------
