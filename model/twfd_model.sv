@@ -16,6 +16,7 @@ package twfd_model;
   localparam int HIST       = 512;
   localparam int RECORD     = 128;
   localparam int D1_HIST    = 4096;
+  localparam int LB_FLIGHT  = 8;
 
   // Nominal pipeline delays into the voting network, in core cycles
   localparam int LOCAL_ENTRY  = 10;
@@ -53,6 +54,19 @@ package twfd_model;
     longint stamp;
     longint entry;
   endclass
+
+  // Recorded details as a run of stream positions (16 frame + channel). A
+  // read-out or trip stop can fall on any of the details still in the level-1
+  // pipeline, and an arm can meet a channel-0 detail in flight, so those ends
+  // carry a range until a record pins them.
+  class lookback_run;
+    int first;
+    int last;
+    int first_early = -1;
+    int last_low;
+  endclass
+
+  typedef lookback_run run_list_t[$];
 
   // ==========================================================================
   // Helpers
@@ -186,13 +200,12 @@ package twfd_model;
     typedef enum {LB_ARMED, LB_POST, LB_WAIT, LB_STOPPED} lb_state_t;
     lb_state_t  lb_state;
     int         lb_trigger_frame;
-    int         lb_stop_frame;
     bit         lb_arm_pending;
-    int         lb_result;
     bit         lb_reading;
-    bit         lb_recording;
-    int         lb_segment_start[$];
-    int         lb_segment_end[$];
+    bit         lb_sent;
+    int         lb_position;
+    lookback_run lb_runs[$];
+    run_list_t  lb_record;
 
     function new();
       for (int key = 0; key < 16 * LEVELS; key++)
@@ -268,11 +281,11 @@ package twfd_model;
       trip = 0;
       lb_state = LB_ARMED;
       lb_arm_pending = 0;
-      lb_stop_frame = -1;
       lb_reading = 0;
-      lb_recording = 0;
-      lb_segment_start.delete();
-      lb_segment_end.delete();
+      lb_position = 16 * frame + 15;
+      lb_runs.delete();
+      lb_record.delete();
+      lb_start(0);
     endfunction
 
     // Words waiting in the link receive FIFO are lost, and voting sees none
@@ -356,7 +369,7 @@ package twfd_model;
         0: commit(cycle);
         1: clear_trips(argument[7:0]);
         2: lb_arm();
-        3: lb_readout_command();
+        3: lb_request();
         4: ;
         default: count(4);
       endcase
@@ -469,6 +482,7 @@ package twfd_model;
       sample_cycle = cycle;
       samples_taken++;
       filter(channel, value, cycle);
+      lb_position = 16 * frame + channel;
       expected = (channel + 1) % CHANNELS;
       if (channel == CHANNELS - 1)
         end_of_frame(cycle);
@@ -718,59 +732,71 @@ package twfd_model;
       end
     endfunction
 
-    function void lb_frame();
+    function bit lb_recording();
+      return lb_runs.size() > 0 && lb_runs[$].last < 0;
+    endfunction
 
-      // Frames written to the buffer, as runs of consecutive frames
-      if (lb_state == LB_ARMED || lb_state == LB_POST) begin
-        if (!lb_recording) begin
-          lb_segment_start.push_back(frame);
-          lb_segment_end.push_back(frame);
-          lb_recording = 1;
-          if (lb_segment_start.size() > 4) begin
-            void'(lb_segment_start.pop_front());
-            void'(lb_segment_end.pop_front());
-          end
+    // Recording starts with the next channel-0 detail. An arm taken while
+    // the current frame's channel-0 detail may still be in the pipeline can
+    // start with that frame instead.
+    function void lb_start(bit early_possible);
+      lookback_run run;
+      run = new();
+      run.first = 16 * (frame + 1);
+      if (early_possible && frame >= 0 && lb_position - 16 * frame < LB_FLIGHT)
+        run.first_early = 16 * frame;
+      run.last = -1;
+      lb_runs.push_back(run);
+      lb_prune();
+    endfunction
+
+    function void lb_stop(bit in_flight);
+      if (!lb_recording())
+        return;
+      lb_runs[$].last = lb_position;
+      lb_runs[$].last_low = in_flight ? lb_position - LB_FLIGHT : lb_position;
+    endfunction
+
+    // Older runs go once the newer ones hold 128 details of every channel
+    function void lb_prune();
+      int span;
+      span = 0;
+      for (int r = lb_runs.size() - 1; r >= 1; r--) begin
+        if (lb_runs[r].last >= 0)
+          span += (lb_runs[r].last_low - lb_runs[r].first + 1) / 16;
+        if (span >= RECORD + 2) begin
+          repeat (r)
+            void'(lb_runs.pop_front());
+          return;
         end
-        else
-          lb_segment_end[lb_segment_end.size() - 1] = frame;
       end
-      else
-        lb_recording = 0;
+    endfunction
 
+    function void lb_frame();
       if (lb_state == LB_POST && frame >= lb_trigger_frame + lb_post) begin
         lb_state = LB_WAIT;
-        lb_stop_frame = frame;
+        lb_stop(0);
       end
-      if (lb_state == LB_WAIT && frame >= lb_trigger_frame + lb_rearm)
+      if (lb_state == LB_WAIT && frame >= lb_trigger_frame + lb_rearm) begin
         lb_state = LB_ARMED;
-    endfunction
-
-    // Called by the testbench at the trip's rise, so returns the frame that
-    // the record should end at, or -1 where recording was running
-    function int lb_trip_rise();
-      int stop;
-      lb_result = -2;
-      if (lb_state == LB_STOPPED)
-        return -2;
-      stop = (lb_state == LB_WAIT) ? lb_stop_frame : -1;
-      lb_state = LB_STOPPED;
-      lb_recording = 0;
-      lb_reading = 1;
-      lb_stop_frame = (stop >= 0) ? stop : frame;
-      lb_result = stop;
-      return stop;
-    endfunction
-
-    function int lb_trip_rise_result();
-      return lb_result;
-    endfunction
-
-    function void lb_readout_command();
-      if (lb_reading) begin
-        lb_result = -3;
-        return;
+        lb_start(0);
       end
-      void'(lb_trip_rise());
+    endfunction
+
+    // A trip rise or read-out command, ignored during a read-out. Otherwise
+    // lb_record holds the runs of the record to be sent, which is the last
+    // one again while the buffer is stopped after a read-out.
+    function void lb_request();
+      lb_sent = 0;
+      if (lb_reading)
+        return;
+      if (lb_state != LB_STOPPED) begin
+        lb_stop(1);
+        lb_state = LB_STOPPED;
+        lb_record = lb_runs;
+      end
+      lb_reading = 1;
+      lb_sent = 1;
     endfunction
 
     // An arm that meets a read-out takes effect when the read-out ends
@@ -778,7 +804,13 @@ package twfd_model;
       if (lb_reading)
         lb_arm_pending = 1;
       else
-        lb_state = LB_ARMED;
+        lb_apply_arm();
+    endfunction
+
+    function void lb_apply_arm();
+      if (!lb_recording())
+        lb_start(1);
+      lb_state = LB_ARMED;
     endfunction
 
     // Called by the testbench when the last word of a record arrives
@@ -786,8 +818,41 @@ package twfd_model;
       lb_reading = 0;
       if (lb_arm_pending) begin
         lb_arm_pending = 0;
-        lb_state = LB_ARMED;
+        lb_apply_arm();
       end
+    endfunction
+
+    // Frames held at indexes 0 to 127 of a channel's record, -1 where the
+    // buffer holds details from before the last core reset
+    function void lb_frames(run_list_t runs, int channel, output int frames[RECORD]);
+      int held;
+      int f;
+      held = 0;
+      for (int r = runs.size() - 1; r >= 0 && held < RECORD; r--) begin
+        if (runs[r].last - channel < 0)
+          continue;
+        f = (runs[r].last - channel) / 16;
+        while (held < RECORD && 16 * f + channel >= runs[r].first) begin
+          frames[RECORD - 1 - held] = f;
+          held++;
+          f--;
+        end
+      end
+      for (int i = 0; i < RECORD - held; i++)
+        frames[i] = -1;
+    endfunction
+
+    // Level-1 detail of a channel and frame, where the model knows it
+    function bit lb_detail(int channel, int at_frame, output int value);
+      int slot;
+      value = 0;
+      if (at_frame < 0)
+        return 0;
+      slot = at_frame % D1_HIST;
+      if (detail1_frame[channel][slot] != at_frame || !detail1_known[channel][slot])
+        return 0;
+      value = detail1[channel][slot];
+      return 1;
     endfunction
 
   endclass

@@ -340,13 +340,16 @@ module twfd_tb;
   bit      readout_active = 0;
   int      readouts = 0;
   int      readouts_checked = 0;
-  int      readout_lo[$];
-  int      readout_hi[$];
-  int      readout_resume[$];
-  int      readout_prior_end[$];
-  int      readout_prior_start[$];
+  run_list_t readout_runs[$];
   int      last_cutoff = -1;
   int      last_resume = -1;
+  int      last_stop = -1;
+  int      last_compared = 0;
+  longint  readout_cycle = -1;
+  longint  arm_cycle = -1;
+  longint  record_end_cycle = -1;
+  int      fitted_lag = -1;
+  int      frame_shown = 0;
 
   // Throughput
   int      window_first = -1;
@@ -396,8 +399,12 @@ module twfd_tb;
     model.input_word(word, cycle);
     if (word[31:30] == 2'b01 && word[29:16] == 14'h208)
       mask_write_cycle = cycle;
-    if (word[31:30] == 2'b10 && word[29:26] == 4'd3)
-      expect_readout(model.lb_trip_rise_result(), 3);
+    if (word[31:30] == 2'b10 && word[29:26] == 4'd3) begin
+      readout_cycle = cycle;
+      expect_readout();
+    end
+    if (word[31:30] == 2'b10 && word[29:26] == 4'd2)
+      arm_cycle = cycle;
     if (word[31:30] == 2'b00 && window_first >= 0 && model.frame >= window_first && model.frame <= window_last
         && model.sample_cycle == cycle) begin
       if (window_samples == 0)
@@ -591,31 +598,10 @@ module twfd_tb;
   // Look-back read-out
   // ==========================================================================
 
-  task automatic expect_readout(int stop, int margin);
-    int segments;
-    int resume;
-    if (stop == -3)
-      return;
-    if (readout_active && lenient_readout)
-      return;
-    if (stop == -2) begin
-      if (!lenient_readout)
-        fail("read-out requested while the buffer is stopped after a read-out");
-      return;
-    end
-    if (stop == -1)
-      stop = model.frame;
-    readout_lo.push_back(stop - margin - 2);
-    readout_hi.push_back(stop + margin);
-
-    // Stop and resume of recording inside the record
-    segments = model.lb_segment_start.size();
-    resume = (segments > 0) ? model.lb_segment_start[segments - 1] : -1;
-    if (resume >= 0 && stop - resume > 130)
-      resume = -1;
-    readout_resume.push_back(resume);
-    readout_prior_end.push_back((resume >= 0 && segments > 1) ? model.lb_segment_end[segments - 2] : -1);
-    readout_prior_start.push_back((resume >= 0 && segments > 1) ? model.lb_segment_start[segments - 2] : -1);
+  // After the model has taken a read-out command or trip rise
+  task automatic expect_readout();
+    if (model.lb_sent)
+      readout_runs.push_back(model.lb_record);
   endtask
 
   task automatic lookback_word(logic [63:0] word);
@@ -647,110 +633,169 @@ module twfd_tb;
     end
     if (record_channel == 16) begin
       readout_active = 0;
+      record_end_cycle = cycle;
       readouts++;
       model.lb_readout_end();
       check_record();
     end
   endtask
 
-  // Frame at record index i, or -1 where the buffer holds older contents
-  function automatic int record_frame(int i, int last, int resume, int prior_end, int prior_start);
-    int back;
-    back = 127 - i;
-    if (resume < 0 || last - back >= resume)
-      return last - back;
-    if (prior_end < 0)
-      return -1;
-    back = back - (last - resume + 1);
-    if (prior_end - back < prior_start)
-      return -1;
-    return prior_end - back;
+  // Frame nearest to a given one whose detail a record holds, for messages
+  function automatic int held_frame(int channel, int value, int near);
+    int detail;
+    for (int distance = 0; distance <= 200; distance++) begin
+      if (model.lb_detail(channel, near - distance, detail) && detail == value)
+        return near - distance;
+      if (model.lb_detail(channel, near + distance, detail) && detail == value)
+        return near + distance;
+    end
+    return -1;
   endfunction
 
-  function automatic bit record_fits(int channel, int last, int resume = -1, int prior_end = -1, int prior_start = -1);
-    int frame_index;
-    int slot;
-    for (int i = 0; i < 128; i++) begin
-      frame_index = record_frame(i, last, resume, prior_end, prior_start);
-      if (frame_index < 0)
-        continue;
-      slot = frame_index % D1_HIST;
-      if (model.detail1_frame[channel][slot] != frame_index)
-        continue;
-      if (!model.detail1_known[channel][slot])
-        continue;
-      if (model.detail1[channel][slot] != record[channel][i])
-        return 0;
+  // Every index of every channel against the model's record for the runs
+  task automatic record_wrong(run_list_t runs, bit report, output int wrong, output int channels, output int compared);
+    int frames[RECORD];
+    int value;
+    int channel_wrong;
+    int first_wrong;
+    wrong = 0;
+    channels = 0;
+    compared = 0;
+    for (int c = 0; c < 16; c++) begin
+      model.lb_frames(runs, c, frames);
+      channel_wrong = 0;
+      first_wrong = -1;
+      for (int i = 0; i < RECORD; i++) begin
+        if (!model.lb_detail(c, frames[i], value))
+          continue;
+        compared++;
+        if (value != record[c][i]) begin
+          channel_wrong++;
+          if (first_wrong < 0)
+            first_wrong = i;
+        end
+      end
+      if (report && channel_wrong > 0 && channels < 4) begin
+        void'(model.lb_detail(c, frames[first_wrong], value));
+        fail($sformatf("look-back channel %0d: %0d of 128 details differ, first at index %0d with frame %0d's detail %0d where the model has frame %0d's %0d (model frames %0d..%0d)",
+                       c, channel_wrong, first_wrong, held_frame(c, record[c][first_wrong], frames[first_wrong]) - frame_shown,
+                       record[c][first_wrong], frames[first_wrong] - frame_shown, value,
+                       frames[0] - frame_shown, frames[RECORD - 1] - frame_shown));
+      end
+      wrong += channel_wrong;
+      channels += channel_wrong > 0;
     end
-    return 1;
-  endfunction
+    if (report && channels > 4)
+      fail($sformatf("look-back record: %0d channels differ, %0d details in all", channels, wrong));
+  endtask
+
+  // The ends of runs that the model leaves open (a stop among the details in
+  // the pipeline, a resume one frame early) are taken from the combination
+  // that fits, and are fixed from then on.
+  typedef int value_list_t[$];
 
   task automatic check_record();
-    int lo;
-    int hi;
-    int resume;
-    int prior_end;
-    int prior_start;
-    int found[16];
-    int found_resume[16];
-    bit ok;
-    if (readout_lo.size() == 0) begin
+    run_list_t    runs;
+    lookback_run  choice_run[$];
+    bit           choice_first[$];
+    value_list_t  choice_values[$];
+    value_list_t  values;
+    int           combos;
+    int           pick;
+    int           best;
+    int           best_wrong;
+    int           best_channels;
+    int           best_lag;
+    int           wrong;
+    int           channels;
+    int           lag;
+    int           compared;
+    int           frames[RECORD];
+    if (readout_runs.size() == 0) begin
       if (!lenient_readout)
         fail("look-back read-out that nothing requested");
-      lo = model.frame - 3000;
-      hi = model.frame + 2;
-      resume = -1;
-      prior_end = -1;
-      prior_start = -1;
-    end
-    else begin
-      lo = readout_lo.pop_front();
-      hi = readout_hi.pop_front();
-      resume = readout_resume.pop_front();
-      prior_end = readout_prior_end.pop_front();
-      prior_start = readout_prior_start.pop_front();
-    end
-
-    // Search the end, and the stop and resume within three frames of the model
-    ok = 1;
-    for (int c = 0; c < 16; c++) begin
-      found[c] = -1;
-      found_resume[c] = -1;
-      for (int f = hi; f >= lo && found[c] < 0; f--) begin
-        if (f < 127)
-          continue;
-        if (record_fits(c, f)) begin
-          found[c] = f;
-          break;
-        end
-        if (resume < 0)
-          continue;
-        for (int r = resume - 3; r <= resume + 3 && found[c] < 0; r++)
-          for (int g = prior_end - 3; g <= prior_end + 3 && found[c] < 0; g++)
-            if (r > f - 127 && r <= f && g < r && record_fits(c, f, r, g, prior_start)) begin
-              found[c] = f;
-              found_resume[c] = r;
-            end
-      end
-      if (found[c] < 0)
-        ok = 0;
-    end
-    if (!ok) begin
-      fail($sformatf("look-back record matches no model detail history with its last frame in %0d..%0d (resume %0d after %0d)",
-                     lo, hi, resume, prior_end));
       return;
     end
+    runs = readout_runs.pop_front();
 
-    // Channels must end at one point of the stream
-    for (int c = 1; c < 16; c++)
-      if (found[c] > found[c - 1] || found[c] < found[0] - 1)
-        ok = 0;
-    if (!ok)
-      fail($sformatf("look-back record channels end at different frames (%0d .. %0d)", found[0], found[15]));
-    last_cutoff = found[0];
+    foreach (runs[r]) begin
+      if (runs[r].first_early >= 0) begin
+        choice_run.push_back(runs[r]);
+        choice_first.push_back(1);
+        choice_values.push_back('{runs[r].first, runs[r].first_early});
+      end
+      if (runs[r].last_low < runs[r].last) begin
+        values.delete();
+        for (int p = runs[r].last; p >= runs[r].last_low; p--)
+          values.push_back(p);
+        choice_run.push_back(runs[r]);
+        choice_first.push_back(0);
+        choice_values.push_back(values);
+      end
+    end
+    combos = 1;
+    foreach (choice_values[k])
+      combos *= choice_values[k].size();
+
+    best = 0;
+    best_wrong = -1;
+    for (int n = 0; n < combos; n++) begin
+      pick = n;
+      lag = -1;
+      foreach (choice_run[k]) begin
+        if (choice_first[k])
+          choice_run[k].first = choice_values[k][pick % choice_values[k].size()];
+        else begin
+          choice_run[k].last = choice_values[k][pick % choice_values[k].size()];
+          if (choice_run[k] == runs[runs.size() - 1])
+            lag = pick % choice_values[k].size();
+        end
+        pick /= choice_values[k].size();
+      end
+      record_wrong(runs, 0, wrong, channels, compared);
+
+      // Where nothing fits, the report uses the fewest wrong channels and,
+      // among those, the stop lag of the last record that fitted
+      if (best_wrong < 0 || wrong == 0 || channels < best_channels ||
+          (channels == best_channels && lag == fitted_lag && best_lag != fitted_lag)) begin
+        best = n;
+        best_wrong = wrong;
+        best_channels = channels;
+        best_lag = lag;
+      end
+      if (wrong == 0)
+        break;
+    end
+
+    pick = best;
+    foreach (choice_run[k]) begin
+      if (choice_first[k])
+        choice_run[k].first = choice_values[k][pick % choice_values[k].size()];
+      else
+        choice_run[k].last = choice_values[k][pick % choice_values[k].size()];
+      pick /= choice_values[k].size();
+    end
+    foreach (runs[r]) begin
+      runs[r].first_early = -1;
+      runs[r].last_low = runs[r].last;
+    end
+    record_wrong(runs, best_wrong > 0, wrong, channels, compared);
+    if (wrong == 0 && best_lag >= 0)
+      fitted_lag = best_lag;
+
+    model.lb_frames(runs, 0, frames);
+    last_cutoff = frames[RECORD - 1];
+    last_resume = -1;
+    for (int i = 1; i < RECORD; i++)
+      if (frames[i - 1] >= 0 && frames[i] != frames[i - 1] + 1)
+        last_resume = frames[i];
+    last_stop = runs.size() > 0 ? runs[runs.size() - 1].last : -1;
+    last_compared = compared;
+    if (wrong > 0)
+      return;
     readouts_checked++;
-    last_resume = found_resume[0];
-    $display("BENCH INFO look-back record ends at frame %0d (expected %0d..%0d), resumed at %0d", found[0], lo, hi, found_resume[0]);
+    $display("BENCH INFO look-back record stops after channel %0d of frame %0d, resumed at %0d, %0d details compared",
+             last_stop % 16, last_stop / 16, last_resume, compared);
   endtask
 
   // ==========================================================================
@@ -819,8 +864,8 @@ module twfd_tb;
         if (rst_core_n && trip[t] === 1'b1 && trip_prev[t] === 1'b0) begin
           trip_rise_cycle[t] = cycle;
           trip_rises++;
-          if (trip_prev == 0 || !lenient_readout)
-            expect_readout(model.lb_trip_rise(), 3);
+          model.lb_request();
+          expect_readout();
         end
       end
       trip_prev = trip;
@@ -1022,11 +1067,7 @@ module twfd_tb;
       stream_decisions[t].delete();
       link_decisions[t].delete();
     end
-    readout_lo.delete();
-    readout_hi.delete();
-    readout_resume.delete();
-    readout_prior_end.delete();
-    readout_prior_start.delete();
+    readout_runs.delete();
     header_held = 0;
     readout_active = 0;
     foreach (status_seen[i])
@@ -1181,8 +1222,8 @@ module twfd_tb;
       if (!allow_drops && stream_decisions[t].size() > 0)
         fail($sformatf("terminal %0d: %0d predicted decisions missing on the stream", t, stream_decisions[t].size()));
     end
-    if (readout_lo.size() > 0 && !lenient_readout)
-      fail($sformatf("%0d look-back read-outs never arrived", readout_lo.size()));
+    if (readout_runs.size() > 0 && !lenient_readout)
+      fail($sformatf("%0d look-back read-outs never arrived", readout_runs.size()));
     $display("BENCH INFO decisions %0d, stream %0d, link %0d, read-outs %0d, rx %0d, tx %0d",
              decisions_total, decisions_stream, decisions_link, readouts, rx_words, tx_words);
   endtask
@@ -2223,6 +2264,175 @@ module twfd_tb;
       fail("look-back record of frame 1040 shows no resume after the deferred arm");
     report_and_drain();
     final_checks();
+    stops_in_frames();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Look-back stops inside frames and arms at the end of a read-out
+  // --------------------------------------------------------------------------
+
+  // With g0 = 16384 and every other level-1 tap 0, each level-1 detail is the
+  // sample of its channel four frames earlier. Samples step by case_step
+  // from frame to frame, modulo 8000.
+  int case_step = 64;
+  int case_base = 0;
+
+  function automatic logic [31:0] case_sample(int frame, int channel);
+    return sample_word(channel, (case_step * frame + channel) % 8000);
+  endfunction
+
+  // Frames of the case into the source, with words after a given channel of
+  // the last frame
+  task automatic case_frames(int first, int last, int after_channel = -1, logic [31:0] words[$] = {});
+    for (int f = first; f <= last; f++)
+      for (int c = 0; c < 16; c++) begin
+        source_q.push_back(case_sample(f, c));
+        if (f == last && c == after_channel)
+          foreach (words[i])
+            source_q.push_back(words[i]);
+      end
+  endtask
+
+  task automatic case_drain();
+    while (source_q.size() > 0)
+      @(posedge clk_core);
+    wait_cycles(40);
+  endtask
+
+  task automatic case_start(int step);
+    case_drain();
+    core_reset(100.0);
+    while (s_in_ready !== 1'b1)
+      @(posedge clk_core);
+    wait_cycles(4);
+    source_q.push_back(write_word('h200, 0));
+    source_q.push_back(write_word('h008, 16384));
+    source_q.push_back(command_word(0));
+    case_drain();
+    case_step = step;
+    case_base = model.frame + 1;
+    frame_shown = case_base;
+  endtask
+
+  // Record number count, checked in full, with the case frames it ends at
+  task automatic case_record(string what, int count);
+    int waited;
+    int errors_before;
+    errors_before = errors;
+    while (source_q.size() > 0)
+      @(posedge clk_core);
+    waited = 0;
+    while (readouts < count && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (readouts < count) begin
+      fail($sformatf("look-back %s missing", what));
+      return;
+    end
+    if (last_compared != 16 * RECORD)
+      fail($sformatf("stimulus: %s compares %0d of 2048 details", what, last_compared));
+    $display("BENCH INFO %s: stop after channel %0d of frame %0d, channel 0 ends at %0d, resumed at %0d%s",
+             what, last_stop % 16, last_stop / 16 - case_base, last_cutoff - case_base,
+             last_resume < 0 ? -1 : last_resume - case_base, errors == errors_before ? "" : ", wrong");
+  endtask
+
+  task automatic stops_in_frames();
+    int record_copy[16][130];
+    int length;
+    int offset;
+    int target;
+    int skew;
+    int next_frame;
+    int wanted;
+    int points;
+    int newest;
+    bit covered[int];
+
+    // Case A: read-out behind the last word of frame 199, arm, ten frames
+    case_start(64);
+    case_frames(0, 199, 15, '{command_word(3)});
+    case_record("case A first record", readouts + 1);
+    source_q.push_back(command_word(2));
+    case_frames(200, 209, 15, '{command_word(3)});
+    case_record("case A record after the arm", readouts + 1);
+
+    // Case B: read-outs behind channel 8 of frame 198 and channel 5 of 199
+    case_start(16);
+    case_frames(0, 197);
+    case_frames(198, 198, 8, '{command_word(3)});
+    case_record("case B first record", readouts + 1);
+    source_q.push_back(command_word(2));
+    case_frames(199, 199, 5, '{command_word(3)});
+    case_record("case B record after the arm", readouts + 1);
+
+    // Arm swept over the end of a read-out, counted in transfer edges from
+    // the record's last word. Every read-out here is commanded with the
+    // source idle, so records end on whole frames and the length of a
+    // read-out repeats for the same record.
+    case_start(16);
+    case_frames(0, 139);
+    case_drain();
+    wanted = readouts + 1;
+    direct_words('{command_word(3)}, '{0});
+    case_record("sweep calibration", wanted);
+    length = int'(record_end_cycle - readout_cycle);
+    record_copy = record;
+    next_frame = 140;
+    points = 0;
+    skew = 0;
+    target = -12;
+    while (target <= 3 && points < 24) begin
+      points++;
+
+      // Stopped, so these frames are not recorded and the record repeats
+      case_frames(next_frame, next_frame + 1);
+      case_drain();
+      wanted = readouts + 1;
+      direct_words('{command_word(3), command_word(2)}, '{0, target + length + skew});
+      case_record($sformatf("sweep point %0d", points), wanted);
+      offset = int'(arm_cycle - record_end_cycle);
+      covered[offset] = 1;
+      skew += target - offset;
+      if (record != record_copy)
+        fail($sformatf("arm %0d cycles from the last word: the stopped buffer sent a changed record", offset));
+
+      // Recording resumes at the end of the read-out that took the arm
+      case_frames(next_frame + 2, next_frame + 3);
+      case_drain();
+      wanted = readouts + 1;
+      direct_words('{command_word(3)}, '{0});
+      case_record($sformatf("record after the arm %0d cycles from the last word", offset), wanted);
+      void'(model.lb_detail(0, case_base + next_frame + 3, newest));
+      if (record[0][RECORD - 1] != newest)
+        fail($sformatf("arm %0d cycles from the last word: the next record ends with frame %0d's detail on channel 0, not frame %0d's",
+                       offset, held_frame(0, record[0][RECORD - 1], case_base + next_frame + 3) - case_base, next_frame + 3));
+      record_copy = record;
+      length = int'(record_end_cycle - readout_cycle);
+      next_frame += 4;
+      while (covered.exists(target))
+        target++;
+    end
+    for (int d = -12; d <= 3; d++)
+      if (!covered.exists(d))
+        fail($sformatf("stimulus: no arm %0d cycles from the last word of a read-out", d));
+
+    // Mixed: stops inside frames at several channels, arms while samples
+    // flow, and one arm behind a read-out command
+    for (int k = 0; k < 4; k++) begin
+      if (k == 3)
+        case_frames(next_frame, next_frame + 2);
+      else
+        case_frames(next_frame, next_frame + 2, 3 + 4 * k, '{command_word(2)});
+      if (k == 2)
+        case_frames(next_frame + 3, next_frame + 4, 13 - 3 * k, '{command_word(3), command_word(2)});
+      else
+        case_frames(next_frame + 3, next_frame + 4, 13 - 3 * k, '{command_word(3)});
+      case_record($sformatf("mixed record %0d", k), readouts + 1);
+      next_frame += 5;
+    end
+    case_drain();
+    frame_shown = 0;
   endtask
 
   // --------------------------------------------------------------------------
