@@ -4,6 +4,14 @@ Foredeck-TWFD trip mask ECO
 1. Scope
 --------
 
+This procedure made the layout of release 1.4 (run r16, commit 81b13f8).
+Later releases are built from their RTL by the full flow, so its stage
+(``flow/mask.tcl``), its base (``base/``) and its checks
+(``scripts/eco_compare.py``, ``scripts/lef_compare.py``,
+``scripts/lef_free.py``) are outside the build and CI, and the Makefile
+targets named below (``make base``, ``make final``, ``check-eco``,
+``check-lef``) are those of commit 81b13f8, where they run.
+
 Release 1.4 adds the trip mask (TRIP_MASK at 0x208, specification section
 5.4) to the signed-off layout of release 1.3 as a functional ECO. The chip's
 floorplan and grid are built round the release 1.3 abstract, so the block's
