@@ -226,6 +226,16 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1
 
+# The final layout with the cells named by PICTURE_MARKS marked in red,
+# by default the look-back write places and their clock gates
+PICTURE_MARKS ?= 'u_detection.u_lookback.slot*' 'u_detection.u_lookback.g_slot*'
+
+$(BUILD)/final_marked.png: $(BUILD)/final/twfd.def flow/picture.tcl scripts/picture_mark.py
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/final_die.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_AREA="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $<)" \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/final_marked_picture.log 2>&1
+	python3 scripts/picture_mark.py $(BUILD)/final_die.png $@ $< --added $(PICTURE_MARKS)
+
 $(BUILD)/final.png: $(BUILD)/final/twfd.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1

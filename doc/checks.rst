@@ -47,13 +47,17 @@ Lockstep               Level-1 taps and configuration        equal, but for the 
                        random input streams, and the trip    after a core reset,
                        block against the last mask written   and for counting a
                                                              write to 0x208
-ECO against its base   Cells and nets of the final layout    no change to die,    8, 9
-                       against the rebuilt release 1.3       macros, ports, pin
-                       layout                                shapes, blockages,
+Routed layout          Unrouted nets, floating supplies,     none; WNS >= 0       9, 10
+                       placement and wiring faults, router
+                       markers, unconstrained endpoints,
+                       setup and hold by mode and corner
+ECO against its base   Cells and nets of release 1.4's       no change to die,    8, 9
+                       layout against the rebuilt release    macros, ports, pin
+                       1.3 layout (at commit 81b13f8)        shapes, blockages,
                                                              grid or trunk
-Abstract               The abstract handed over, and the     identical; inside    --
-                       layout's own abstract, against        its obstructions
-                       release 1.3's                         with equal pins
+Abstract               Release 1.4's abstract, and its       identical; inside    --
+                       layout's own, against release 1.3's   its obstructions
+                       (at commit 81b13f8)                   with equal pins
 =====================  ====================================  ===================  ===============
 
 3. Commands
@@ -83,6 +87,7 @@ Level bands            ``make check-level-bands`` (``scripts/check_floorplan.tcl
 Views                  ``make check-views`` (``scripts/views_*``)
 Lockstep               ``make check-lockstep`` (``tests/lockstep/twfd_lockstep_tb.sv``, seeds
                        in ``LOCKSTEP_SEEDS``)
+Routed layout          ``make check-layout`` (``flow/check_layout.py REPORT_DIR PENDING``)
 ECO against its base   ``make check-eco`` (``scripts/eco_compare.py BASE.def ECO.def --out
                        REPORT``)
 Abstract               ``make check-lef`` (``scripts/lef_compare.py RELEASED NEW
@@ -230,6 +235,10 @@ Case                                 Expected failure
 ``+fault=gate`` (lockstep)           One channel-5 tap cycle shifting channel 6's history
 ``def_moved_trunk.py``               A clock trunk buffer of the base moved by one site
 ``lef_moved_pin.py``                 A pin shape of the layout's abstract moved by a track
+``layout_one_unconstrained/``        One unconstrained endpoint, in the timer's singular
+                                     form
+``layout_unread_warning/``           A warning line of the endpoint report in a form the
+                                     script does not read
 ===================================  ========================================================
 
 The TopMetal2 case is written by ``check_tm2_spacing.py --make-test`` and

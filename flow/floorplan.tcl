@@ -323,6 +323,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# At the pin edge the macros' NWell passes their outline by about 0.23 um.
+# A row whose own NWell faces that edge (an upright row below it, a flipped
+# one above it) and starts within 2.5 um of it is cut back too; a row that
+# faces it with its PWell may stay.
+set pin_clearance [expr {round(2.5 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set y0 [expr {[$box yMin] - $pin_clearance}]
+    set y1 [$box yMin]
+    set facing R0
+  } else {
+    set y0 [$box yMax]
+    set y1 [expr {[$box yMax] + $pin_clearance}]
+    set facing MX
+  }
+  set x0 [expr {[$box xMin] - $halo_x}]
+  set x1 [expr {[$box xMax] + $halo_x}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row getOrient] ne $facing} {
+      continue
+    }
+    if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
+      continue
+    }
+    puts [format "floorplan: row %s cut back beside the pin edge of %s" [$row getName] [$inst getName]]
+    split_row $row $x0 $x1
+  }
+}
+
 # ============================================================================
 # Pins
 # ============================================================================

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 # ============================================================================
-# picture_mark.py  Marks ECO cells on a layout picture
+# picture_mark.py  Marks named cells on a layout picture
 # ============================================================================
 #
 # python3 scripts/picture_mark.py IN.png OUT.png DEF
 #     [--added PATTERN ...] [--removed BASE.def NAME ...]
 #
 # The picture must show exactly the DEF's die area (save_image -area), so
-# that pixels scale linearly with microns. Added cells get a red square,
-# removed ones a blue square at their base position.
+# that pixels scale linearly with microns. Cells matching an --added
+# pattern get a red square, removed ones a blue square at their base
+# position.
 
 import argparse
 import fnmatch
