@@ -1836,6 +1836,8 @@ module twfd_tb;
   bit      release_match[8];
   longint  alias_offset[4] = '{64'h100_0000, 64'h1_0000_0000, 64'h10_0000, 64'h80_0000};
   longint  release_entry[8];
+  longint  replace_entry;
+  longint  free_latency = -1;
 
   task automatic run_voting();
     model_decision decision;
@@ -1973,45 +1975,84 @@ module twfd_tb;
     wait_frame(1230);
     for (int t = 0; t < 8; t++) begin
       check_trip(t, release_match[t], "with the remote word released at the local entry");
-      if (release_match[t])
+      if (release_match[t]) begin
         $display("BENCH INFO terminal %0d trips %0d cycles after the nominal local entry", t, trip_rise_cycle[t] - release_entry[t]);
+        if (free_latency < 0)
+          free_latency = trip_rise_cycle[t] - release_entry[t];
+      end
     end
+    send_config(command_word(1, 8'hff));
+
+    // Local replacement: a third forward decision takes local register 0
+    // from the first and meets the remote one in register 1. Its trip must
+    // follow the entry as late as one into a free register.
+    send_config(write_word('h203, 2000));
+    send_config(write_word('h204, 8000));
+    for (int t = 0; t < 8; t++) begin
+      add_step(1250 + 12 * t, t, 2000, -1500, front_phase());
+      add_step(1330 + 12 * t, t, -2000, 1500, front_phase());
+      add_step(1410 + 12 * t, t, 2000, -1500, front_phase());
+    end
+    wait_frame(1380);
+    for (int t = 0; t < 8; t++) begin
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1410 + 12 * t, 2 * t) - 7500));
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1410 + 12 * t, 2 * t)));
+    end
+    wait_frame(1530);
+    if (free_latency < 0)
+      fail("stimulus: no release edge case tripped");
+    for (int t = 0; t < 8; t++) begin
+      require_decision(t, 1, 1250 + 12 * t, 1260 + 12 * t);
+      require_decision(t, 1, 1330 + 12 * t, 1340 + 12 * t);
+      require_decision(t, 1, 1410 + 12 * t, 1420 + 12 * t);
+      decision = predicted(t, 1410 + 12 * t, 1420 + 12 * t);
+      if (decision == null)
+        continue;
+      replace_entry = decision.close_cycle + LOCAL_ENTRY + 8 * model.dir_level;
+      check_trip(t, 1, "on a decision that replaced a held one");
+      if (trip_rise_cycle[t] - replace_entry != free_latency)
+        fail($sformatf("trip[%0d] rises %0d cycles after a replacing local entry, %0d after one into a free register",
+                       t, trip_rise_cycle[t] - replace_entry, free_latency));
+    end
+    send_config(write_word('h203, 700));
+    send_config(write_word('h204, 0));
+    wait_frame(1536);
     send_config(command_word(1, 8'hff));
 
     // Remote replacement: terminals 4 to 7 get three words, the newest two
     // held, while terminals 0 to 3 hold none, one, two and three words
     send_config(write_word('h203, 2000));
     send_config(write_word('h204, 8000));
-    wait_frame(1240);
+    wait_frame(1540);
     for (int t = 0; t < 4; t++)
       for (int k = 0; k < t; k++)
-        remote_q.push_back(decision_word(t, 1, stamp_of_frame(1260, 0) + 20000 + 3000 * k));
+        remote_q.push_back(decision_word(t, 1, stamp_of_frame(1560, 0) + 20000 + 3000 * k));
     for (int t = 4; t < 8; t++) begin
-      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1260 + 12 * (t - 4), 2 * t) - 5000));
-      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1260 + 12 * (t - 4), 2 * t)));
-      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1260 + 12 * (t - 4), 2 * t) + 5000));
-      add_step(1260 + 12 * (t - 4), t, -2000, 1500, front_phase());
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1560 + 12 * (t - 4), 2 * t) - 5000));
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1560 + 12 * (t - 4), 2 * t)));
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1560 + 12 * (t - 4), 2 * t) + 5000));
+      add_step(1560 + 12 * (t - 4), t, -2000, 1500, front_phase());
     end
-    wait_frame(1330);
+    wait_frame(1630);
     for (int t = 0; t < 8; t++)
       check_trip(t, t >= 4, "after remote replacement");
 
     // Stamps that differ only in bit 20, 23, 24 or 32 do not match
     for (int t = 0; t < 4; t++) begin
-      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1340 + 12 * t, 2 * t) + alias_offset[t]));
-      add_step(1340 + 12 * t, t, -2000, 1500, front_phase());
+      remote_q.push_back(decision_word(t, 1, stamp_of_frame(1640 + 12 * t, 2 * t) + alias_offset[t]));
+      add_step(1640 + 12 * t, t, -2000, 1500, front_phase());
     end
-    wait_frame(1410);
+    wait_frame(1710);
 
     // Again after the local decision is held, so that the held stamp is the
     // one compared
     for (int t = 0; t < 4; t++) begin
-      require_decision(t, 1, 1340 + 12 * t, 1350 + 12 * t);
-      decision = predicted(t, 1340 + 12 * t, 1350 + 12 * t);
+      require_decision(t, 1, 1640 + 12 * t, 1650 + 12 * t);
+      decision = predicted(t, 1640 + 12 * t, 1650 + 12 * t);
       if (decision != null)
         remote_q.push_back(decision_word(t, 1, decision_stamp(decision) + alias_offset[t]));
     end
-    wait_frame(1416);
+    wait_frame(1716);
     for (int t = 0; t < 4; t++)
       check_trip(t, 0, $sformatf("with a remote stamp %0d away", alias_offset[t]));
     report_and_drain();
