@@ -307,15 +307,28 @@ $(BUILD)/equiv/placed.pass: $(BUILD)/equiv/placed.v $(BUILD)/synth/twfd.v
 
 # The tree's copies of each clock gate are folded back into the gate, so
 # that every gate of the RTL has one partner (scripts/write_netlist.tcl).
-# The fold must refuse a copy whose enable is not the gate's.
-$(BUILD)/equiv/final.v: $(BUILD)/final/twfd.def scripts/write_netlist.tcl
+# A copy's enable must be the gate's, by structure or by a SAT proof on the
+# netlist before the fold (scripts/prove_gate_pairs.py). The first run must
+# fail: one copy's enable is taken from a register.
+FOLD_NETLIST = NETLIST_FOLD_GATES=1 NETLIST_DEF=$(BUILD)/final/twfd.def $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl
+PLAIN_NETLIST = NETLIST_DEF=$(BUILD)/final/twfd.def $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl
+
+$(BUILD)/equiv/final.v: $(BUILD)/final/twfd.def scripts/write_netlist.tcl scripts/prove_gate_pairs.py
 	@mkdir -p $(@D)
-	if NETLIST_FOLD_GATES=1 NETLIST_EDIT=tests/cases/gate_copy_rewired.tcl NETLIST_DEF=$(BUILD)/final/twfd.def \
-	  NETLIST_OUT=$(@D)/rewired.v $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(@D)/rewired.log 2>&1; \
-	  then echo "netlist fold passed a gate copy with another enable"; exit 1; fi
-	grep 'write_netlist: FAIL .* on GATE' $(@D)/rewired.log
-	NETLIST_FOLD_GATES=1 NETLIST_DEF=$(BUILD)/final/twfd.def NETLIST_OUT=$@ $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl \
-	  > $(BUILD)/equiv/final_netlist.log 2>&1 || (tail -5 $(BUILD)/equiv/final_netlist.log; exit 1)
+	NETLIST_EDIT=tests/cases/gate_copy_rewired.tcl NETLIST_PAIRS=$(@D)/rewired_pairs.txt NETLIST_OUT=$(@D)/rewired.v \
+	  $(FOLD_NETLIST) > $(@D)/rewired.log 2>&1 || (tail -5 $(@D)/rewired.log; exit 1)
+	NETLIST_EDIT=tests/cases/gate_copy_rewired.tcl NETLIST_OUT=$(@D)/rewired_unfolded.v \
+	  $(PLAIN_NETLIST) > $(@D)/rewired_unfolded.log 2>&1 || (tail -5 $(@D)/rewired_unfolded.log; exit 1)
+	if python3 scripts/prove_gate_pairs.py $(@D)/rewired_unfolded.v $(@D)/rewired_pairs.txt $(@D)/rewired_proof \
+	  > $(@D)/rewired_proof.log 2>&1; then echo "netlist fold passed a gate copy with another enable"; exit 1; fi
+	grep 'prove_gate_pairs: FAIL .* GATE' $(@D)/rewired_proof.log
+	rm $(@D)/rewired.v $(@D)/rewired_unfolded.v
+	NETLIST_PAIRS=$(@D)/final_pairs.txt NETLIST_OUT=$@.new $(FOLD_NETLIST) > $(@D)/final_netlist.log 2>&1 \
+	  || (tail -5 $(@D)/final_netlist.log; exit 1)
+	NETLIST_OUT=$(@D)/final_unfolded.v $(PLAIN_NETLIST) > $(@D)/final_unfolded.log 2>&1 \
+	  || (tail -5 $(@D)/final_unfolded.log; exit 1)
+	python3 scripts/prove_gate_pairs.py $(@D)/final_unfolded.v $(@D)/final_pairs.txt $(@D)/final_proof
+	mv $@.new $@
 
 $(BUILD)/equiv/final.pass: $(BUILD)/equiv/final.v $(BUILD)/synth/twfd.v
 	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CHECK) $< $(BUILD)/synth/stages $(BUILD)/synth/rtl.f $(BUILD)/equiv/final $(EQUIV_THREADS)
