@@ -6,7 +6,7 @@ Foredeck-TWFD integration notes
 
 ``twfd`` is a flat hard block of IHP SG13G2 with its own power grid up to
 TopMetal2. Its signals use Metal1 to Metal5 and its grid uses Metal5,
-TopMetal1 and TopMetal2. The outline is 2597.28 x 2086.56 um, sized from
+TopMetal1 and TopMetal2. The outline is 2601.60 x 2090.34 um, sized from
 the netlist at 62% starting utilization and 1.25:1, within the outline of
 2631.36 x 2113.02 um frozen at RTL freeze. The origin is the lower left corner of the outline, and every
 coordinate below is in that frame.
@@ -56,34 +56,28 @@ Each file states the arrivals it was resolved with. The files keep the
 block's driving cell and output load, which the top level replaces with its
 own.
 
-2.1 Release 1.4
+2.1 Release 1.5
 ~~~~~~~~~~~~~~~
 
-Release 1.4 is release 1.3's layout with the trip mask added by a
-functional ECO (``doc/eco.rst``). The outline, the pins and their shapes,
-the blockages, the power grid, the macros and the clock trunk are
-unchanged, so the top level's floorplan and grid stand as built. The views
-of run r16 were compared with release 1.3's by ``make views-compare``, and
-the chip's owner takes them as listed below.
+Release 1.5's layout is built again from its RTL (run r17), so every view
+changes and the chip's owner takes all of them again. The views of release
+1.4 were not kept, so only the abstract, which ``base/`` holds, was compared
+with the new one; the other rows give the kind of change.
 
 ========  ==========  ===============================================================================
-View      Take again  Change against release 1.3
+View      Take again  Change against release 1.4
 ========  ==========  ===============================================================================
-LEF       no          Identical: release 1.3's abstract is handed over again. The ECO's abstract,
-                      written from the final layout, keeps every pin and lies inside its obstructions
-GDS       yes         44 cells of the ECO, 15 repair buffers, 5 gates removed, 108 nets rerouted
-Liberty   yes         1,392 of 1,846 arcs of the slow model and 1,377 of the fast one differ, by at
-                      most 0.142 ns (slow) and 0.054 ns (fast), at the setup arc of
-                      ``lnk_rx_data[41]``; the ``trip`` outputs' arcs were rewritten
-Netlist   yes         59 instances and 59 nets added, 5 instances and 5 nets removed
-SPEF      yes         The rerouted and new nets
-SDC       yes         Numbers only, by at most 0.0005 ns; no constraint added or removed
+LEF       yes         Outline 2601.60 x 2090.34 um (4.32 um wider, 3.78 um taller). The 314 signal
+                      pins keep their edges and layers, but 311 of them moved along their edges
+                      (median 100.8 um, at most 889.9 um); section 3 gives the new places. The supply
+                      pins moved by 0.7 to 3.8 um (section 4), and the keep-out by 2.4 um east and
+                      2.1 um north (section 5)
+GDS       yes         New layout
+Liberty   yes         New arcs from the new layout (section 10)
+Netlist   yes         New netlist, with the look-back unit's 112 write-place registers and 16 gates
+SPEF      yes         New parasitics
+SDC       yes         New budgets from the new clock arrivals
 ========  ==========  ===============================================================================
-
-The Liberty arcs change beyond the trip outputs because the hold repair of
-the ECO added buffers on a few link port paths and the fanout repair split
-nets that the patch loaded. The block's clock arrivals, on which the port
-budgets of the SDC files count, moved by less than 1 ps.
 
 3. Pins
 -------
@@ -96,32 +90,32 @@ edge, and a bus gives the range of its bits.
 =================  =========  =====  ======  ====================
 Port               Direction  Edge   Layer   Location (um)
 =================  =========  =====  ======  ====================
-s_in_data[31:0]    input      west   Metal3  y 1007.16 to 1074.36
-clk_core           input      west   Metal3  y 1043.28
-s_in_ready         output     west   Metal3  y 1058.40
-s_in_valid         input      west   Metal3  y 1059.24
+s_in_ready         output     west   Metal3  y 990.36
+s_in_valid         input      west   Metal3  y 992.88
+s_in_data[31:0]    input      west   Metal3  y 996.24 to 1059.24
+clk_core           input      west   Metal3  y 1045.38
 rst_core_n         input      west   Metal3  y 1205.40
-rst_link_n         input      north  Metal2  x 1830.72
-clk_link           input      north  Metal2  x 1834.56
-lnk_tx_data[63:0]  output     north  Metal2  x 1843.20 to 1996.80
-lnk_tx_ready       input      north  Metal2  x 1864.32
-lnk_tx_valid       output     north  Metal2  x 1868.16
-lnk_rx_ready       output     north  Metal2  x 1874.88
-lnk_rx_valid       input      north  Metal2  x 1883.52
-lnk_rx_data[63:0]  input      north  Metal2  x 1913.28 to 2360.64
-evt_data[63:0]     output     east   Metal3  y 171.36 to 435.12
-evt_valid          output     east   Metal3  y 357.84
-evt_ready          input      east   Metal3  y 360.36
-trip[7:0]          output     east   Metal3  y 1137.36 to 1156.68
+lnk_tx_data[63:0]  output     north  Metal2  x 1924.80 to 2044.80
+rst_link_n         input      north  Metal2  x 1967.04
+clk_link           input      north  Metal2  x 1969.92
+lnk_tx_ready       input      north  Metal2  x 1996.80
+lnk_tx_valid       output     north  Metal2  x 2002.56
+lnk_rx_ready       output     north  Metal2  x 2014.08
+lnk_rx_data[63:0]  input      north  Metal2  x 2021.76 to 2430.72
+lnk_rx_valid       input      north  Metal2  x 2023.68
+evt_data[63:0]     output     east   Metal3  y 129.36 to 394.80
+evt_valid          output     east   Metal3  y 182.28
+evt_ready          input      east   Metal3  y 183.96
+trip[7:0]          output     east   Metal3  y 1185.24 to 1207.08
 bist_mode          input      south  Metal2  x 1680.00
-bist_start         input      south  Metal2  x 1680.96
-scan_en            input      south  Metal2  x 1681.92
-bist_done          output     south  Metal2  x 1682.88
-scan_in[7:0]       input      south  Metal2  x 1683.84 to 2576.64
-bist_fail          output     south  Metal2  x 1716.48
-test_mode          input      south  Metal2  x 1832.64
-scan_out[7:0]      output     south  Metal2  x 2104.32 to 2111.04
-ts_in[47:0]        input      south  Metal2  x 2122.56 to 2452.80
+bist_done          output     south  Metal2  x 1680.96
+bist_start         input      south  Metal2  x 1681.92
+scan_en            input      south  Metal2  x 1682.88
+scan_in[7:0]       input      south  Metal2  x 1683.84 to 2580.48
+bist_fail          output     south  Metal2  x 1708.80
+test_mode          input      south  Metal2  x 1968.96
+scan_out[7:0]      output     south  Metal2  x 1985.28 to 1993.92
+ts_in[47:0]        input      south  Metal2  x 2035.20 to 2478.72
 =================  =========  =====  ======  ====================
 
 The LEF check of ``make views`` requires exactly one pin for each of the 314
@@ -138,23 +132,23 @@ all ten.
 =====  =====  ==============================  ==================
 Rail   Edge   x of the pin's west side (um)   y (um)
 =====  =====  ==============================  ==================
-VDD    North  422.965, 1288.64, 2154.315      2058.32 to 2068.32
-VSS    North  422.965, 1288.64, 2154.315      2073.32 to 2083.32
-VDD    South  639.32, 1937.96                 18.24 to 28.24
-VSS    South  639.32, 1937.96                 3.24 to 13.24
+VDD    North  423.685, 1290.80, 2157.915      2062.10 to 2072.10
+VSS    North  423.685, 1290.80, 2157.915      2077.10 to 2087.10
+VDD    South  640.40, 1941.20                 18.24 to 28.24
+VSS    South  640.40, 1941.20                 3.24 to 13.24
 =====  =====  ==============================  ==================
 
 The static IR drop from the chip's supply to the block's cells must stay
 within 2% of the supply per rail at 1.25 times the power of the virus
-workload, which drew 260.5 mW on the final layout (run r16). The block's own
+workload, which drew 260.3 mW on the final layout (run r17). The block's own
 share is its drop from its pins, as sign-off measures it at the virus
 workload's power, and is listed below with the first grid's for comparison.
 
 =====  ==========================  ==================  =======================
-Rail   Drop, first grid (r06)      Drop, final (r16)   Final, at 1.25 times
+Rail   Drop, first grid (r06)      Drop, final (r17)   Final, at 1.25 times
 =====  ==========================  ==================  =======================
-VDD    1.425% (323.2 mW virus)     0.924%, 11.09 mV    1.155%, 13.86 mV
-VSS    1.452% (323.2 mW virus)     0.939%, 11.27 mV    1.173%, 14.08 mV
+VDD    1.425% (323.2 mW virus)     0.909%, 10.90 mV    1.136%, 13.63 mV
+VSS    1.452% (323.2 mW virus)     0.939%, 11.26 mV    1.173%, 14.08 mV
 =====  ==========================  ==================  =======================
 
 The top level must keep its own drop to the block's pins within what the
@@ -166,7 +160,7 @@ block leaves of the 2%.
 The chip's temperature and process monitor takes a 200 um square centred 40%
 of the die width from the west edge at mid-height. The block keeps that
 square widened outward to the 0.48 um and 0.42 um track grids, from
-(937.92, 942.90) to (1138.08, 1143.66) um. The block has no cells and no
+(940.32, 945.00) to (1140.96, 1145.34) um. The block has no cells and no
 Metal1 to Metal4 there, and the LEF obstructs exactly that box on Metal1 to
 Metal4.
 
@@ -179,7 +173,7 @@ the shares of the square listed below.
 ==========  ==================
 Layer       Share obstructed
 ==========  ==================
-Metal5      23%
+Metal5      32%
 TopMetal1   14%
 TopMetal2   15%
 ==========  ==================
@@ -201,27 +195,28 @@ spread of arrivals over every register and macro clock pin.
 ========  ======  ==========================  ============
 Clock     Corner  Insertion delay (ns)        Skew (ns)
 ========  ======  ==========================  ============
-clk_core  slow    1.878 mean, 2.102 latest    0.529
-clk_core  fast    0.848 mean, 0.942 latest    0.223
-clk_link  slow    1.273 mean, 1.429 latest    0.332
-clk_link  fast    0.529 mean, 0.589 latest    0.134
+clk_core  slow    1.888 mean, 2.132 latest    0.548
+clk_core  fast    0.853 mean, 0.945 latest    0.226
+clk_link  slow    1.287 mean, 1.413 latest    0.338
+clk_link  fast    0.525 mean, 0.573 latest    0.138
 ========  ======  ==========================  ============
 
-The mean arrivals are the sign-off command's (run r16, midway between its
+The mean arrivals are the sign-off command's (run r17, midway between its
 early and late arrivals with the 5% OCV derate), and the latest arrivals
 and skews are the project's clock tree check on the final layout and its
 corner SPEF. The core figures are the worst of func, shift and bist
 modes; in shift the link registers are on ``clk_core`` and within them.
-The slew at every register clock pin is at most 131 ps at the typical
-corner and 0.214 ns at the slow corner. Pins whose gate copy or group
-buffer drives them without a leaf buffer arrive 100 to 170 ps earlier at
-the slow corner than the others, within the skew above.
+The slew at every register clock pin is at most 130 ps at the typical
+corner and 0.210 ns at the slow corner. Pins whose gate copy or group
+buffer drives them without a leaf buffer arrived 100 to 170 ps earlier at
+the slow corner than the others on release 1.4's layout (r16), within the
+skew above; r17 was not measured for this.
 
 Every clock gate copy drives leaf buffers or pins of its own, so the clock
-power depends on the gates' activity: the clock network drew 43.2 mW of
-the 260.5 mW of the virus and 41.8 mW of the 229.4 mW of the sustained
-workload (run r16, typical corner, ``doc/power.rst``). The block holds
-2,664,974 um2 of cells in 134,486 placed cells, fill left out.
+power depends on the gates' activity: the clock network drew 42.2 mW of
+the 260.3 mW of the virus and 40.8 mW of the 229.1 mW of the sustained
+workload (run r17, typical corner, ``doc/power.rst``). The block holds
+2,687,183 um2 of cells in 136,679 placed cells, fill left out.
 
 The Liberty models carry the insertion delay as clock tree arcs, so the top
 level times them with propagated clocks.
@@ -287,21 +282,19 @@ through buffers only. The lengths are listed below.
 =====  ===========  ===========  ==========
 Chain  Scan input   Scan output  Flip-flops
 =====  ===========  ===========  ==========
-0      scan_in[0]   scan_out[0]  3069
-1      scan_in[1]   scan_out[1]  3069
-2      scan_in[2]   scan_out[2]  3069
-3      scan_in[3]   scan_out[3]  3069
-4      scan_in[4]   scan_out[4]  3068
-5      scan_in[5]   scan_out[5]  3068
-6      scan_in[6]   scan_out[6]  3068
-7      scan_in[7]   scan_out[7]  3068
+0      scan_in[0]   scan_out[0]  3082
+1      scan_in[1]   scan_out[1]  3081
+2      scan_in[2]   scan_out[2]  3081
+3      scan_in[3]   scan_out[3]  3081
+4      scan_in[4]   scan_out[4]  3081
+5      scan_in[5]   scan_out[5]  3081
+6      scan_in[6]   scan_out[6]  3081
+7      scan_in[7]   scan_out[7]  3081
 =====  ===========  ===========  ==========
 
-The ECO of release 1.4 put mask bit t into chain t, ahead of the chain's
-register nearest to the mask registers, so each chain is one flop longer
-than in release 1.3. The lengths are those of the final netlist's shift
-simulation (``make check-scan``, run r16). A full load takes 3069 shift
-cycles, 61.4 us at 50 MHz. Every chain shifts
+The lengths are those of the final netlist's shift simulation (``make
+check-scan``, run r17). A full load takes 3082 shift cycles, 61.6 us at
+50 MHz. Every chain shifts
 on the rising edge of ``clk_core`` and has no lock-up latch.
 
 10. Model against block
@@ -316,7 +309,7 @@ underated, so the top level must apply its own derates to them, as it does to
 its cells. A port may differ by at most 0.010 ns. The table below gives the
 worst slack of each group of ports on both sides, and the largest difference
 in the group. It is written by ``scripts/views_compare.py`` to
-``build/twfd/views/readback.rst`` and copied here from run r16. The
+``build/twfd/views/readback.rst`` and copied here from run r17. The
 slacks are those of zero budgets at the ports, so a negative hold slack at an
 input is the hold time, after the clock edge at the block's clock port, that
 the top level must give that input.
@@ -324,38 +317,38 @@ the top level must give that input.
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 Corner  Edge   Clock     Check                   Ports  Block (ns)  Model (ns)  Largest difference (ns)  At port
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
-slow    West   clk_core  clock to output, early  1      2.725       2.725       -0.000                   s_in_ready
-slow    West   clk_core  clock to output, late   1      2.852       2.851       -0.001                   s_in_ready
-slow    West   clk_core  hold                    33     -1.408      -1.408      +0.000                   s_in_data[31]
-slow    West   clk_core  setup                   33     5.642       5.641       -0.001                   s_in_valid
-slow    North  clk_link  clock to output, early  66     1.595       1.594       -0.001                   lnk_tx_data[23]
-slow    North  clk_link  clock to output, late   66     5.112       5.111       -0.002                   lnk_tx_data[42]
-slow    North  clk_link  hold                    66     -0.772      -0.772      +0.000                   lnk_tx_ready
-slow    North  clk_link  setup                   66     6.721       6.721       -0.000                   lnk_rx_data[3]
-slow    East   clk_core  clock to output, early  73     2.104       2.104       -0.001                   evt_data[46]
-slow    East   clk_core  clock to output, late   73     3.183       3.182       -0.002                   trip[1]
-slow    East   clk_core  hold                    1      -1.276      -1.276      -0.000                   evt_ready
-slow    East   clk_core  setup                   1      4.813       4.813       +0.000                   evt_ready
-slow    South  clk_core  clock to output, early  10     2.127       2.127       -0.001                   scan_out[7]
-slow    South  clk_core  clock to output, late   10     2.318       2.316       -0.003                   scan_out[4]
-slow    South  clk_core  hold                    57     -1.502      -1.502      -0.000                   ts_in[24]
-slow    South  clk_core  setup                   57     6.063       6.063       -0.000                   ts_in[35]
-fast    West   clk_core  clock to output, early  1      1.138       1.138       -0.000                   s_in_ready
-fast    West   clk_core  clock to output, late   1      4.691       4.691       -0.001                   s_in_ready
-fast    West   clk_core  hold                    33     -0.676      -0.676      +0.000                   s_in_data[20]
-fast    West   clk_core  setup                   33     5.977       5.976       -0.001                   s_in_valid
-fast    North  clk_link  clock to output, early  66     0.632       0.631       -0.001                   lnk_tx_data[23]
-fast    North  clk_link  clock to output, late   66     6.690       6.690       +0.001                   lnk_tx_data[23]
-fast    North  clk_link  hold                    66     -0.349      -0.349      +0.000                   lnk_rx_data[62]
-fast    North  clk_link  setup                   66     7.453       7.453       +0.000                   lnk_tx_ready
-fast    East   clk_core  clock to output, early  73     0.908       0.908       -0.001                   evt_data[46]
-fast    East   clk_core  clock to output, late   73     4.810       4.810       -0.001                   trip[1]
-fast    East   clk_core  hold                    1      -0.635      -0.635      +0.000                   evt_ready
-fast    East   clk_core  setup                   1      5.718       5.718       +0.000                   evt_ready
-fast    South  clk_core  clock to output, early  10     0.911       0.910       -0.001                   scan_out[7]
-fast    South  clk_core  clock to output, late   10     4.491       4.492       -0.001                   bist_fail
-fast    South  clk_core  hold                    57     -0.725      -0.725      +0.000                   ts_in[32]
-fast    South  clk_core  setup                   57     6.137       6.137       +0.000                   ts_in[8]
+slow    West   clk_core  clock to output, early  1      2.738       2.737       -0.001                   s_in_ready
+slow    West   clk_core  clock to output, late   1      2.843       2.842       -0.001                   s_in_ready
+slow    West   clk_core  hold                    33     -1.291      -1.291      -0.000                   s_in_data[29]
+slow    West   clk_core  setup                   33     5.525       5.524       -0.001                   s_in_valid
+slow    North  clk_link  clock to output, early  66     1.591       1.591       -0.001                   lnk_tx_data[25]
+slow    North  clk_link  clock to output, late   66     5.075       5.074       -0.002                   lnk_tx_data[42]
+slow    North  clk_link  hold                    66     -0.940      -0.940      -0.000                   lnk_rx_data[54]
+slow    North  clk_link  setup                   66     7.212       7.212       -0.000                   lnk_rx_data[63]
+slow    East   clk_core  clock to output, early  73     2.156       2.155       -0.001                   evt_data[44]
+slow    East   clk_core  clock to output, late   73     2.659       2.658       -0.002                   evt_data[44]
+slow    East   clk_core  hold                    1      -1.195      -1.195      -0.000                   evt_ready
+slow    East   clk_core  setup                   1      5.069       5.069       -0.000                   evt_ready
+slow    South  clk_core  clock to output, early  10     2.239       2.239       -0.001                   bist_fail
+slow    South  clk_core  clock to output, late   10     1.629       1.628       -0.003                   scan_out[3]
+slow    South  clk_core  hold                    57     -1.496      -1.496      +0.000                   ts_in[39]
+slow    South  clk_core  setup                   57     6.265       6.265       +0.000                   ts_in[8]
+fast    West   clk_core  clock to output, early  1      1.159       1.158       -0.001                   s_in_ready
+fast    West   clk_core  clock to output, late   1      4.673       4.672       -0.000                   s_in_ready
+fast    West   clk_core  hold                    33     -0.639      -0.639      +0.000                   s_in_data[29]
+fast    West   clk_core  setup                   33     5.941       5.940       -0.001                   s_in_valid
+fast    North  clk_link  clock to output, early  66     0.619       0.618       -0.002                   lnk_tx_data[25]
+fast    North  clk_link  clock to output, late   66     6.696       6.697       +0.002                   lnk_tx_data[25]
+fast    North  clk_link  hold                    66     -0.397      -0.397      -0.000                   lnk_rx_data[51]
+fast    North  clk_link  setup                   66     7.609       7.609       +0.000                   lnk_rx_data[63]
+fast    East   clk_core  clock to output, early  73     0.925       0.924       -0.001                   evt_data[44]
+fast    East   clk_core  clock to output, late   73     4.651       4.650       -0.001                   evt_data[2]
+fast    East   clk_core  hold                    1      -0.595      -0.595      -0.000                   evt_ready
+fast    East   clk_core  setup                   1      5.815       5.815       +0.000                   evt_ready
+fast    South  clk_core  clock to output, early  10     0.940       0.940       -0.001                   bist_fail
+fast    South  clk_core  clock to output, late   10     4.236       4.235       +0.001                   bist_fail
+fast    South  clk_core  hold                    57     -0.714      -0.714      +0.000                   ts_in[7]
+fast    South  clk_core  setup                   57     6.236       6.236       -0.000                   ts_in[9]
 ======  =====  ========  ======================  =====  ==========  ==========  =======================  ===============
 
 The same check reads each hand-off SDC on the hand-off netlist and SPEF in a
@@ -367,37 +360,37 @@ carry. The hand-off SDC may therefore be pessimistic by up to that credit,
 which is at most the spread between the early and the late clock arrival at
 the reference register, and never optimistic by more than 0.002 ns. The
 measured differences are listed below with the largest such spread. The
-largest difference on run r16, 0.079 ns of hold at the ports in shift at
-the slow corner, is within its credit of 0.189 ns, as on run r15. It
-stays pessimistic; the register whose budget gives it was not traced.
+largest difference on run r17, 0.048 ns of hold at the ports in func and
+bist at the slow corner, is within its credit of 0.190 ns. It stays
+pessimistic; the register whose budget gives it was not traced.
 
 ======  =====  =====  =====  ================  =================  ===============  ===================
 Corner  Mode   Check  Paths  Project SDC (ns)  Hand-off SDC (ns)  Difference (ns)  Largest credit (ns)
 ======  =====  =====  =====  ================  =================  ===============  ===================
-slow    func   setup  all    0.060             0.060              -0.000           0.189
-slow    func   setup  ports  0.060             0.060              -0.000           0.189
-slow    func   hold   all    0.130             0.130              +0.000           0.189
-slow    func   hold   ports  0.194             0.178              -0.016           0.189
-slow    shift  setup  all    11.734            11.734             -0.000           0.189
-slow    shift  setup  ports  11.734            11.734             -0.000           0.189
-slow    shift  hold   all    0.130             0.130              +0.000           0.189
-slow    shift  hold   ports  0.256             0.178              -0.079           0.189
-slow    bist   setup  all    0.060             0.060              +0.000           0.189
-slow    bist   setup  ports  0.060             0.060              +0.000           0.189
-slow    bist   hold   all    0.130             0.130              +0.000           0.189
-slow    bist   hold   ports  0.194             0.178              -0.016           0.189
-fast    func   setup  all    2.036             2.036              +0.000           0.085
-fast    func   setup  ports  2.036             2.036              +0.000           0.085
-fast    func   hold   all    0.041             0.035              -0.006           0.085
-fast    func   hold   ports  0.041             0.035              -0.006           0.085
-fast    shift  setup  all    14.389            14.389             -0.000           0.085
-fast    shift  setup  ports  14.389            14.389             -0.000           0.085
-fast    shift  hold   all    0.051             0.034              -0.017           0.085
-fast    shift  hold   ports  0.055             0.034              -0.021           0.085
-fast    bist   setup  all    2.036             2.036              +0.000           0.085
-fast    bist   setup  ports  2.036             2.036              +0.000           0.085
-fast    bist   hold   all    0.041             0.035              -0.006           0.085
-fast    bist   hold   ports  0.041             0.035              -0.006           0.085
+slow    func   setup  all    0.075             0.075              +0.000           0.190
+slow    func   setup  ports  0.285             0.269              -0.016           0.190
+slow    func   hold   all    0.171             0.171              +0.000           0.190
+slow    func   hold   ports  0.268             0.220              -0.048           0.190
+slow    shift  setup  all    11.552            11.552             -0.000           0.190
+slow    shift  setup  ports  11.552            11.552             -0.000           0.190
+slow    shift  hold   all    0.171             0.171              +0.000           0.190
+slow    shift  hold   ports  0.191             0.191              -0.000           0.190
+slow    bist   setup  all    0.075             0.075              +0.000           0.190
+slow    bist   setup  ports  0.286             0.270              -0.016           0.190
+slow    bist   hold   all    0.171             0.171              +0.000           0.190
+slow    bist   hold   ports  0.268             0.220              -0.048           0.190
+fast    func   setup  all    1.949             1.927              -0.022           0.086
+fast    func   setup  ports  1.949             1.927              -0.022           0.086
+fast    func   hold   all    0.052             0.046              -0.005           0.086
+fast    func   hold   ports  0.052             0.046              -0.006           0.086
+fast    shift  setup  all    14.440            14.440             +0.000           0.086
+fast    shift  setup  ports  14.440            14.440             +0.000           0.086
+fast    shift  hold   all    0.050             0.046              -0.004           0.086
+fast    shift  hold   ports  0.050             0.046              -0.004           0.086
+fast    bist   setup  all    1.933             1.927              -0.006           0.086
+fast    bist   setup  ports  1.933             1.927              -0.006           0.086
+fast    bist   hold   all    0.052             0.046              -0.005           0.086
+fast    bist   hold   ports  0.086             0.046              -0.040           0.086
 ======  =====  =====  =====  ================  =================  ===============  ===================
 
 The check must fail once: a copy of the fast model with the setup arc of

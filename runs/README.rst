@@ -24,7 +24,9 @@ r15; the figures of r16b and r16e are sign-off's (timing checks alone),
 that of r16a the flow's stage report after the ECO, and those of r16c and
 r16d the last repair round's own. The
 ECO's DRC column is the router's count, and for r16e the sign-off routing
-check's.
+check's. Runs r17a and r17 build release 1.5's layout again from its RTL;
+their figures are sign-off's, and r17a's DRC is the kit deck's four NW.b1
+markers that the floorplan of r17 removed.
 
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
 Run     Commit      Threads  Stage        WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC             Record
@@ -65,4 +67,6 @@ r16c    trial       6        ECO          +0.115       0.000      +0.051       0
 r16d    trial       6        ECO          +0.115       0.000      +0.051       0         0               ``r16_trip_mask_eco.rst``
 r16e    trial       6        ECO          +0.099       0.000      +0.046       0         0 / 0           ``r16_trip_mask_eco.rst``
 r16     81b13f8     8        sign-off     +0.099       0.000      +0.046       0         0 / 0           ``r16_trip_mask_eco.rst``
+r17a    65eb4e1     8        sign-off     +0.312       0.000      +0.045       0         0 / 4 NW.b1     ``r17_lookback_respin.rst``
+r17     65ac5c0     8        sign-off     +0.118       0.000      +0.044       0         0 / 0           ``r17_lookback_respin.rst``
 ======  ==========  =======  ===========  ===========  =========  ===========  ========  ==============  =============================
