@@ -239,6 +239,9 @@ Case                                 Expected failure
                                      form
 ``layout_unread_warning/``           A warning line of the endpoint report in a form the
                                      script does not read
+``gate_copy_rewired.tcl``            One clock gate copy's enable taken from a register;
+                                     the SAT proof before the netlist fold of the routed
+                                     equivalence finds it
 ===================================  ========================================================
 
 The TopMetal2 case is written by ``check_tm2_spacing.py --make-test`` and
