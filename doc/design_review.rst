@@ -236,7 +236,9 @@ flow/mask.tcl) were read before the ECO's layout was built by one reviewer
 who had no part in them. Its brief held the requirements, the plan and the
 project's paragraphs on style and tools in full, split into parts that each
 fitted its read limit. Its cases are listed below with what was done and
-the test or run that covers each.
+the test or run that covers each. The ECO's checks named here (``make
+base``, ``check-eco``, ``check-lef``) run at commit 81b13f8; release 1.5's
+layout is built from its RTL.
 
 ===  ==================================================================  ========  ===============================================================  ==========================================
 No.  Failing case                                                        Severity  Fix                                                              Covered by
