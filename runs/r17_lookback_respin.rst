@@ -97,6 +97,14 @@ folded and 8 enables proved; the failing case (one copy's enable taken
 from a register) fails in the proof. The routed netlist then proved equal
 to the RTL (``equiv-final``).
 
+``signoff run --release`` on r17's build at commit 66d7cbc gives SIGNOFF
+PASS with 30 checks (``runs/excerpts/r17_release.txt``), with 29 of 30 and
+17 of 20 mutants caught by the bench of commit d37fb85. The views, built
+from r17's database, read back within 0.003 ns at every port arc
+(``make check-views``). ``.ci/run`` passed on a clean clone of commit
+d3e808b with an empty HOME in 1,700 s and built the same final DEF as r17
+(SHA-256 8a22fd39...).
+
 5. Figures against r16
 ----------------------
 
