@@ -1,5 +1,5 @@
 r17: look-back write places per channel, layout built again from the RTL
-=======================================================================
+========================================================================
 
 1. Change
 ---------
