@@ -139,8 +139,9 @@ macros.
 6. Open points
 --------------
 
-- Placed cells are 136,679, over release 1.3's own aim of 135,000; the
-  repair's share of the growth over r16 was not traced.
+- Placed cells are 136,679, over release 1.3's own aim of 135,000 (listed
+  in ``signoff/pending``); the repair's share of the growth over r16 was
+  not traced.
 - The power ratio stays at 1.136 (``signoff/pending``).
 - The bench takes a record's stop, within the eight details in the
   level-1 pipeline, and a resume one frame early from the record itself,
